@@ -92,3 +92,8 @@ max = 3
 [[goal]]
 figure = "bench_issue_to_write_cycles"
 max = 9
+
+# outline at the RTL freeze: 241.92 um west to east by 142.56 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34500

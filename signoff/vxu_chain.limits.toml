@@ -3,6 +3,9 @@
 kind = "block"
 kit = "asap7"
 
+# ceiling: twice the chain's own netlist, which holds the two stages and no logic of its own
+cells = 4
+
 [limits]
 # chip grid share of the 2% per rail; each block takes 0.5% below it
 ir_drop_pct = 1.5
