@@ -25,33 +25,56 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays between M6 and M7 break the kit's cut spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
-# SRAM grid
-# The SRAMs' supply pins are M4 bars across the whole macro, so M5 straps over each macro join them.
-define_pdn_grid -name sram -macro -cells {fakeram_256x128} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width [dict get $sram_m5_strap width] \
-    -pitch [dict get $sram_m5_strap pitch] -offset [dict get $sram_m5_strap offset]
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# SRAM grids
+# The straps over a macro are laid from its west side in any orientation. On a mirrored SRAM, whose
+# pins are then on the east, the last strap fell on the ends of the M4 supply bars beside the pins,
+# and its via pad stood 24 nm from the router's wire into the next pin. So each orientation of each
+# SRAM gets a grid of its own, and a mirrored one gets the pattern mirrored, 0.66 um from the pin
+# edge as on the others.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set sram_kinds {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK"} continue
+    dict set sram_kinds [list [$master getName] [$inst getOrient]] [expr {double([$master getWidth]) / $micron}]
+}
+set half_pitch [expr {[dict get $sram_m5_strap pitch] / 2.0}]
+dict for {kind width} $sram_kinds {
+    lassign $kind cell orient
+    set name sram_${cell}_$orient
+    set offset [dict get $sram_m5_strap offset]
+    if {$orient eq "MY"} {
+        set offset [expr {fmod($width - $offset, $half_pitch)}]
+        set netpair [expr {round(($width - [dict get $sram_m5_strap offset] - $offset) / $half_pitch) % 2}]
+        if {$netpair} {
+            error "power_grid: the mirrored straps over $cell would start with the other net"
+        }
+    } elseif {$orient ne "R0"} {
+        error "power_grid: no strap pattern for $cell in orientation $orient"
+    }
+    define_pdn_grid -name $name -macro -cells [list ^$cell\$] -orient $orient -voltage_domains CORE
+    add_pdn_stripe -grid $name -layer M5 -width [dict get $sram_m5_strap width] \
+        -pitch [dict get $sram_m5_strap pitch] -offset $offset
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
 
-# Small SRAM grid
-# The bitmap SRAM and the program store sit at the north edge between the bank channels, where the
-# sparse M6 straps left the program store 0.52% below VDD. Dense M6 straps over them carry the
-# current up to the M7 pins, and no crossing bus runs there.
-define_pdn_grid -name small_sram -macro -cells {fakeram7_.*} -voltage_domains CORE
-add_pdn_stripe -grid small_sram -layer M5 -width [dict get $sram_m5_strap width] \
-    -pitch [dict get $sram_m5_strap pitch] -offset [dict get $sram_m5_strap offset]
-add_pdn_stripe -grid small_sram -layer M6 -width [dict get $small_sram_m6_strap width] \
-    -pitch [dict get $small_sram_m6_strap pitch] -offset [dict get $small_sram_m6_strap offset]
-add_pdn_connect -grid small_sram -layers {M4 M5}
-add_pdn_connect -grid small_sram -layers {M5 M6}
-add_pdn_connect -grid small_sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+    # Dense M6 over the small SRAMs
+    # The bitmap SRAM and the program store sit at the north edge between the bank channels, where
+    # the sparse M6 straps left the program store 0.52% below VDD. Dense M6 straps over them carry
+    # the current up to the M7 pins, and no crossing bus runs there.
+    if {[string match fakeram7_* $cell]} {
+        add_pdn_stripe -grid $name -layer M6 -width [dict get $small_sram_m6_strap width] \
+            -pitch [dict get $small_sram_m6_strap pitch] -offset [dict get $small_sram_m6_strap offset]
+        add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+    }
+}
 
 pdngen
 
 # Supply pins
 # The grid also makes pin shapes where rails and straps reach the die edge. Only the M7 straps are
 # the block's supply pins, which the chip's M8 straps land on, so each pin keeps its M7 shapes alone.
-set block [ord::get_db_block]
 foreach net {VDD VSS} {
     foreach bterm [[$block findNet $net] getBTerms] {
         set kept {}
