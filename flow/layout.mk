@@ -8,7 +8,8 @@ LAYOUT_COMMON := flow/settings.tcl flow/open_stage.tcl flow/constraints.tcl $(LA
     $(SS_LIBS) $(SRAM_LIBS) $(PLATFORM_DIR)/setRC.tcl $(PNR_OPTIONS)
 FINAL_DIR := build/vxu/final
 
-.PHONY: floorplan global_place place check_floorplan test_check_floorplan route gds clock_check pictures
+.PHONY: floorplan global_place place check_floorplan test_check_floorplan route gds check_sram_pads \
+    test_check_sram_pads clock_check pictures
 .PRECIOUS: $(LAYOUT_DIR)/%.sha256 $(LAYOUT_DIR)/%.odb
 
 floorplan: $(LAYOUT_DIR)/6_scan_swap.odb
@@ -117,6 +118,17 @@ $(FINAL_DIR)/vxu.gds: $(FINAL_DIR)/gds.sha256
 	tail -n 1 $(LAYOUT_DIR)/logs/gds.log
 
 # Clock tree of the routed layout
+# SRAM pads
+# The SRAMs stay black boxes, so the grid's via pads on their M4 supply bars stand alone in the GDS.
+# Each must lie on a pin of its SRAM, where it merges with the SRAM's own metal.
+check_sram_pads: $(FINAL_DIR)/vxu.gds
+	$(PYTHON_EXE) scripts/check_sram_pads.py $(FINAL_DIR)/vxu.gds $(FINAL_DIR)/vxu.def --top vxu \
+	    $(addprefix --lef ,$(SRAM_LEFS))
+
+test_check_sram_pads: $(FINAL_DIR)/vxu.gds
+	$(PYTHON_EXE) tests/test_check_sram_pads.py $(FINAL_DIR)/vxu.gds $(FINAL_DIR)/vxu.def build/checks/sram_pads \
+	    $(SRAM_LEFS)
+
 clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl
 	CHECK_DEF=$(FINAL_DIR)/vxu.def CHECK_SPEF=$(FINAL_DIR)/vxu.spef LAYOUT_SDC=$(LAYOUT_SDC) \
 	    CHECK_REPORT=$(FINAL_DIR)/clock_check.rpt openroad -no_init -exit scripts/clock_check.tcl
