@@ -20,9 +20,12 @@ views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/vxu_$(call lower,$(corner)).lib)
     $(VIEWS_DIR)/vxu.lef $(VIEWS_DIR)/vxu_func.sdc $(VIEWS_DIR)/vxu_shift.sdc
 
 # The model writer counts a port's driving cell into every arc, so the views' constraints leave them out.
-$(VIEWS_DIR)/views.sdc: constraints/vxu_func.sdc
+# They also leave scan_en free, so that the views carry the scan arcs beside the functional ones and
+# the chain can time its scan ports in the shift mode. The chain's own modes then hold scan_en.
+$(VIEWS_DIR)/views.sdc: constraints/vxu_func.sdc flow/chain.mk
 	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $< > $@
+	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $<
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]$$' $< > $@
 
 $(VIEWS_DIR)/vxu_%.sdc: constraints/vxu_%.sdc
 	mkdir -p $(VIEWS_DIR)
@@ -129,8 +132,8 @@ $(CHAIN_FINAL_DIR)/vxu_chain.gds: $(CHAIN_FINAL_DIR)/vxu_chain.def scripts/merge
 	tail -n 1 $(CHAIN_LAYOUT_DIR)/logs/chain_gds.log
 
 # Flat timing against the views
-# Setup is compared at SS and TT, and hold at FF, for every stream and ring port and every net
-# across the abutted edge.
+# Setup is compared at SS and TT, and hold at FF, in both modes, for every stream and ring port and
+# every net across the abutted edge, and in the shift mode for the scan ports too.
 FLAT_DIR := build/vxu_chain/flat
 FLAT_THREADS := 4
 FLAT_INPUTS := scripts/flat_timing.tcl $(CHAIN_FINAL_DIR)/vxu_chain.v $(CHAIN_FINAL_DIR)/vxu_chain.spef \
@@ -145,32 +148,40 @@ flat_session = mkdir -p $(FLAT_DIR) && \
     || { tail -n 20 $(4:.tsv=.log); exit 1; }
 
 define flat_corner
-$(FLAT_DIR)/views_$(1).tsv: $(FLAT_INPUTS) $(VIEWS_DIR)/vxu_$(call lower,$(1)).lib $($(1)_LIBS)
-	$$(call flat_session,views,$(1),$(VIEWS_DIR)/vxu_$(call lower,$(1)).lib,$$@)
+$(FLAT_DIR)/views_$(1)_$(2).tsv: export FLAT_MODE := $(1)
+$(FLAT_DIR)/views_$(1)_$(2).tsv: $(FLAT_INPUTS) constraints/vxu_chain_$(1).sdc \
+    $(VIEWS_DIR)/vxu_$(call lower,$(2)).lib $($(2)_LIBS)
+	$$(call flat_session,views,$(2),$(VIEWS_DIR)/vxu_$(call lower,$(2)).lib,$$@,constraints/vxu_chain_$(1).sdc)
 
-$(FLAT_DIR)/flat_$(1).tsv: $(FLAT_INPUTS) $(VIEWS_DIR)/vxu_$(call lower,$(1)).spef $($(1)_LIBS)
-	$$(call flat_session,flat,$(1),,$$@)
+$(FLAT_DIR)/flat_$(1)_$(2).tsv: export FLAT_MODE := $(1)
+$(FLAT_DIR)/flat_$(1)_$(2).tsv: $(FLAT_INPUTS) constraints/vxu_chain_$(1).sdc \
+    $(VIEWS_DIR)/vxu_$(call lower,$(2)).spef $($(2)_LIBS)
+	$$(call flat_session,flat,$(2),,$$@,constraints/vxu_chain_$(1).sdc)
 endef
 
-$(foreach corner,$(CORNERS),$(eval $(call flat_corner,$(corner))))
+$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call flat_corner,$(mode),$(corner)))))
 
-flat_pairs = $(foreach corner,$(CORNERS),$(corner):$(FLAT_DIR)/views_$(corner).tsv:$(FLAT_DIR)/flat_$(corner).tsv)
+flat_tables = $(foreach mode,func shift,$(foreach corner,$(CORNERS),\
+    $(FLAT_DIR)/views_$(mode)_$(corner).tsv $(FLAT_DIR)/flat_$(mode)_$(corner).tsv))
+flat_pairs = $(foreach mode,func shift,$(foreach corner,$(CORNERS),\
+    $(corner)_$(mode):$(FLAT_DIR)/views_$(mode)_$(corner).tsv:$(FLAT_DIR)/flat_$(mode)_$(corner).tsv))
 
 flat_timing: $(FLAT_DIR)/passed
 
-$(FLAT_DIR)/passed: scripts/flat_compare.py $(foreach corner,$(CORNERS),$(FLAT_DIR)/views_$(corner).tsv $(FLAT_DIR)/flat_$(corner).tsv)
+$(FLAT_DIR)/passed: scripts/flat_compare.py $(flat_tables)
 	rm -f $@
 	python3 scripts/flat_compare.py $(flat_pairs) --report $(FLAT_DIR)/compare.rpt
 	touch $@
 
 # The comparison must fail on views that lack the block's OCV. Their hold at FF is the most
 # optimistic, so that corner is timed with the plain view and compared with flat timing.
-test_flat_timing: $(FLAT_DIR)/flat_FF.tsv $(VIEWS_DIR)/vxu_ff_plain.lib $(FLAT_INPUTS)
+test_flat_timing: export FLAT_MODE := func
+test_flat_timing: $(FLAT_DIR)/flat_func_FF.tsv $(VIEWS_DIR)/vxu_ff_plain.lib $(FLAT_INPUTS)
 	$(call flat_session,views,FF,$(VIEWS_DIR)/vxu_ff_plain.lib,$(FLAT_DIR)/plain_FF.tsv)
-	if python3 scripts/flat_compare.py FF:$(FLAT_DIR)/plain_FF.tsv:$(FLAT_DIR)/flat_FF.tsv \
+	if python3 scripts/flat_compare.py FF_func:$(FLAT_DIR)/plain_FF.tsv:$(FLAT_DIR)/flat_func_FF.tsv \
 	    --report $(FLAT_DIR)/plain_compare.rpt; then \
 	    echo "test_flat_timing: the views without OCV passed the comparison"; exit 1; fi
-	grep -q '^FAIL FF: .* differs by' $(FLAT_DIR)/plain_compare.rpt
+	grep -q '^FAIL FF_func: .* differs by' $(FLAT_DIR)/plain_compare.rpt
 	echo "test_flat_timing: the views without OCV fail, as they must"
 
 # Port budgets timed flat

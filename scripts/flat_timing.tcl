@@ -58,20 +58,25 @@ if {$budgets} {
 
 # Items
 # Every stream and ring port, and every net across the abutted edge, which joins one pin of each
-# stage and nothing else. The port budgets add the scan pins, and time setup and hold at every
-# corner. Case analysis holds scan_en in both modes, so it has no budget, and in func it holds
-# scan_out at 0. The nets across the edge have no budget, but they are judged here too, because
-# sign-off's slack items of the chain hold them together with the ports.
+# stage and nothing else. The port budgets add the scan inputs, and time setup and hold at every
+# corner. In the shift mode the scan outputs count too, while in func case analysis holds scan_out
+# at 0. Case analysis holds scan_en in both modes, so it has no budget. The nets across the edge
+# have no budget, but they are judged here too, because sign-off's slack items of the chain hold
+# them together with the ports.
+set mode $::env(FLAT_MODE)
+if {$mode ni {func shift}} {
+    error "flat_timing: FLAT_MODE is func or shift, not $mode"
+}
 set inputs {s_axis_* m_axis_* ring_in_* rst_n ring_rst_n}
 set outputs {s_axis_* m_axis_* ring_out_*}
 set checks [list $check]
-if {$budgets} {
+if {$budgets || $mode eq "shift"} {
     lappend inputs scan_in*
-    if {$::env(FLAT_MODE) eq "shift"} {
-        lappend outputs scan_out*
-    } elseif {$::env(FLAT_MODE) ne "func"} {
-        error "flat_timing: FLAT_MODE is func or shift, not $::env(FLAT_MODE)"
-    }
+}
+if {$mode eq "shift"} {
+    lappend outputs scan_out*
+}
+if {$budgets} {
     set checks {max min}
 }
 set items {}
@@ -87,6 +92,23 @@ foreach net [get_nets *] {
     set owners [lsort [lmap pin $pins {get_full_name [get_cells -of_objects $pin]}]]
     if {$owners eq $stages} {
         lappend items edge:[get_full_name $net] [list -through $net]
+    }
+}
+
+# Scan links
+# In the shift mode each chain runs from the west stage's scan_out through the chain's buffers to
+# the east stage's scan_in, and every net of that link is an item.
+if {$mode eq "shift"} {
+    foreach net [get_nets *] {
+        if {[llength [get_ports -quiet -of_objects $net]]} continue
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            set name [string range [get_full_name $pin] [string length $cell]+1 end]
+            if {$cell in $stages && [string match {scan_[io]*} $name]} {
+                lappend items link:[get_full_name $net] [list -through $net]
+                break
+            }
+        }
     }
 }
 
@@ -119,14 +141,14 @@ foreach {item selection} $items {
     }
 }
 close $table
-puts "flat_timing: $view at $corner, $timed of [expr {[llength $items] / 2 * [llength $checks]}] checks timed"
+puts "flat_timing: $view in $mode at $corner, $timed of [expr {[llength $items] / 2 * [llength $checks]}] checks timed"
 
 # Budget misses
 # An untimed item fails like a negative slack.
 if {$budgets} {
     dict for {kind found} $worst {
         puts [format "flat_timing: worst %s slack %.2f ps at %s" $kind {*}$found]
-        puts [format "FIGURE chain_flat_%s_slack_%s_%s_ps %.2f" $kind $::env(FLAT_MODE) [string tolower $corner] \
+        puts [format "FIGURE chain_flat_%s_slack_%s_%s_ps %.2f" $kind $mode [string tolower $corner] \
             [lindex $found 0]]
     }
     foreach miss [lrange $misses 0 19] {
