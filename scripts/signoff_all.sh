@@ -34,6 +34,8 @@ step signoff_vxu_chain signoff run signoff/vxu_chain.toml
 step floorplan_targets make check_floorplan
 step floorplan_check_fails make test_check_floorplan
 step clock_insertion_skew make clock_check
+step sram_pads make check_sram_pads
+step sram_pads_fails make test_check_sram_pads
 step slvt_share make slvt_share
 step slvt_share_fails make test_slvt_share
 step reset_unknowns_rtl make xcheck
@@ -44,6 +46,7 @@ step scan_shift_fails make scan_shift_bad
 step flat_timing make flat_timing
 step flat_timing_fails make test_flat_timing
 step chain_port_budgets make chain_port_budgets
+step chain_port_budgets_fails make test_chain_port_budgets
 step ir_share make ir_share
 
 echo "$passed passed, $failed failed"
