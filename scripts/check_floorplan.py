@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the layout settings to the floorplan and scan targets."""
+"""Hold a placed DEF and the layout settings to the floorplan and scan targets, or the block's LEF
+abstract to the same pin rules."""
 
 import argparse
 import collections
@@ -18,6 +19,7 @@ SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
 SUPPLY_LAYER = "M7"
 SOUTH_PORTS = ("clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "scan_in[", "scan_out[")
 ORIENTATIONS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+METAL = re.compile(r"M\d+|Pad")
 
 
 class Unreadable(Exception):
@@ -214,8 +216,105 @@ def read_def(path):
     return design
 
 
+def read_abstract(path):
+    """The one macro of a LEF abstract, as a design with pins and obstructions and no cells."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(str(error))
+    macros = re.findall(r"^MACRO (\S+)\n(.*?)^END \1\s*$", text, re.S | re.M)
+    if len(macros) != 1:
+        raise Unreadable(f"{path}: {len(macros)} complete macros, not one")
+    name, body = macros[0]
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+    kind = re.search(r"^\s*CLASS (\w+)", body, re.M)
+    if not size or not kind:
+        raise Unreadable(f"{path}: macro {name} has no size or class")
+    design = {
+        "name": name,
+        "class": kind.group(1),
+        "die": [0.0, 0.0, float(size.group(1)), float(size.group(2))],
+        "components": {},
+    }
+
+    pins = {}
+    for pin, pin_body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", body, re.S | re.M):
+        direction = re.search(r"^\s*DIRECTION (\w+) ;", pin_body, re.M)
+        use = re.search(r"^\s*USE (\w+) ;", pin_body, re.M)
+        ports = re.findall(r"^\s*PORT\s*\n(.*?)^\s*END\s*$", pin_body, re.S | re.M)
+        if not direction or not ports:
+            raise Unreadable(f"{path}: pin {pin} has no direction or port")
+        shapes = [shape for port in ports for shape in shapes_of(port, f"{path}: pin {pin}")]
+        if not shapes:
+            raise Unreadable(f"{path}: pin {pin} has no shape")
+        pins[pin] = {
+            "net": pin,
+            "direction": direction.group(1),
+            "use": use.group(1) if use else "SIGNAL",
+            "placed": True,
+            "shapes": shapes,
+        }
+    if len(pins) != len(re.findall(r"^\s*PIN ", body, re.M)):
+        raise Unreadable(f"{path}: a pin of {name} does not end")
+    design["pins"] = pins
+
+    obstructions = re.findall(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", body, re.S | re.M)
+    if len(obstructions) > 1:
+        raise Unreadable(f"{path}: {len(obstructions)} obstruction sections")
+    design["obstructions"] = collections.defaultdict(list)
+    for layer, box in shapes_of(obstructions[0] if obstructions else "", f"{path}: obstructions"):
+        design["obstructions"][layer].append(box)
+    return design
+
+
+def shapes_of(body, where):
+    """Layer and box of every RECT in a PORT or OBS section. Any other statement stops the check,
+    since a polygon or via that it skipped could hide a pin or a gap."""
+    shapes = []
+    layer = None
+    for line in body.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if len(words) == 3 and words[0] == "LAYER" and words[2] == ";":
+            layer = words[1]
+        elif len(words) == 6 and words[0] == "RECT" and words[5] == ";" and layer:
+            try:
+                shapes.append((layer, tuple(float(value) for value in words[1:5])))
+            except ValueError:
+                raise Unreadable(f"{where}: unread line {line.strip()}")
+        else:
+            raise Unreadable(f"{where}: unread line {line.strip()}")
+    return shapes
+
+
 def whole(value, pitch):
     return abs(value / pitch - round(value / pitch)) < 1e-6
+
+
+def near(value, other):
+    return abs(value - other) < 1e-6
+
+
+def inside(box, outline):
+    return box[0] >= outline[0] - 1e-6 and box[1] >= outline[1] - 1e-6 and \
+        box[2] <= outline[2] + 1e-6 and box[3] <= outline[3] + 1e-6
+
+
+def covers(boxes, outline):
+    """Whether the boxes together cover the outline, cell by cell of the grid that their edges make."""
+    xs = sorted({outline[0], outline[2]} | {min(max(value, outline[0]), outline[2])
+                                             for box in boxes for value in (box[0], box[2])})
+    ys = sorted({outline[1], outline[3]} | {min(max(value, outline[1]), outline[3])
+                                             for box in boxes for value in (box[1], box[3])})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if right - left < 1e-6 or top - bottom < 1e-6:
+                continue
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes):
+                return False
+    return True
 
 
 def overlaps(box, other):
@@ -435,6 +534,8 @@ class Check:
                     self.miss(f"port {twin_prefix + name[len(prefix):]} is not on the east edge")
                 if layer != twin_layer or abs(box[1] - twin_box[1]) > 1e-6 or abs(box[3] - twin_box[3]) > 1e-6:
                     self.miss(f"port {name} and its twin differ in layer or offset")
+                if pin.get("direction") and pin["direction"] == twin.get("direction"):
+                    self.miss(f"port {name} and its twin are both {pin['direction'].lower()}")
                 if layer not in s["stream_layers"]:
                     self.miss(f"port {name} is on {layer}, not on {' or '.join(s['stream_layers'])}")
                 if box[3] > s["south_band"]:
@@ -458,6 +559,75 @@ class Check:
         for layer in self.design["special_layers"] | self.design["wired_layers"]:
             if layer not in SIGNAL_LAYERS:
                 self.miss(f"wiring on {layer}, above M7")
+
+    def abstract(self):
+        """What the chip needs of the abstract beyond the pin rules: pins on the outline, supply straps
+        under every M9 strap, and obstructions that close the block's layers and nothing above."""
+        x1, y1, x2, y2 = self.design["die"]
+        outline = (x1, y1, x2, y2)
+        if self.design["class"] != "BLOCK":
+            self.miss(f"macro {self.design['name']} is of class {self.design['class']}, not BLOCK")
+        for name, pin in self.design["pins"].items():
+            for layer, box in pin["shapes"]:
+                if not inside(box, outline):
+                    self.miss(f"port {name} reaches past the outline on {layer}")
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            box = pin["shapes"][0][1]
+            if not (near(box[0], x1) or near(box[2], x2) or near(box[1], y1) or near(box[3], y2)):
+                self.miss(f"port {name} is on no edge")
+
+        signal = sorted((layer, box, name) for name, pin in self.design["pins"].items()
+                        if pin["use"] not in ("POWER", "GROUND") for layer, box in pin["shapes"])
+        for index, (layer, box, name) in enumerate(signal):
+            for other_layer, other_box, other in signal[index + 1:]:
+                if other_layer != layer:
+                    break
+                if overlaps(box, other_box):
+                    self.miss(f"ports {name} and {other} overlap on {layer}")
+
+        # Supply straps
+        # Every M9 strap of the chip lands on an M7 strap of its own net, so each net's straps run the
+        # full height at the M9 pitch.
+        pitch = self.settings["chip_m9_pitch"]
+        for supply in ("VDD", "VSS"):
+            if supply not in self.design["pins"]:
+                continue
+            boxes = [box for layer, box in self.design["pins"][supply]["shapes"] if layer == SUPPLY_LAYER]
+            straps = sorted({(box[0], box[2]) for box in boxes if near(box[1], y1) and near(box[3], y2)})
+            for box in boxes:
+                if not any(box[0] >= left - 1e-6 and box[2] <= right + 1e-6 for left, right in straps):
+                    self.miss(f"supply pin {supply} has a shape off its straps at x {box[0]}")
+            centres = [(left + right) / 2 for left, right in straps]
+            self.figures[f"{supply}_straps"] = len(centres)
+            if not centres:
+                self.miss(f"supply pin {supply} has no strap over the full height")
+                continue
+            for west, east in zip(centres, centres[1:]):
+                if not near(east - west, pitch):
+                    self.miss(f"supply straps of {supply} at x {west:.3f} and {east:.3f} are not {pitch} um apart")
+            if centres[0] - x1 > pitch or x2 - centres[-1] > pitch:
+                self.miss(f"supply straps of {supply} leave more than {pitch} um free at an edge")
+
+        # Obstructions
+        # The chip routes nothing over the block, so every layer that the block may use is closed
+        # over the whole outline, and nothing reaches past it, where it would short the chip's wires
+        # into the pins.
+        obstructions = self.design["obstructions"]
+        closed = []
+        for layer in sorted(SIGNAL_LAYERS, key=lambda name: int(name[1:])):
+            if covers(obstructions.get(layer, []), outline):
+                closed.append(layer)
+            else:
+                self.miss(f"obstructions leave part of the outline open on {layer}")
+        self.figures["closed_layers"] = closed
+        for layer, boxes in sorted(obstructions.items()):
+            if METAL.fullmatch(layer) and layer not in SIGNAL_LAYERS:
+                self.miss(f"obstruction on {layer}, a layer of the chip's grid")
+            for box in boxes:
+                if not inside(box, outline):
+                    self.miss(f"obstruction on {layer} reaches past the outline")
+                    break
 
     def connectivity(self):
         self.net_of = {}
@@ -630,20 +800,32 @@ class Check:
         self.connectivity()
         self.scan()
 
+    def run_abstract(self):
+        self.settings_and_outline()
+        self.ports()
+        self.abstract()
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", nargs="?")
+    parser.add_argument("--lef", help="the block's LEF abstract, checked in place of a DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
     args = parser.parse_args()
+    if (args.def_file is None) == (args.lef is None):
+        parser.error("give either a DEF or --lef")
     try:
-        lefs = []
-        for variable in ("TECH_LEF", "CELL_LEFS", "SRAM_LEFS"):
-            if not os.environ.get(variable):
-                raise Unreadable(f"{variable} is not set")
-            lefs.extend(os.environ[variable].split())
-        check = Check(read_settings(args.settings), read_lefs(lefs), read_def(args.def_file))
-        check.run()
+        if args.lef:
+            check = Check(read_settings(args.settings), {}, read_abstract(args.lef))
+            check.run_abstract()
+        else:
+            lefs = []
+            for variable in ("TECH_LEF", "CELL_LEFS", "SRAM_LEFS"):
+                if not os.environ.get(variable):
+                    raise Unreadable(f"{variable} is not set")
+                lefs.extend(os.environ[variable].split())
+            check = Check(read_settings(args.settings), read_lefs(lefs), read_def(args.def_file))
+            check.run()
     except Unreadable as error:
         print(f"check_floorplan: cannot read: {error}")
         return 2
@@ -653,7 +835,7 @@ def main():
         print(f"MISS {text}")
     if len(check.misses) > 200:
         print(f"MISS and {len(check.misses) - 200} more")
-    print("check_floorplan:", "FAIL" if check.misses else "PASS", args.def_file)
+    print("check_floorplan:", "FAIL" if check.misses else "PASS", args.lef or args.def_file)
     return 1 if check.misses else 0
 
 

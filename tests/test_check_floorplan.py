@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""The floorplan check passes a placed DEF and fails each damaged copy of it."""
+"""The floorplan check passes a placed DEF, or the block's LEF abstract, and fails each damaged copy."""
 
+import argparse
 import pathlib
 import re
 import subprocess
@@ -58,33 +59,154 @@ CASES = [
 ]
 
 
-def run(def_path):
-    result = subprocess.run([sys.executable, CHECK, str(def_path)], capture_output=True, text=True)
+# Damage to the LEF abstract
+def lef_pin(text, name):
+    """The span of one PIN section, or none."""
+    start = text.find(f"  PIN {name}\n")
+    if start < 0:
+        return None
+    return start, text.index(f"  END {name}\n", start)
+
+
+def replace_in_pin(text, name, old, new):
+    span = lef_pin(text, name)
+    if span is None:
+        return text
+    start, end = span
+    return text[:start] + text[start:end].replace(old, new, 1) + text[end:]
+
+
+def move_lef_twin(text):
+    """Move the east twin of s_axis_tdata[5] a track north."""
+    span = lef_pin(text, "m_axis_tdata[5]")
+    if span is None:
+        return text
+    start, end = span
+    body = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;",
+                  lambda m: f"RECT  {m[1]} {float(m[2]) + 0.064:g} {m[3]} {float(m[4]) + 0.064:g} ;",
+                  text[start:end], count=1)
+    return text[:start] + body + text[end:]
+
+
+def supply_on_m6(text):
+    """Draw VDD on M6 in place of M7."""
+    return replace_in_pin(text, "VDD", "LAYER M7 ;", "LAYER M6 ;")
+
+
+def clock_to_west(text):
+    """Put clk on the west edge, at the height of a south pin."""
+    span = lef_pin(text, "clk")
+    if span is None:
+        return text
+    start, end = span
+    body = re.sub(r"RECT\s+\S+ \S+ \S+ \S+ ;", "RECT  0 50 0.24 50.024 ;", text[start:end], count=1)
+    return text[:start] + body + text[end:]
+
+
+def stack_pins(text):
+    """Put scan_en on top of rst_n."""
+    span = lef_pin(text, "rst_n")
+    if span is None:
+        return text
+    rectangle = re.search(r"RECT\s+[^;]*;", text[span[0]:span[1]])[0]
+    start, end = lef_pin(text, "scan_en") or (0, 0)
+    body = re.sub(r"RECT\s+[^;]*;", rectangle, text[start:end], count=1)
+    return text[:start] + body + text[end:]
+
+
+def drop_obstruction(text):
+    """Remove the M3 obstruction."""
+    return re.sub(r"(\n  OBS\n(?:.*\n)*?)    LAYER M3 ;\n\s+RECT [^;]*;\n", r"\1", text, count=1)
+
+
+def shorten_obstruction(text):
+    """Leave the east tenth of the outline open on M5."""
+    return re.sub(r"(\n  OBS\n(?:.*\n)*?    LAYER M5 ;\n\s+RECT\s+\S+ \S+ )(\S+)",
+                  lambda m: m[1] + f"{float(m[2]) * 0.9:g}", text, count=1)
+
+
+def widen_obstruction(text):
+    """Let the M5 obstruction reach 17 nm below the south edge, as the unclipped abstract did."""
+    return re.sub(r"(\n  OBS\n(?:.*\n)*?    LAYER M5 ;\n\s+RECT\s+\S+ )(\S+)", r"\g<1>-0.017", text, count=1)
+
+
+def obstruct_m8(text):
+    """Close M8 as well, which belongs to the chip's grid."""
+    return re.sub(r"(\n  OBS\n(?:.*\n)*?    LAYER M7 ;\n\s+RECT ([^;]*);\n)",
+                  r"\1    LAYER M8 ;\n     RECT \2;\n", text, count=1)
+
+
+def move_strap(text):
+    """Move the westmost VDD strap half a micron east, off the M9 pitch."""
+    span = lef_pin(text, "VDD")
+    if span is None:
+        return text
+    start, end = span
+    body = text[start:end]
+    west = min(float(value) for value in re.findall(r"RECT\s+(\S+) ", body))
+    body = re.sub(r"RECT\s+(\S+) (\S+) (\S+) ",
+                  lambda m: f"RECT  {float(m[1]) + 0.5:g} {m[2]} {float(m[3]) + 0.5:g} " if float(m[1]) == west else m[0],
+                  body)
+    return text[:start] + body + text[end:]
+
+
+def turn_twin(text):
+    """Make the east twin of s_axis_tdata[5] an input too."""
+    return replace_in_pin(text, "m_axis_tdata[5]", "DIRECTION OUTPUT ;", "DIRECTION INPUT ;")
+
+
+def cut_lef(text):
+    """Cut the file in the middle of its pins."""
+    return text[: len(text) // 2]
+
+
+LEF_CASES = [
+    ("twin moved", move_lef_twin, 1, "port s_axis_tdata[5] and its twin differ in layer or offset"),
+    ("twin turned", turn_twin, 1, "port s_axis_tdata[5] and its twin are both input"),
+    ("supply on M6", supply_on_m6, 1, "supply pin VDD has shapes on ['M6']"),
+    ("supply strap moved", move_strap, 1, "supply straps of VDD at x 4.500 and 9.760 are not 5.76 um apart"),
+    ("clock on the west edge", clock_to_west, 1, "port clk is not on the south edge"),
+    ("pins stacked", stack_pins, 1, "ports rst_n and scan_en overlap on M5"),
+    ("obstruction dropped", drop_obstruction, 1, "obstructions leave part of the outline open on M3"),
+    ("obstruction short", shorten_obstruction, 1, "obstructions leave part of the outline open on M5"),
+    ("obstruction past the outline", widen_obstruction, 1, "obstruction on M5 reaches past the outline"),
+    ("obstruction on M8", obstruct_m8, 1, "obstruction on M8, a layer of the chip's grid"),
+    ("file cut short", cut_lef, 2, "cannot read"),
+]
+
+
+def run(path, lef):
+    command = [sys.executable, CHECK] + (["--lef", str(path)] if lef else [str(path)])
+    result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
 def main():
-    placed = pathlib.Path(sys.argv[1])
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="a placed DEF, or with --lef the LEF abstract")
+    parser.add_argument("--lef", action="store_true")
+    args = parser.parse_args()
+    placed = pathlib.Path(args.design)
     work = placed.parent / "damaged"
     work.mkdir(exist_ok=True)
     text = placed.read_text()
     failures = 0
 
-    code, output = run(placed)
-    print(f"placed design: exit {code}")
+    code, output = run(placed, args.lef)
+    print(f"{'abstract' if args.lef else 'placed design'}: exit {code}")
     if code != 0:
         print(output)
         failures += 1
 
-    for name, damage, expected_code, expected_text in CASES:
+    for name, damage, expected_code, expected_text in LEF_CASES if args.lef else CASES:
         damaged = damage(text)
         if damaged == text:
             print(f"{name}: the damage found nothing to change")
             failures += 1
             continue
-        path = work / (name.replace(" ", "_") + ".def")
+        path = work / (name.replace(" ", "_") + placed.suffix)
         path.write_text(damaged)
-        code, output = run(path)
+        code, output = run(path, args.lef)
         seen = expected_text in output
         print(f"{name}: exit {code}, expected {expected_code}, {'found' if seen else 'missing'} '{expected_text}'")
         if code != expected_code or not seen:
