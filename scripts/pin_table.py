@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+"""Write the pin map of the block's views as a reStructuredText document, or compare it with one."""
+
+import argparse
+import collections
+import csv
+import difflib
+import re
+import sys
+import textwrap
+
+COLUMNS = ["pin", "direction", "layer", "edge", "offset_um"]
+EDGES = ("west", "east", "south", "north")
+DIRECTIONS = ("input", "output", "inout")
+HEADER = ["Port", "Bits", "Direction", "Layer", "Pins", "First (um)", "Last (um)", "Pitch (um)"]
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_pins(path):
+    try:
+        with open(path, newline="") as source:
+            rows = list(csv.reader(source))
+    except OSError as error:
+        raise Unreadable(str(error))
+    if not rows or rows[0] != COLUMNS:
+        raise Unreadable(f"{path}: the first line is not {','.join(COLUMNS)}")
+    pins = {}
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != len(COLUMNS):
+            raise Unreadable(f"{path}:{number}: {len(row)} fields")
+        name, direction, layer, edge, offset = row
+        if name in pins:
+            raise Unreadable(f"{path}:{number}: {name} a second time")
+        if direction not in DIRECTIONS or edge not in EDGES or not re.fullmatch(r"M\d+", layer):
+            raise Unreadable(f"{path}:{number}: unread line {','.join(row)}")
+        try:
+            # Offsets are compared in whole nanometres, since the views write them to 1 nm.
+            nanometres = round(float(offset) * 1000)
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: offset {offset}")
+        pins[name] = {"direction": direction, "layer": layer, "edge": edge, "offset": nanometres}
+    if not pins:
+        raise Unreadable(f"{path}: no pins")
+    places = {}
+    for name, pin in pins.items():
+        place = (pin["edge"], pin["layer"], pin["offset"])
+        if place in places:
+            raise Unreadable(f"{path}: {places[place]} and {name} share one place")
+        places[place] = name
+    return pins
+
+
+def runs(bits):
+    """Split (index, offset) pairs, sorted by index, into runs with one index step and one pitch."""
+    found = []
+    for bit in bits:
+        run = found[-1] if found else None
+        if run and (len(run) == 1 or (bit[0] - run[-1][0], bit[1] - run[-1][1]) ==
+                    (run[1][0] - run[0][0], run[1][1] - run[0][1])):
+            run.append(bit)
+        else:
+            found.append([bit])
+    return found
+
+
+def bit_range(run):
+    first, last = run[0][0], run[-1][0]
+    if len(run) == 1:
+        return str(first)
+    step = run[1][0] - run[0][0]
+    if step == 1:
+        return f"{first} to {last}"
+    if step == 2:
+        return f"{first} to {last}, {'even' if first % 2 == 0 else 'odd'}"
+    return f"{first} to {last}, step {step}"
+
+
+def micrometres(nanometres):
+    return f"{nanometres / 1000:.3f}"
+
+
+def table_rows(pins):
+    """One row per run of a bus's bits on one edge and layer, one per single pin, by edge."""
+    buses = collections.defaultdict(list)
+    rows = collections.defaultdict(list)
+    for name, pin in pins.items():
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        key = (pin["edge"], pin["layer"], pin["direction"])
+        if match:
+            buses[(match.group(1),) + key].append((int(match.group(2)), pin["offset"]))
+        else:
+            rows[pin["edge"]].append((pin["offset"], name, "", pin["direction"], pin["layer"], 1,
+                                      micrometres(pin["offset"]), "", ""))
+    for (bus, edge, layer, direction), bits in buses.items():
+        for run in runs(sorted(bits)):
+            first, last = run[0][1], run[-1][1]
+            pitch = micrometres(abs(run[1][1] - run[0][1])) if len(run) > 1 else ""
+            rows[edge].append((min(first, last), bus, bit_range(run), direction, layer, len(run),
+                               micrometres(first), micrometres(last) if len(run) > 1 else "", pitch))
+    if sum(row[5] for edge_rows in rows.values() for row in edge_rows) != len(pins):
+        raise Unreadable("the rows do not hold every pin exactly once")
+    return {edge: [row[1:] for row in sorted(edge_rows)] for edge, edge_rows in rows.items()}
+
+
+def document(pins, source):
+    rows = table_rows(pins)
+    counts = collections.Counter(pin["edge"] for pin in pins.values())
+    spread = ", ".join(f"{counts[edge]} on the {edge} edge" for edge in EDGES if counts[edge])
+    introduction = (
+        f"The views place {len(pins)} signal pins of ``vxu``: {spread}. A west or east pin's offset "
+        "is that of its centre from the south edge, and a south pin's from the west edge. A row "
+        "that holds several bits of a bus gives the offsets of its first and last bit, which are "
+        "evenly spaced at the pitch shown. The supply pins VDD and VSS are the M7 straps of the "
+        "LEF abstract and are not listed here.")
+    lines = [
+        f".. Generated by scripts/pin_table.py from {source} (make pin_map).",
+        "",
+        "Neston-VXU pin map",
+        "==================",
+        "",
+    ] + textwrap.wrap(introduction, 78)
+    for edge in EDGES:
+        if edge not in rows:
+            continue
+        title = f"{edge.capitalize()} edge"
+        lines += ["", title, "-" * len(title), "", ".. list-table::", "   :header-rows: 1", ""]
+        for row in [HEADER] + [[f"``{row[0]}``"] + [str(value) for value in row[1:]] for row in rows[edge]]:
+            lines.append(f"   * - {row[0]}")
+            lines += [f"     - {value}".rstrip() for value in row[1:]]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("pins", help="the views' pin map, pin,direction,layer,edge,offset_um")
+    parser.add_argument("--source", help="the name of the pin map in the first line, if not its path")
+    target = parser.add_mutually_exclusive_group(required=True)
+    target.add_argument("--output", help="the document to write")
+    target.add_argument("--check", help="the document that must equal what the pin map gives")
+    args = parser.parse_args()
+    try:
+        text = document(read_pins(args.pins), args.source or args.pins)
+        if args.output:
+            with open(args.output, "w") as output:
+                output.write(text)
+            print(f"pin_table: wrote {args.output}")
+            return 0
+        try:
+            with open(args.check) as existing:
+                old = existing.read()
+        except OSError as error:
+            raise Unreadable(str(error))
+    except Unreadable as error:
+        print(f"pin_table: cannot read: {error}")
+        return 2
+    if old == text:
+        print(f"pin_table: PASS {args.check} matches {args.pins}")
+        return 0
+    difference = list(difflib.unified_diff(old.splitlines(), text.splitlines(), args.check, args.pins,
+                                           lineterm="", n=1))
+    print("\n".join(difference[:60]))
+    if len(difference) > 60:
+        print(f"... and {len(difference) - 60} more lines")
+    print(f"pin_table: FAIL {args.check} differs from what {args.pins} gives; run make pin_map")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
