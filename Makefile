@@ -134,6 +134,44 @@ bench:
 ci:
 	scripts/ci.sh
 
+# Hand-off set
+# Everything that the chip team receives, built from the routed database and copied into one folder
+# with its sizes and checksums. The pin map document is regenerated into doc/, where it is committed.
+PIN_MAP := doc/pin_map.rst
+HANDOFF_DIR := build/handoff
+HANDOFF_FILES := $(FINAL_DIR)/vxu.gds $(VIEWS_DIR)/vxu.lef $(VIEWS_DIR)/vxu.v \
+    $(foreach corner,ss tt ff,$(VIEWS_DIR)/vxu_$(corner).lib $(VIEWS_DIR)/vxu_$(corner).spef \
+        $(VIEWS_DIR)/vxu_$(corner).ocv.rpt) \
+    $(VIEWS_DIR)/vxu_func.sdc $(VIEWS_DIR)/vxu_shift.sdc $(VIEWS_DIR)/vxu_pins.csv $(PIN_MAP)
+
+.PHONY: pin_map check_pin_map test_pin_map check_lef_pins test_check_lef_pins handoff
+
+pin_map: $(VIEWS_DIR)/vxu_pins.csv
+	python3 scripts/pin_table.py $< --output $(PIN_MAP)
+
+check_pin_map: $(VIEWS_DIR)/vxu_pins.csv
+	python3 scripts/pin_table.py $< --check $(PIN_MAP)
+
+test_pin_map: $(VIEWS_DIR)/vxu_pins.csv
+	python3 tests/test_pin_table.py $< $(PIN_MAP)
+
+check_lef_pins: $(VIEWS_DIR)/vxu.lef
+	python3 scripts/check_floorplan.py --lef $<
+
+test_check_lef_pins: $(VIEWS_DIR)/vxu.lef
+	python3 tests/test_check_floorplan.py --lef $<
+
+handoff: views gds pin_map check_lef_pins
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
+	{ echo "commit $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ' with local changes')"; \
+	    echo "database $$(sha256sum < $(FINAL_DIR)/vxu.odb | cut -d ' ' -f 1) $(FINAL_DIR)/vxu.odb"; \
+	    echo "size_bytes sha256 file"; \
+	    cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
+	        echo "$$(stat -c %s $$file) $$(sha256sum < $$file | cut -d ' ' -f 1) $$file"; done; } > $(HANDOFF_DIR)/MANIFEST.txt
+	cat $(HANDOFF_DIR)/MANIFEST.txt
+
 # Targets that sign-off does not measure
 .PHONY: slvt_share test_slvt_share signoff
 
