@@ -1,57 +1,294 @@
 Neston-VXU integration notes
 ============================
 
-This note is for the chip team that places the ``vxu`` macro. The ports and
-their behaviour are in "Neston-VXU interface", and the floorplan and budgets in
-"Neston-VXU plan".
+``vxu`` is a hard macro of 241.92 x 142.56 um that runs one stage of a
+query's column expressions. The chip places 32 instances in eight rows of
+four. In a row, the column stream and the register ring enter at the west
+edge of the first instance, pass east through every instance by abutment,
+and leave at the east edge of the fourth. The ports' behaviour is specified in
+"Neston-VXU interface", and the floorplan and budgets in "Neston-VXU plan".
 
-Placement in a row
-------------------
+Every measured figure below names the run record that gave it. The records
+"Sign-off of the block at the frozen RTL" and "Sign-off of the chain" were
+made on the signed-off block. The other records were made on earlier builds
+of the block, and their figures were not measured again on the signed-off
+one.
 
-Instances abut west to east, four to a row, in eight rows. Every west pin has
-its east twin at the same offset and on the same layer, so the outputs of one
-instance land on the inputs of its east neighbour without top-level wiring.
-The macro is placed in R0 only, because a mirrored copy would put its west
-pins on the east edge. The height is a whole number of row pairs and of the
-M8 strap pitch, and the width a whole number of the M9 strap pitch, so rows
-and straps continue across an abutted edge.
+Rows
+----
 
-The west end of a row takes the column scanners' stream and the ring loader.
-The east end of a row feeds the next consumer, and its ring output returns to
-the loader or continues to the next row.
+Instances abut west to east with no gap, four to a row, so a row is
+967.68 um long. Every west pin has its east twin at the same offset and on
+the same layer, so the 288 nets between neighbours join where the pins
+touch, with no wire of the chip's own. The macro is placed in R0 only. A copy
+mirrored about the vertical axis would put its west pins on the east edge,
+and one mirrored about the horizontal axis would put its south pins on the
+north edge.
 
-Clocks and resets
------------------
+The height is 33 pitches of the chip's M8 straps (4.32 um) and 264 cell row
+pairs, and the width is 42 pitches of its M9 straps (5.76 um), so cell rows
+and straps continue from one instance into the next. The clock, reset and
+scan pins must be reached from the south, so rows do not abut north to
+south. Each row stands on a strip of the chip's own, a whole number of
+4.32 um tall, which holds the buffers for those pins. The two-instance chain
+of the sign-off uses an 8.64 um strip under the stages and 17.28 um strips
+at the west and east ends for the port buffers, on a die of 518.4 x 151.2 um
+(78,382 um2 in "Sign-off of the chain"). With that strip the row pitch would
+be 151.2 um. No run record fixes the chip's own row pitch.
 
-``clk`` (937.5 ps) and ``ring_clk`` (5 ns) enter at the centre of the south
-edge with ``rst_n``, ``ring_rst_n`` and the scan pins. In ``vxu_chain`` a root
-buffer midway between the two macros' clock pins drives one leaf buffer
-straight below each pin, and after extraction the two macros see ``clk``
-within 1 ps of each other. The chip must deliver
-``clk`` to every instance of a row with the same latency, because the stream
-crosses each abutted edge in one cycle with 465 ps on each side. The macro's
-own insertion delay is at most 350 ps with at most 80 ps of skew. The two
-clocks are asynchronous, and each reset is synchronous to its own clock.
+The column scanners drive the stream into the west end of a row, and the
+ring loader drives its ring. At the east end the stream goes to the next
+consumer, and the ring returns to the loader or goes on to the next row.
 
-Program loading
----------------
+Ports
+-----
 
-The loader sends ring frames (interface document, section Ring). A frame is
-addressed by its hop count, so the first instance of a chain is hop 0. Writes
-to one instance must be 8 ring cycles apart, counted between their last
-words. A loader that interleaves instances can keep the ring busy every
-cycle. After any core reset the loader reads ``RING.core_ready`` and writes
-``STAGE`` and ``CONTROL`` again, because a core reset clears them. The program
-store keeps its contents across resets.
+Offsets are those of the pin centre, from the south edge for west and east
+pins and from the west edge for south pins. "Neston-VXU pin map" lists every
+pin. Each budget counts from the mean clock arrival at the block's
+registers, not from its clock pin ("Neston-VXU plan", section Timing
+budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Offset (um)
+     - Clock
+     - Budget
+   * - ``s_axis_tdata``, ``tuser``, ``tdest``, ``tvalid``, ``tlast`` in,
+       ``s_axis_tready`` out
+     - west
+     - M4, M6
+     - 6.012 to 44.176
+     - ``clk``
+     - 465 ps
+   * - ``m_axis_*``, the same with ``m_axis_tready`` in
+     - east
+     - M4, M6
+     - the same as west
+     - ``clk``
+     - 465 ps
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - west
+     - M4, M6
+     - 38.652 to 46.992
+     - ``ring_clk``
+     - 2.0 ns
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - east
+     - M4, M6
+     - the same as west
+     - ``ring_clk``
+     - 2.0 ns
+   * - ``clk``, ``ring_clk``
+     - south
+     - M5
+     - 121.356, 121.836
+     -
+     -
+   * - ``rst_n``
+     - south
+     - M5
+     - 120.876
+     - ``clk``
+     - 465 ps
+   * - ``ring_rst_n``
+     - south
+     - M5
+     - 122.316
+     - ``ring_clk``
+     - 2.0 ns
+   * - ``scan_en``, ``scan_in[7:0]``
+     - south
+     - M5
+     - 116.172 to 120.396
+     - ``clk``, chain 7 ``ring_clk``
+     - 3.0 ns in shift
+   * - ``scan_out[7:0]``
+     - south
+     - M5
+     - 122.796 to 126.156
+     - ``clk``, chain 7 ``ring_clk``
+     - 3.0 ns in shift
+   * - ``VDD``, ``VSS``
+     - full height
+     - M7
+     - straps, see Power
+     -
+     -
+
+Clocks
+------
+
+``clk`` (937.5 ps) and ``ring_clk`` (5 ns, asynchronous to ``clk``) enter on
+M5 near the centre of the south edge. Inside the block, the ``clk`` tree
+reaches the port registers at a mean of 221 ps at SS with 46.6 ps of skew
+("Sign-off of the block at the frozen RTL"), within the specification's
+350 ps and 80 ps. The timing views are written with this tree propagated, so
+their clock-to-output arcs already hold it.
+
+The stream crosses each abutted edge in one cycle with 465 ps on each side,
+so the chip must bring ``clk`` to the four clock pins of a row with one
+latency. The chain does this with a root buffer midway between the two clock
+pins and one leaf buffer straight below each pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run record
+   * - ``clk`` at the two stages' pins, after extraction
+     - 98.43 and 98.35 ps
+     - "Chain port budgets timed flat"
+   * - ``ring_clk`` at the two stages' pins
+     - 91.63 and 91.28 ps
+     - "Chain port budgets timed flat"
+   * - mean ``clk`` arrival at the stages' registers, from the chain's clock
+       port
+     - 283.8 ps at SS, 210.4 ps at TT, 169.2 ps at FF
+     - "Chain port budgets timed flat"
+
+A timing run of the chip through the views must place the budgets at the
+mean register arrival. Counted from the chip's clock port, every budget loses
+the instances' insertion delay, which is how the chain's sign-off misses its
+port budgets (-161.1 ps of output setup at SS, "Chain port budgets timed
+flat"). Timed flat from the mean arrival, every port of the chain meets its
+budget, with +76.8 ps of setup at SS at ``rst_n`` and +11.2 ps of hold at FF
+at ``scan_in[4]`` ("Sign-off of the chain").
+
+Resets
+------
+
+Both resets are synchronous and active low. The chip drives ``rst_n`` from a
+flop on ``clk`` within the 465 ps budget and ``ring_rst_n`` from a flop on
+``ring_clk`` within 2.0 ns. Each reset clears its own domain only
+("Neston-VXU interface", section Resets). Edge 0 is the first edge at which
+the reset pin is sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - Clears
+     - the sequencer, lanes, skid buffer and egress queue, every slot and
+       pair (empty), ``STAGE``, ``CONTROL``, ``READBACK``, the ``STATUS``
+       bits and the counters
+     - the ring register, the frame parser, ``ring_framing`` and
+       ``overrun``, the ring side of the crossing
+   * - Keeps
+     - the SRAM contents, the program among them, and the ring, which goes
+       on forwarding
+     - the core, which keeps running, and a write whose request had already
+       risen
+   * - Ports in reset
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low from the first edge that
+       samples ``rst_n`` low
+     - ``ring_out_valid`` low
+   * - After reset
+     - ``s_axis_tready`` high from edge 1, so the first beat is taken at
+       edge 2. ``core_ready`` rises within 64 core cycles and 3 ring cycles
+     - nothing is forwarded or parsed until one idle word has been seen at
+       ``ring_in``, so a header sampled at edge 2 is accepted
+
+A column that an upstream core reset cuts arrives too short or too long and
+is dropped at the next instance, which sets ``STATUS.framing``. A ring frame
+that an upstream ring reset cuts arrives with the wrong length and is not
+executed.
+
+Across the abutted edge
+-----------------------
+
+Each of the 288 nets between neighbours runs from an output register through
+a port buffer, sized for the input wire of its twin ("Chain port budgets
+timed flat"), to the touching pins and the neighbour's input wire. On the
+chain, with both clock pins within 1 ps of each other, these nets keep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack
+     - Run record
+   * - setup at SS
+     - +352.6 ps
+     - "Chain port budgets timed flat"
+   * - hold at FF
+     - +84.1 ps
+     - "Chain port budgets timed flat"
+
+These come from the block before the two RTL changes after the freeze
+(run record "RTL freeze"). "Sign-off of the chain" finds every path across
+the abutted edge passing but gives no figure, so the margin of the signed-off
+block is in no record.
+
+The chip must add nothing to these nets: no buffer, wire or gap between
+neighbours. Any lateness of the east neighbour's ``clk`` pin against the west
+neighbour's comes off the hold margin one for one, and the chip has no place
+to add a hold buffer, so the row's clock must hold its pins close together,
+as the chain does.
+
+Loading programs and reading status
+-----------------------------------
+
+The ring runs west to east on ``ring_clk``, one register per instance, so
+each instance delays a word by one ring cycle. A frame is a header and its
+payload on consecutive cycles with ``ring_in_valid`` high, and frames are
+separated by at least one idle word. The header's ``hop`` field (bits 15:11)
+names the target by its distance from the loader. Every instance forwards a
+frame with ``hop`` one lower, and the one that receives 0 executes it, so the
+first instance of a row is hop 0. Since ``hop`` counts modulo 32, one ring
+through all eight rows reaches every instance.
+
+PROG and CONFIG cross into the core through a handshake. The header of the
+next write to the same instance must come at least 5 ring cycles after the
+last word of the previous write, and a write that comes sooner is answered
+with ``resp`` 3 and dropped. A loader that interleaves instances can keep the
+ring busy every cycle. READ and CLEAR never wait. The program can be written
+only while ``CONTROL.run`` is 0, and it stays across resets. After any core
+reset the loader reads ``RING`` until ``core_ready`` is 1 and writes
+``STAGE`` and ``CONTROL`` again.
+
+As an example, the loader makes the third instance of a row stage 2 and reads
+it back. The frames leave the east end of the row after four instances with
+``hop`` 2 - 4 = 30 (modulo 32) and the target's ``resp`` in bits 1:0. We
+worked these words through the reference model in ``model/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Words sent
+     - Words at the east end
+   * - CONFIG ``STAGE`` = 2, hop 2
+     - 0x1100 0x0000 0x0002
+     - 0xF101 0x0000 0x0002
+   * - READ ``STATUS``, hop 2
+     - 0x1200 0x0001 0x0000
+     - 0xF201 0x0001 0x0020
+   * - READ ``RING``, hop 2
+     - 0x1200 0x0000 0x0000
+     - 0xF201 0x0000 0x0001
+
+``STATUS`` reads 0x0020, which is ``STAGE`` 2 in bits 7:4 with the sequencer
+stopped, and ``RING`` reads ``core_ready``. A program word is a PROG frame
+(``cmd`` 0) with the address and then the instruction in four words from bits
+15:0 up. Writing 1 to ``CONTROL`` starts the sequencer.
 
 Power
 -----
 
-The macro's supply pins are M7 straps 0.544 um wide, one of each net every
-5.76 um, with VSS centred 1.12 um and VDD 4.00 um from the west edge. Nothing
-of the macro is drawn on M8 or M9, which belong to the chip's grid. The block
-takes 0.5% of the 2% drop limit per rail, and the chip grid above it the other
-1.5%. The chip must draw over the pins:
+The supply pins are the block's M7 straps, 0.544 um wide over the full
+height, 42 of each net at the 5.76 um pitch, with VSS centred 1.12 um and VDD
+4.00 um from the west edge. These figures are read from the LEF abstract, and
+no run record gives them. Nothing of the macro is drawn on M8 or M9, which
+belong to the chip. The drop analysis of the chain assumed this chip grid
+("Chip grid drop estimate at the chain"):
 
 .. list-table::
    :header-rows: 1
@@ -60,70 +297,197 @@ takes 0.5% of the 2% drop limit per rail, and the chip grid above it the other
      - Direction
      - Width (um)
      - Pitch per net (um)
-     - Vias
+     - Lands on
    * - M8
      - horizontal
      - 1.152
      - 4.32
-     - onto every M7 pin strap that it crosses
+     - every M7 strap of its net that it crosses
    * - M9
-     - vertical, each strap above an M7 pin of its own net
+     - vertical
      - 1.6
      - 5.76
-     - onto M8 at a cut pitch of 0.114 um
+     - M8, each strap right above an M7 strap of its own net
 
-Each rail's bumps must stand on a square grid 34.56 um apart or closer, with
-the other rail's bumps at the centres of the squares, so that no point is more
-than 24.4 um from a bump of each rail. Each 16 um bump feeds every M9 strap of
-its net beneath it. With each macro drawing its estimated 103 mW evenly, this
-grid dropped 1.8 mV (0.26%) at worst in the chain's grid-only run, against its
-1.5% share, where 0.544 um straps with bumps 50 um apart dropped 1.3% (run
-record "Chip grid drop estimate at the chain").
+Each rail's bumps are 16 um pads on a square grid 34.56 um apart, with the
+other rail's bumps at the centres of the squares, so that no point is more
+than 24.4 um from a bump of each rail. A bump feeds every M9 strap of its net
+under it. The sign-off of the chain fed the grid at 225 VDD and 180 VSS
+points, one on each M9 strap under each bump.
+
+The drop limit of 2% per rail is shared as 0.5% in the block, counted from
+its M7 pins, and 1.5% in the chip grid, because the two drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Worst drop
+     - Run record
+   * - block at 86.0 mW
+     - 0.5%
+     - 0.255% of VDD (1.79 mV)
+     - "Sign-off of the block at the frozen RTL"
+   * - chip grid alone, 103 mW per instance spread evenly
+     - 1.5%
+     - 0.26% (1.78 mV on VSS)
+     - "Chip grid drop estimate at the chain"
+   * - chain of two instances fed at the bumps, 172 mW
+     - 1.5%
+     - 0.463% (3.24 mV)
+     - "Sign-off of the chain"
+
+With the block's own share the drop is 0.72% of the supply. Every power
+figure rests on the SRAMs' stated powers (67.9 mW of the block's 86.0 mW at
+TT on the workload), so all are estimates. The chip must keep its own drop,
+from the bumps to the M7 pins, within 1.5% per rail.
 
 Scan
 ----
 
-Eight chains per instance, ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the
-``ring_clk`` flops alone. Chains 0 to 6 hold the ``clk`` flops, balanced within
-one flop. Shift runs both clocks at 100 MHz with ``scan_en`` high. Each scan
-flop passes its inverted output on, so a chain inverts when it holds an odd
-number of flops. Each chain ends on a gate with ``scan_en``, so ``scan_out``
-reads 0 in functional use.
+Each instance has eight chains from ``scan_in[i]`` to ``scan_out[i]``. Shift
+runs both clocks at 100 MHz with ``scan_en`` high. Each scan flop passes its
+inverted output on, and each chain ends on an AND2 with ``scan_en``, so
+``scan_out`` reads 0 in functional use.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
 
-``make views`` writes the views of the routed block into ``build/vxu/views``,
-and ``make gds`` the layout into ``build/vxu/final/vxu.gds``.
+   * - Chains
+     - Clock
+     - Flops per instance
+     - Flops per row of four
+   * - 0 to 6
+     - ``clk``
+     - 1,477 in three chains, 1,476 in four
+     - 5,908 or 5,904
+   * - 7
+     - ``ring_clk``
+     - 237
+     - 948
+
+The lengths come from "Scan chain ends". Across a row, chain ``i`` runs west
+to east as at the chain level. The chip drives the west instance's
+``scan_in[i]``, each ``scan_out[i]`` drives the east neighbour's
+``scan_in[i]``, and the east instance's ``scan_out[i]`` leaves the row. These
+links run on the chip from one south edge to the next, 232 to 239 um, within
+the 3.0 ns shift budget at each pin. A chain of one instance inverts when it
+holds an odd number of flops, so a chain of four instances does not invert.
+
+The timing views are written in the functional mode, where ``scan_en`` holds
+the end gates at 0, so they carry no arc to ``scan_out``. The chain's scan
+outputs and the scan links between its stages are therefore untimed at its
+sign-off ("Sign-off of the chain"). The block times its own shift paths and
+passes, with +8.1 ps of hold at FF ("Sign-off of the block at the frozen
+RTL"). Timed flat, the chain meets every scan budget in shift, with +10.6 ps
+of hold at FF at ``scan_in[0]`` ("Chain port budgets timed flat").
+
+What the views leave out
+------------------------
+
+The timing views are written with one corner loaded each, from the
+functional constraints without their driving cells, with the clock tree
+propagated and the extracted parasitics. They hold no derate. The chip's 5%
+derate applies to their clock-to-output arcs like any cell's, but cannot reach
+the setup and hold checks of the inputs, so those checks already include the
+block's own OCV at that corner. It ranged from 3.6 to 17.4 ps over 298 inputs
+and the three corners ("Views and chain on the first routed block"), and ``vxu_<corner>.ocv.rpt``
+lists it per input for the views handed off. The chip should derate the
+macro's arcs and not its checks.
+
+* The SRAMs have a typical view only, which the views use at every corner.
+  Paths through the SRAMs are therefore estimates, and so is every power
+  figure.
+* The views hold no power. The block drew 86.0 mW at TT on the workload
+  ("Sign-off of the block at the frozen RTL"), an estimate.
+* There is no arc to ``scan_out`` (see Scan).
+* Both SDC files take their port delays at the mean clock arrival from a
+  helper of the sign-off command, which they source. Outside that
+  installation the chip must set the budgets at the mean register arrival
+  itself.
+* The kit gives the SRAMs no layout, so the GDS holds them as empty cells
+  ("First routed layout of the full netlist"). At the chain, DRC found 12,627
+  markers of M4.W.3 at the SRAMs' 96 nm M4 supply bars and 74 of M4.S.2 near
+  the north edge of the east stage, which are not yet traced
+  ("Sign-off of the chain").
+* The M1 and M2 rails on the north and south edges, and their vias, reach up
+  to 23 nm past the outline in the layout, which the LEF does not show ("First
+  routed layout of the full netlist").
+
+Checks on the views
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run record
+   * - Liberty views against flat timing of the chain, 866 items at each of
+       setup at SS and TT and hold at FF
+     - within 7.25 ps against a limit of 10 ps. The views without the OCV
+       addition fail it, 166 items over 10 ps at FF
+     - "Chain port budgets timed flat"
+   * - sign-off of the chain on the LEF, Liberty and GDS of the signed-off
+       block
+     - SIGNOFF FAIL. The misses are the port budgets counted from the chain's
+       clock port, the abutted nets read as unrouted, the untimed scan ports,
+       the chain bench's mutant score, the two M4 DRC rules and a size check
+       without a limit
+     - "Sign-off of the chain"
+   * - routing of the chain over the abstract
+     - the routing check passes and finds no open across the abutted edge
+     - "Sign-off of the chain"
+   * - DRC of a 20 um stripe across the abutted edge
+     - no marker crosses the edge
+     - "Views and chain on the first routed block"
+   * - ``make check_lef_pins``: the pin rules of the floorplan check,
+       supply straps at the M9 pitch, and obstructions over the whole outline
+       on M1 to M7 and on no higher layer
+     - passes on the views of the signed-off block
+     - none yet
+
+Not run: a row of four or more instances (no run builds more than two), the
+comparison of views and flat timing on the signed-off block, any timing of
+the views in the shift mode, clock skew between neighbours beyond the
+chain's 1 ps, DRC of the whole chain (its deck saw 167 of 832 windows), and
+antenna checks, since the kit has no antenna rules.
+
+Hand-off set
+------------
+
+``make handoff`` builds the views and the GDS from the routed database,
+regenerates the pin map document, runs ``make check_lef_pins``, and copies
+the set into ``build/handoff``. Its ``MANIFEST.txt`` gives the commit, the
+sha256 of the routed database, and the size and sha256 of every file. None
+of it is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
+   * - ``vxu.gds``
+     - the layout, with the SRAMs as empty cells
    * - ``vxu.lef``
-     - 241.92 x 142.56 um, signal pins, VDD and VSS pins on M7, obstructions
-       over the whole outline on every layer that the block uses
+     - the outline, signal pins, VDD and VSS on M7, obstructions over the
+       whole outline on M1 to M7
    * - ``vxu_ss.lib``, ``vxu_tt.lib``, ``vxu_ff.lib``
      - timing views at SS (0.63 V, 100 C), TT and FF
+   * - ``vxu_ss.ocv.rpt``, ``vxu_tt.ocv.rpt``, ``vxu_ff.ocv.rpt``
+     - the OCV addition to each input's setup and hold check
    * - ``vxu_ss.spef``, ``vxu_tt.spef``, ``vxu_ff.spef``
-     - parasitics; the kit has one set of extraction rules, so the three agree
+     - parasitics. The kit has one set of extraction rules, so the three
+       differ only in rounding
    * - ``vxu.v``
-     - routed netlist without taps and fill
+     - the routed netlist without taps and fill
    * - ``vxu_func.sdc``, ``vxu_shift.sdc``
      - the block's constraints by mode
    * - ``vxu_pins.csv``
-     - pin map: pin, direction, layer, edge, offset of the pin centre in um
-
-Each timing view is written with one corner loaded, from the functional
-constraints without their driving cells, with the block's clock tree
-propagated and its extracted parasitics. The views hold no derate. The chip's
-5% derate applies to their clock-to-output arcs like any cell, but cannot
-reach the setup and hold constraints of the inputs. These constraints
-therefore already include the block's own OCV at that corner, 4 to 17 ps,
-listed per input in ``vxu_<corner>.ocv.rpt``. The chip should derate the
-macro's arcs and not its checks.
-
-In the pin map, a west or east pin's offset counts from the south edge, and a
-south pin's from the west edge. Every west pin has its east twin at the same
-offset on the same layer.
+     - pin, direction, layer, edge and offset of the pin centre in um
+   * - ``pin_map.rst``
+     - the same map as one table per edge ("Neston-VXU pin map"), with the
+       bits of a bus folded into rows of even pitch. ``make pin_map``
+       regenerates it, and ``make check_pin_map`` fails when the committed
+       copy differs from the views
