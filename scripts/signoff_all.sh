@@ -33,6 +33,10 @@ step signoff_vxu_chain signoff run signoff/vxu_chain.toml
 # Targets that the sign-off command does not measure
 step floorplan_targets make check_floorplan
 step floorplan_check_fails make test_check_floorplan
+step lef_pins make check_lef_pins
+step lef_pins_fails make test_check_lef_pins
+step pin_map make check_pin_map
+step pin_map_fails make test_pin_map
 step clock_insertion_skew make clock_check
 step sram_pads make check_sram_pads
 step sram_pads_fails make test_check_sram_pads
