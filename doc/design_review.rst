@@ -1,12 +1,12 @@
 Neston-VXU design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who were given only the requirements and the plan. They worked concrete
-cases through it and reported only faults that they could show. A second
-review of the plan added S1 to S4. Every row below was fixed in the plan or
-the interface document before the RTL that it concerns was written. The last
-column names the test or run that shows the fix.
+The plan was reviewed before design work, from the requirements and the plan
+alone. The review worked concrete cases through it and reported only faults
+that it could show, and a second review added S1 to S4. Every row of the
+first table was fixed in the plan or the interface document before the RTL
+that it concerns was written. The last column names the test or run that
+shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,46 @@ column names the test or run that shows the fix.
      - Bench run ``test=core_reset``: short core resets during status reads
        and during a PROG write, every answer consistent and no write applied
        twice.
+
+Closure of the two levels
+-------------------------
+
+Sign-off of the block and of the two-instance chain found the faults below
+after the RTL froze. Each changed the flow or its checks, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - On the four mirrored SRAMs the last M5 strap of the SRAM grid fell on
+       the ends of the M4 supply bars, beside the signal pins, and its via
+       pad stood 24 nm from the router's wire into the next pin (M4.S.2, 74
+       markers at the chain).
+     - medium
+     - Each SRAM orientation has a grid of its own, and a mirrored SRAM
+       gets the strap pattern mirrored, 0.66 um from the pin edge.
+     - Run records "Block DRC over six window draws" and "M4 pads at the
+       chain's SRAMs".
+   * - C2
+     - The grid's via pads on the SRAMs' M4 supply bars stand alone in the
+       GDS, since the SRAMs have no layout, and read as 96 nm wide M4 where
+       the SRAMs are not drawn.
+     - low
+     - None in the layout. ``make check_sram_pads`` shows that every M4
+       shape inside an SRAM lies on one of its pins.
+     - Run record "M4 pads at the chain's SRAMs".
+   * - C3
+     - The timing views were written with ``scan_en`` held at 0, so they
+       had no arc to ``scan_out``, and the chain's scan outputs and scan
+       links were untimed.
+     - medium
+     - The views are written with ``scan_en`` free, and flat timing of the
+       chain is compared in both modes, with the scan ports and links in
+       ``shift``.
+     - Run record "Scan ports of the chain", ``make flat_timing``.
