@@ -27,8 +27,10 @@ step block_layout make route gds views
 step chain_layout make chain
 
 # Sign-off, one whole run at a time, the block first
-step signoff_vxu signoff run signoff/vxu.toml
-step signoff_vxu_chain signoff run signoff/vxu_chain.toml
+# SIGNOFF_ARGS passes options such as --record or --release to both runs.
+read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
+step signoff_vxu signoff run signoff/vxu.toml "${signoff_args[@]}"
+step signoff_vxu_chain signoff run signoff/vxu_chain.toml "${signoff_args[@]}"
 
 # Targets that the sign-off command does not measure
 step floorplan_targets make check_floorplan
