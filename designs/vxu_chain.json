@@ -64,7 +64,12 @@
       "+test=conflicts",
       "+test=bitmap",
       "+test=framing",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=ops +stage=1",
+      "+test=conflicts +stage=1",
+      "+test=bitmap +stage=1",
+      "+test=framing +stage=1",
+      "+test=core_reset +stage=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -86,6 +86,11 @@ module vxu_harness (
   int unsigned seed = 1;
   int errors = 0;
 
+  // The stage that takes a phase's first program, its configuration and the
+  // register checks; a chain stage ahead of it stays stopped and passes every
+  // column through
+  int compute_stage = 0;
+
   // Clocks
   real ring_stretch_ns = 0.0;
 
@@ -676,19 +681,20 @@ module vxu_harness (
     if (meta[META_CHECK] > 3)
       fail({"unreadable meta file for phase ", name});
     if (meta[META_PROGRAM_WORDS] > 0)
-      load_program(0, {base, ".prog.hex"}, int'(meta[META_PROGRAM_WORDS]), program0);
-    if (stages > 1 && meta[META_PROGRAM1_WORDS] > 0)
-      load_program(1, {base, ".prog1.hex"}, int'(meta[META_PROGRAM1_WORDS]), program1);
+      load_program(compute_stage, {base, ".prog.hex"}, int'(meta[META_PROGRAM_WORDS]), program0);
+    if (stages > compute_stage + 1 && meta[META_PROGRAM1_WORDS] > 0)
+      load_program(compute_stage + 1, {base, ".prog1.hex"}, int'(meta[META_PROGRAM1_WORDS]),
+                   program1);
     if (meta[META_STAGE][8])
-      ring_config(0, REG_STAGE, 16'(meta[META_STAGE][3:0]));
-    if (stages > 1 && meta[META_STAGE1][8])
-      ring_config(1, REG_STAGE, 16'(meta[META_STAGE1][3:0]));
+      ring_config(compute_stage, REG_STAGE, 16'(meta[META_STAGE][3:0]));
+    if (stages > compute_stage + 1 && meta[META_STAGE1][8])
+      ring_config(compute_stage + 1, REG_STAGE, 16'(meta[META_STAGE1][3:0]));
     if (meta[META_READBACK][8])
-      ring_config(0, REG_READBACK, 16'(meta[META_READBACK][6:0]));
+      ring_config(compute_stage, REG_READBACK, 16'(meta[META_READBACK][6:0]));
     if (meta[META_CONTROL][8])
-      ring_config(0, REG_CONTROL, 16'(meta[META_CONTROL][1:0]));
-    if (stages > 1 && meta[META_CONTROL1][8])
-      ring_config(1, REG_CONTROL, 16'(meta[META_CONTROL1][1:0]));
+      ring_config(compute_stage, REG_CONTROL, 16'(meta[META_CONTROL][1:0]));
+    if (stages > compute_stage + 1 && meta[META_CONTROL1][8])
+      ring_config(compute_stage + 1, REG_CONTROL, 16'(meta[META_CONTROL1][1:0]));
     ring_settle();
   endtask
 
@@ -746,33 +752,56 @@ module vxu_harness (
     check_masked(what, value, expected);
   endtask
 
+  // The beat that must wait is found at the west port. Stopped stages ahead of
+  // the computing one still take the beats that their registers hold, which the
+  // interface leaves open, so up to 8 beats per such stage are let in first.
+  task automatic check_order();
+    longint later;
+    longint earlier;
+    longint distance;
+    longint held;
+    bit waited;
+    later = longint'(meta[META_LATER_BEAT]);
+    earlier = longint'(meta[META_EARLIER_BEAT]);
+    held = 8 * compute_stage;
+    if (source_accepted.size() <= later + held + 1) begin
+      fail({phase_name, ": ordered beat never accepted"});
+      return;
+    end
+    waited = 1'b0;
+    for (longint i = later; i <= later + held; i++)
+      if (source_accepted[i] - source_accepted[earlier] >= longint'(meta[META_MIN_DISTANCE]))
+        waited = 1'b1;
+    distance = source_accepted[later + held] - source_accepted[earlier];
+    if (!waited)
+      fail($sformatf("%s: beat %0d accepted %0d cycles after beat %0d (the beat after it %0d), at least %0d expected",
+                     phase_name, later + held, distance, earlier,
+                     source_accepted[later + held + 1] - source_accepted[earlier],
+                     meta[META_MIN_DISTANCE]));
+  endtask
+
   task automatic do_phase_check();
     if (meta[META_CHECK][1]) begin
-      check_settled(0, REG_STATUS, {phase_name, " STATUS"}, meta[META_STATUS][31:0]);
-      check_settled(0, REG_SEGMENTS, {phase_name, " SEGMENTS"}, meta[META_SEGMENTS][31:0]);
-      if (stages > 1) begin
-        check_settled(1, REG_STATUS, {phase_name, " STATUS of stage 1"},
+      check_settled(compute_stage, REG_STATUS, {phase_name, " STATUS"},
+                    meta[META_STATUS][31:0]);
+      check_settled(compute_stage, REG_SEGMENTS, {phase_name, " SEGMENTS"},
+                    meta[META_SEGMENTS][31:0]);
+      if (stages > compute_stage + 1) begin
+        check_settled(compute_stage + 1, REG_STATUS, {phase_name, " STATUS of the next stage"},
                       meta[META_STATUS1][31:0]);
-        check_settled(1, REG_SEGMENTS, {phase_name, " SEGMENTS of stage 1"},
-                      meta[META_SEGMENTS1][31:0]);
+        check_settled(compute_stage + 1, REG_SEGMENTS,
+                      {phase_name, " SEGMENTS of the next stage"}, meta[META_SEGMENTS1][31:0]);
       end
+
+      // A stopped stage that only passes columns keeps a clear STATUS
+      for (int target = 0; target < compute_stage; target++)
+        check_settled(target, REG_STATUS, {phase_name, " STATUS of a passing stage"},
+                      32'hFFFF_0000);
     end
-    check_ring_bits(0);
-    if (stages > 1)
-      check_ring_bits(1);
-    if (meta[META_LATER_BEAT] != NONE) begin
-      if (source_accepted.size() <= meta[META_LATER_BEAT])
-        fail({phase_name, ": ordered beat never accepted"});
-      else if (source_accepted[meta[META_LATER_BEAT]] - source_accepted[meta[META_EARLIER_BEAT]]
-               < longint'(meta[META_MIN_DISTANCE]))
-        fail($sformatf("%s: beat %0d accepted %0d cycles after beat %0d (the beat after it %0d), at least %0d expected",
-                       phase_name, meta[META_LATER_BEAT],
-                       source_accepted[meta[META_LATER_BEAT]]
-                       - source_accepted[meta[META_EARLIER_BEAT]],
-                       meta[META_EARLIER_BEAT],
-                       source_accepted[meta[META_LATER_BEAT] + 1]
-                       - source_accepted[meta[META_EARLIER_BEAT]], meta[META_MIN_DISTANCE]));
-    end
+    for (int target = 0; target < stages; target++)
+      check_ring_bits(target);
+    if (meta[META_LATER_BEAT] != NONE)
+      check_order();
     $display("phase %s: %0d beats in, %0d columns out, %0d cycles", phase_name,
              source_accepted.size(), matched_queue.size(), cycle - phase_start_cycle);
   endtask
@@ -843,7 +872,7 @@ module vxu_harness (
 
   task automatic read_cycles(output int step_cycles, output int write_delay);
     logic [15:0] value;
-    read_register(0, REG_CYCLES, value);
+    read_register(compute_stage, REG_CYCLES, value);
     step_cycles = int'(value[7:0]) + 1;
     write_delay = int'(value[11:8]);
   endtask
@@ -1125,7 +1154,7 @@ module vxu_harness (
     for (int i = 0; i < 128; i++)
       stream_program[i] = program0[i];
     kept = 64'h0123_4567_89ab_cdef;
-    ring_prog(0, 120, kept);
+    ring_prog(compute_stage, 120, kept);
     ring_settle();
     scoreboard_on = 1'b0;
     reset_length = 60;
@@ -1169,14 +1198,14 @@ module vxu_harness (
     reset_remaining = 600;
     source_queue.delete();
     repeat (12) @(posedge ring_clk);
-    ring_read(0, REG_RING, value, resp);
+    ring_read(compute_stage, REG_RING, value, resp);
     if (value[0] !== 1'b0)
       fail("core_ready reads 1 while the core is in reset");
-    ring_read(0, REG_STATUS, value, resp);
+    ring_read(compute_stage, REG_STATUS, value, resp);
     if (resp !== 2'd2 || value !== 16'h0000)
       fail($sformatf("READ STATUS during the core reset gives %h with resp %0d", value, resp));
-    ring_prog(0, 120, 64'hdead_beef_dead_beef, 2);
-    ring_config(0, REG_STAGE, 16'h000c, 2);
+    ring_prog(compute_stage, 120, 64'hdead_beef_dead_beef, 2);
+    ring_config(compute_stage, REG_STAGE, 16'h000c, 2);
     ring_drain();
 
     // The first beat after the reset is offered for exactly edge 2
@@ -1189,7 +1218,7 @@ module vxu_harness (
     ready_limit = edge0 + 64;
     wait (cycle >= ready_limit);
     repeat (3) @(posedge ring_clk);
-    read_register(0, REG_RING, value);
+    read_register(compute_stage, REG_RING, value);
     if (value[0] !== 1'b1)
       fail("core_ready still 0 at 64 core cycles plus 3 ring cycles after the core reset");
     if (source_accepted.size() == 0 || source_accepted[0] != edge0 + 2)
@@ -1259,7 +1288,7 @@ module vxu_harness (
 
   task automatic check_program_word(input int address, input logic [63:0] expected);
     logic [63:0] word;
-    read_program_word(0, address, word);
+    read_program_word(compute_stage, address, word);
     if (word !== expected)
       fail($sformatf("program word %0d reads %h, expected %h", address, word, expected));
   endtask
@@ -1277,7 +1306,7 @@ module vxu_harness (
 
   task automatic check_status_cleared();
     logic [15:0] value;
-    read_register(0, REG_STATUS, value);
+    read_register(compute_stage, REG_STATUS, value);
     if (value !== 16'h0000)
       fail($sformatf("STATUS after the core reset reads %h, expected 0", value));
   endtask
@@ -1293,18 +1322,18 @@ module vxu_harness (
     registers[1] = REG_SEGMENTS;
     registers[2] = REG_PROGRAM0;
     for (int pulse = 0; pulse < 6; pulse++) begin
-      ring_config(0, REG_STAGE, 16'(3));
-      ring_config(0, REG_CONTROL, 16'h0001);
-      ring_config(0, REG_READBACK, 16'(5));
+      ring_config(compute_stage, REG_STAGE, 16'(3));
+      ring_config(compute_stage, REG_CONTROL, 16'h0001);
+      ring_config(compute_stage, REG_READBACK, 16'(5));
       ring_settle();
       repeat (24) @(posedge ring_clk);
       for (int r = 0; r < 3; r++)
-        read_register(0, registers[r], previous[r]);
+        read_register(compute_stage, registers[r], previous[r]);
       bad = 0;
       fork
         begin
           for (int read = 0; read < 12; read++) begin
-            ring_read(0, registers[read % 3], value, resp);
+            ring_read(compute_stage, registers[read % 3], value, resp);
             if (resp === 2'd2) begin
               if (value !== 16'h0000)
                 bad++;
@@ -1342,12 +1371,12 @@ module vxu_harness (
       old_word = {32'h0bad_0000 | 32'(pulse), 32'h1111_2222};
       new_word = {32'h600d_0000 | 32'(pulse), 32'h3333_4444};
       final_word = {32'hf1a1_0000 | 32'(pulse), 32'h5555_6666};
-      ring_prog(0, 60, old_word);
+      ring_prog(compute_stage, 60, old_word);
       check_program_word(60, old_word);
       for (int i = 0; i < 4; i++)
         words[i] = new_word[16 * i +: 16];
       fork
-        ring_write(0, PROG, 16'(60), words, 4, 0);
+        ring_write(compute_stage, PROG, 16'(60), words, 4, 0);
         begin
           wait (ring_queue.size() > 0);
           wait (ring_queue.size() <= 2);
@@ -1357,15 +1386,15 @@ module vxu_harness (
         end
       join
       wait_cycles(200);
-      read_program_word(0, 60, word);
+      read_program_word(compute_stage, 60, word);
       if (word !== old_word && word !== new_word)
         fail($sformatf("program word torn by a core reset: %h (old %h, new %h)", word, old_word,
                        new_word));
-      ring_prog(0, 60, final_word);
+      ring_prog(compute_stage, 60, final_word);
       repeat (40) @(posedge ring_clk);
       check_program_word(60, final_word);
     end
-    read_register(0, REG_RING, value);
+    read_register(compute_stage, REG_RING, value);
   endtask
 
   // A ring reset alone while the core works on
@@ -1435,12 +1464,16 @@ module vxu_harness (
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stage=%d", compute_stage));
+    if (compute_stage >= stages)
+      fail($sformatf("no stage %0d in a bench of %0d stages", compute_stage, stages));
     void'($value$plusargs("errors_shown=%d", errors_shown));
     void'($value$plusargs("drain_cycles=%d", drain_cycles));
     if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns)) begin
       ring_phase_ns = 0.0;
       for (int i = 0; i < test_name.len(); i++)
         ring_phase_ns += 0.113 * test_name[i];
+      ring_phase_ns += 1.7 * compute_stage;
       while (ring_phase_ns >= 5.0)
         ring_phase_ns -= 5.0;
     end

@@ -15,18 +15,28 @@ period=0.9375
 mkdir -p "$logs"
 
 runs=(
-  vxu_tb:workload
-  vxu_tb:conflicts
-  vxu_tb:ops
-  vxu_tb:backpressure
-  vxu_tb:bitmap
-  vxu_tb:framing
-  vxu_tb:ring
-  vxu_tb:core_reset
-  vxu_tb:ring_reset
-  vxu_chain_tb:workload
-  vxu_chain_tb:backpressure
-  vxu_lanes2_tb:lanes2
+  "vxu_tb +test=workload"
+  "vxu_tb +test=conflicts"
+  "vxu_tb +test=ops"
+  "vxu_tb +test=backpressure"
+  "vxu_tb +test=bitmap"
+  "vxu_tb +test=framing"
+  "vxu_tb +test=ring"
+  "vxu_tb +test=core_reset"
+  "vxu_tb +test=ring_reset"
+  "vxu_chain_tb +test=workload"
+  "vxu_chain_tb +test=backpressure"
+  "vxu_chain_tb +test=ops"
+  "vxu_chain_tb +test=conflicts"
+  "vxu_chain_tb +test=bitmap"
+  "vxu_chain_tb +test=framing"
+  "vxu_chain_tb +test=core_reset"
+  "vxu_chain_tb +test=ops +stage=1"
+  "vxu_chain_tb +test=conflicts +stage=1"
+  "vxu_chain_tb +test=bitmap +stage=1"
+  "vxu_chain_tb +test=framing +stage=1"
+  "vxu_chain_tb +test=core_reset +stage=1"
+  "vxu_lanes2_tb +test=lanes2"
 )
 
 if ! python3 model/make_cases.py > "$logs/cases.log" 2>&1; then
@@ -50,14 +60,14 @@ fi
 passed=0
 failed=0
 for run in "${runs[@]}"; do
-  top=${run%%:*}
-  test=${run#*:}
-  log=$logs/$top.$test.log
+  read -r top plusargs <<< "$run"
+  name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
+  log=$logs/$top.$name.log
   start=$(date +%s.%N)
   if [ $use_simulator -eq 0 ]; then
-    "$build/obj_$top/$top" "+test=$test" "+period_ns=$period" > "$log" 2>&1
+    "$build/obj_$top/$top" $plusargs "+period_ns=$period" > "$log" 2>&1
   else
-    tools/run_sim.sh "$top" "+test=$test" "+period_ns=$period" > "$log" 2>&1
+    tools/run_sim.sh "$top" $plusargs "+period_ns=$period" > "$log" 2>&1
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
@@ -72,7 +82,7 @@ for run in "${runs[@]}"; do
     status=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-4s  %-14s test=%-13s %6.2f s  %s\n' "$status" "$top" "$test" "$seconds" "$figures"
+  printf '%-4s  %-14s %-24s %6.2f s  %s\n' "$status" "$top" "$name" "$seconds" "$figures"
 done
 
 echo "$passed passed, $failed failed"
