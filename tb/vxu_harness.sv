@@ -1225,6 +1225,7 @@ module vxu_harness (
       fail("the beat offered for edge 2 after the core reset was not taken there");
     phase_wait();
     phase_check();
+    check_readback_cleared(stream_program[0]);
     check_program_word(120, kept);
     check_status_cleared();
     run_phase("cr_after");
@@ -1301,6 +1302,18 @@ module vxu_harness (
     for (int i = 0; i < 4; i++) begin
       read_register(target, REG_PROGRAM0 + i, value);
       word[16 * i +: 16] = value;
+    end
+  endtask
+
+  // The reset clears READBACK, so until the next READBACK write PROGRAM0 to
+  // PROGRAM3 hold program word 0 or read 0
+  task automatic check_readback_cleared(input logic [63:0] first_word);
+    logic [15:0] value;
+    for (int i = 0; i < 4; i++) begin
+      read_register(compute_stage, REG_PROGRAM0 + i, value);
+      if (value !== 16'h0000 && value !== first_word[16 * i +: 16])
+        fail($sformatf("PROGRAM%0d after the core reset reads %h, expected 0 or %h", i, value,
+                       first_word[16 * i +: 16]));
     end
   endtask
 
