@@ -530,6 +530,25 @@ def conflicts(cases):
     phase("cf_compare_free", program=compare_free, control=1,
           inputs=segments(source, 3, (1, 0)))
 
+    # Sources in pair 2, as A, as B and as both, while ingress fills slot 9
+    # and egress reads slot 10, so that the step, ingress and egress all want
+    # pair 2 in the same cycles
+    third_pair = [
+        step(MUL, 4, 8, 0),
+        send(10, NEXT | 10),
+        step(SUB, 5, 0, 9),
+        step(MIN, 6, 9, 8),
+        send(4, NEXT | 4),
+        send(5, NEXT | 5),
+        send(6, NEXT | 6),
+        free(8),
+        free(9),
+        free(0),
+        ENDWORD,
+    ]
+    phase("cf_third_pair", program=third_pair, control=1,
+          inputs=segments(source, 3, (10, 8, 0, 9), like=False))
+
 
 def overflow_columns(source, valid_rows, op):
     """Columns for slots 0 and 4 that overflow in every ninth row, NULL in all
@@ -834,6 +853,24 @@ def bitmap(cases):
     reuse = [step(ADD, 8, 0, 4), send(8, NEXT | 8, release=0), step(SUB, 8, 0, 4),
              send(8, NEXT | 9), free(0), free(4), ENDWORD]
     phase("bm_slot_reuse", program=reuse, control=1, inputs=segments(source, 3, (0, 4)))
+
+    # A compare's pair written again right after its SENDB starts
+    reuse = [step(GT, 4, 0, 4), sendb(4, NEXT | 12, release=0), step(LT, 4, 0, 4),
+             sendb(4, NEXT | 13), free(0), free(4), ENDWORD]
+    phase("bm_compare_reuse", program=reuse, control=1, inputs=segments(source, 3, (0, 4)))
+
+    # A Kleene step whose reads meet the result write of the compare ahead of
+    # it. Its last source arrives while the compare issues, and the random
+    # gaps of the run move its start across that write.
+    meet = [step(GT, 4, 0, 4), step(AND, 6, 0, 1), sendb(4, NEXT | 12), sendb(6, NEXT | 13),
+            free(0), free(4), freeb(0), freeb(1), ENDWORD]
+    inputs = []
+    for index in range(12):
+        inputs += source.boolean(slot_dest(12))
+        inputs += source.column(slot_dest(0))
+        inputs += source.column(slot_dest(4), like_last=True)
+        inputs += source.boolean(slot_dest(13))
+    phase("bm_meet", program=meet, control=1, inputs=inputs)
 
 
 def framing(cases):

@@ -1025,6 +1025,7 @@ module vxu_harness (
     run_phase("cf_early_free_b");
     run_phase("cf_send_source");
     run_phase("cf_compare_free");
+    run_phase("cf_third_pair");
   endtask
 
   task automatic test_ops();
@@ -1112,6 +1113,10 @@ module vxu_harness (
     sink_ready_percent = 100;
     run_phase("bm_reuse");
     run_phase("bm_slot_reuse");
+    run_phase("bm_compare_reuse");
+    source_gap_percent = 10;
+    run_phase("bm_meet");
+    source_gap_percent = 0;
   endtask
 
   task automatic test_framing();
