@@ -1189,6 +1189,22 @@ def chain(cases):
           control1=1, inputs=r3_segments(source, 3))
     phase("chb_random", inputs=r3_segments(source, 6))
 
+    # Both stages computing, stage 1 on stage 0's results and on columns of
+    # its own that pass stage 0
+    stage0 = [step(ADD, 8, 0, 4), step(SUB, 9, 0, 4), step(GT, 4, 0, 4), send(8, 0x10),
+              send(9, 0x14), sendb(4, 0x1C), free(0), free(4), ENDWORD]
+    stage1 = [step(MUL, 8, 0, 4), step(MAX, 9, 0, 5), step(LE, 2, 4, 5), step(NOT, 1, 0),
+              step(OR, 3, 1, 2), send(8, 0x28), send(9, 0x29), sendb(3, 0x2C),
+              free(0), free(4), free(5), freeb(0), freeb(1), freeb(2), ENDWORD]
+    inputs = []
+    for index in range(4):
+        inputs += source.column(0x00)
+        inputs += source.column(0x04, like_last=True)
+        inputs += source.column(0x15)
+        if index % 2:
+            inputs += source.passing()
+    phase("chb_both", program=stage0, control=1, program1=stage1, control1=1, inputs=inputs)
+
 
 def r3_segments(source, count):
     inputs = []

@@ -1452,6 +1452,7 @@ module vxu_harness (
     sink_ready_percent = 55;
     run_phase("chb_r3");
     run_phase("chb_random");
+    run_phase("chb_both");
   endtask
 
   task automatic test_lanes2();
