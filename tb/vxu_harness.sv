@@ -87,8 +87,8 @@ module vxu_harness (
   int errors = 0;
 
   // The stage that takes a phase's first program, its configuration and the
-  // register checks; a chain stage ahead of it stays stopped and passes every
-  // column through
+  // register checks. Chain stages ahead of it stay stopped and pass every
+  // column through.
   int compute_stage = 0;
 
   // Clocks
