@@ -211,3 +211,12 @@ after the RTL froze. Each changed the flow or its checks, not the RTL.
        chain is compared in both modes, with the scan ports and links in
        ``shift``.
      - Run record "Scan ports of the chain", ``make flat_timing``.
+   * - C4
+     - The chain's bench computed in stage 1 only in its workload, so
+       mutants of stage 1's lanes, scheduler, bitmap and framing survived
+       (60% of 30 mutants caught, against at least 85%).
+     - medium
+     - Every operation, conflict, bitmap, framing and core reset run also
+       runs with stage 1 computing and stage 0 passing its columns through,
+       and the backpressure run computes in both stages at once.
+     - Run record "Chain bench computing in both stages", 90% of 30.
