@@ -154,3 +154,39 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0 edges short of tracks
      - 0
      - 18,229
+   * - `block_drc_draws <block_drc_draws.rst>`_, mirrored SRAM straps, five DRC draws
+     - f136350
+     - routed and ECO, partial sign-off (timing, placement, DRC)
+     - +50.8 (SS, sign-off)
+     - 0
+     - +11.7 (FF, sign-off)
+     - 0 edges short of tracks
+     - 0 judged in 5 draws (178 of 375 windows)
+     - 18,391
+   * - `chain_scan_ports <chain_scan_ports.rst>`_, views with the scan arcs, ``vxu_chain``
+     - 21195f0
+     - chain to GDS, flat timing in both modes, partial sign-off of the chain
+     - +70.7 (SS, flat port budgets)
+     - 0 (flat)
+     - +12.1 (FF, flat port budgets)
+     - not reported
+     - not run
+     - 78,382 (die)
+   * - `chain_sram_pads <chain_sram_pads.rst>`_, M4 markers of the chain
+     - 8533db6
+     - DRC of the chain, stopped after 90 of 167 windows
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - M4.W.3 only (4,868 in the marker files)
+     - 78,382 (die)
+   * - `chain_mutants <chain_mutants.rst>`_, chain bench computing in both stages
+     - 779274b
+     - bench, coverage and mutants of both levels
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
