@@ -8,11 +8,10 @@ edge of the first instance, pass east through every instance by abutment,
 and leave at the east edge of the fourth. The ports' behaviour is specified in
 "Neston-VXU interface", and the floorplan and budgets in "Neston-VXU plan".
 
-Every measured figure below names the run record that gave it. The records
-"Sign-off of the block at the frozen RTL" and "Sign-off of the chain" were
-made on the signed-off block. The other records were made on earlier builds
-of the block, and their figures were not measured again on the signed-off
-one.
+Every measured figure below names the run record that gave it. The record
+"Release 1.0" was made on the released block and chain. The other records
+were made on earlier builds of the block, and their figures were not
+measured again on the released one.
 
 Rows
 ----
@@ -125,9 +124,10 @@ Clocks
 
 ``clk`` (937.5 ps) and ``ring_clk`` (5 ns, asynchronous to ``clk``) enter on
 M5 near the centre of the south edge. Inside the block, the ``clk`` tree
-reaches the port registers at a mean of 221 ps at SS with 46.6 ps of skew
-("Sign-off of the block at the frozen RTL"), within the specification's
-350 ps and 80 ps. The timing views are written with this tree propagated, so
+reaches the registers at a mean of 218 ps at SS in the functional mode and
+235 ps in shift, with 50.9 ps of skew ("Release 1.0"). At every register and
+SRAM clock pin the insertion is at most 278.3 ps and the skew 58.9 ps,
+within the specification's 350 ps and 80 ps. The timing views are written with this tree propagated, so
 their clock-to-output arcs already hold it.
 
 The stream crosses each abutted edge in one cycle with 465 ps on each side,
@@ -141,24 +141,17 @@ pins and one leaf buffer straight below each pin:
    * - Figure
      - Value
      - Run record
-   * - ``clk`` at the two stages' pins, after extraction
-     - 98.43 and 98.35 ps
-     - "Chain port budgets timed flat"
-   * - ``ring_clk`` at the two stages' pins
-     - 91.63 and 91.28 ps
-     - "Chain port budgets timed flat"
    * - mean ``clk`` arrival at the stages' registers, from the chain's clock
        port
-     - 283.8 ps at SS, 210.4 ps at TT, 169.2 ps at FF
-     - "Chain port budgets timed flat"
+     - 292.6 ps at SS, 216.5 ps at TT, 174.2 ps at FF (functional mode)
+     - "Release 1.0"
 
 A timing run of the chip through the views must place the budgets at the
 mean register arrival. Counted from the chip's clock port, every budget loses
 the instances' insertion delay, which is how the chain's sign-off misses its
-port budgets (-161.1 ps of output setup at SS, "Chain port budgets timed
-flat"). Timed flat from the mean arrival, every port of the chain meets its
-budget, with +76.8 ps of setup at SS at ``rst_n`` and +11.2 ps of hold at FF
-at ``scan_in[4]`` ("Sign-off of the chain").
+port budgets (-188.8 ps of output setup at SS, "Release 1.0"). Timed flat
+from the mean arrival, every port of the chain meets its budget, with
++70.7 ps of setup at SS and +12.1 ps of hold at FF ("Release 1.0").
 
 Resets
 ------
@@ -206,8 +199,9 @@ Across the abutted edge
 
 Each of the 288 nets between neighbours runs from an output register through
 a port buffer, sized for the input wire of its twin ("Chain port budgets
-timed flat"), to the touching pins and the neighbour's input wire. On the
-chain, with both clock pins within 1 ps of each other, these nets keep:
+timed flat"), to the touching pins and the neighbour's input wire. On the chain, where one
+root buffer feeds a leaf buffer under each stage's clock pin, these nets
+keep:
 
 .. list-table::
    :header-rows: 1
@@ -216,16 +210,11 @@ chain, with both clock pins within 1 ps of each other, these nets keep:
      - Worst slack
      - Run record
    * - setup at SS
-     - +352.6 ps
-     - "Chain port budgets timed flat"
+     - +324.2 ps
+     - "Release 1.0"
    * - hold at FF
-     - +84.1 ps
-     - "Chain port budgets timed flat"
-
-These come from the block before the two RTL changes after the freeze
-(run record "RTL freeze"). "Sign-off of the chain" finds every path across
-the abutted edge passing but gives no figure, so the margin of the signed-off
-block is in no record.
+     - +84.0 ps
+     - "Release 1.0"
 
 The chip must add nothing to these nets: no buffer, wire or gap between
 neighbours. Any lateness of the east neighbour's ``clk`` pin against the west
@@ -325,22 +314,23 @@ its M7 pins, and 1.5% in the chip grid, because the two drops add:
      - Share
      - Worst drop
      - Run record
-   * - block at 86.0 mW
+   * - block at 86.4 mW
      - 0.5%
-     - 0.255% of VDD (1.79 mV)
-     - "Sign-off of the block at the frozen RTL"
+     - 0.250% of VDD (1.75 mV)
+     - "Release 1.0"
    * - chip grid alone, 103 mW per instance spread evenly
      - 1.5%
      - 0.26% (1.78 mV on VSS)
      - "Chip grid drop estimate at the chain"
-   * - chain of two instances fed at the bumps, 172 mW
+   * - chain of two instances fed at the bumps, 172.9 mW
      - 1.5%
-     - 0.463% (3.24 mV)
-     - "Sign-off of the chain"
+     - 0.490% (3.43 mV)
+     - "Release 1.0"
 
-With the block's own share the drop is 0.72% of the supply. Every power
-figure rests on the SRAMs' stated powers (67.9 mW of the block's 86.0 mW at
-TT on the workload), so all are estimates. The chip must keep its own drop,
+With the block's own share the drop is 0.74% of the supply (``make
+ir_share``, "Release 1.0"). Every power figure rests on the SRAMs' stated
+powers (67.9 mW of the block's 86.4 mW at TT on the workload), so all are
+estimates. The chip must keep its own drop,
 from the bumps to the M7 pins, within 1.5% per rail.
 
 Scan
@@ -375,19 +365,20 @@ links run on the chip from one south edge to the next, 232 to 239 um, within
 the 3.0 ns shift budget at each pin. A chain of one instance inverts when it
 holds an odd number of flops, so a chain of four instances does not invert.
 
-The timing views are written in the functional mode, where ``scan_en`` holds
-the end gates at 0, so they carry no arc to ``scan_out``. The chain's scan
-outputs and the scan links between its stages are therefore untimed at its
-sign-off ("Sign-off of the chain"). The block times its own shift paths and
-passes, with +8.1 ps of hold at FF ("Sign-off of the block at the frozen
-RTL"). Timed flat, the chain meets every scan budget in shift, with +10.6 ps
-of hold at FF at ``scan_in[0]`` ("Chain port budgets timed flat").
+The timing views are written with ``scan_en`` free, so they carry the arcs
+to ``scan_out`` and from ``scan_in`` beside the functional ones, and a chip
+times its scan links in the shift mode through them ("Scan ports of the
+chain"). The block times its own shift paths with +11.7 ps of hold at FF
+("Release 1.0"). Timed flat, the chain meets every budget in shift, with
++12.1 ps of hold at FF at the worst port, and the scan links from one stage
+into the next hold +185.4 ps at FF ("Release 1.0").
 
 What the views leave out
 ------------------------
 
 The timing views are written with one corner loaded each, from the
-functional constraints without their driving cells, with the clock tree
+functional constraints without their driving cells and without the case
+analysis on ``scan_en``, with the clock tree
 propagated and the extracted parasitics. They hold no derate. The chip's 5%
 derate applies to their clock-to-output arcs like any cell's, but cannot reach
 the setup and hold checks of the inputs, so those checks already include the
@@ -399,18 +390,19 @@ macro's arcs and not its checks.
 * The SRAMs have a typical view only, which the views use at every corner.
   Paths through the SRAMs are therefore estimates, and so is every power
   figure.
-* The views hold no power. The block drew 86.0 mW at TT on the workload
-  ("Sign-off of the block at the frozen RTL"), an estimate.
-* There is no arc to ``scan_out`` (see Scan).
+* The views hold no power. The block drew 86.4 mW at TT on the workload
+  ("Release 1.0"), an estimate.
 * Both SDC files take their port delays at the mean clock arrival from a
   helper of the sign-off command, which they source. Outside that
   installation the chip must set the budgets at the mean register arrival
   itself.
 * The kit gives the SRAMs no layout, so the GDS holds them as empty cells
-  ("First routed layout of the full netlist"). At the chain, DRC found 12,627
-  markers of M4.W.3 at the SRAMs' 96 nm M4 supply bars and 74 of M4.S.2 near
-  the north edge of the east stage, which are not yet traced
-  ("Sign-off of the chain").
+  ("First routed layout of the full netlist"). The grid's via pads on their
+  M4 supply bars (0.408 x 0.096 um) then stand alone in the GDS, and a DRC
+  run that does not draw the SRAMs reads them as M4 of a forbidden width
+  (M4.W.3, 12,494 markers at the chain, "Release 1.0"). Each pad lies on a
+  supply pin of its SRAM (``make check_sram_pads``, "M4 pads at the chain's
+  SRAMs") and merges with the SRAM's own metal once that is merged in.
 * The M1 and M2 rails on the north and south edges, and their vias, reach up
   to 23 nm past the outline in the layout, which the LEF does not show ("First
   routed layout of the full netlist").
@@ -424,35 +416,35 @@ Checks on the views
    * - Check
      - Result
      - Run record
-   * - Liberty views against flat timing of the chain, 866 items at each of
-       setup at SS and TT and hold at FF
-     - within 7.25 ps against a limit of 10 ps. The views without the OCV
-       addition fail it, 166 items over 10 ps at FF
-     - "Chain port budgets timed flat"
-   * - sign-off of the chain on the LEF, Liberty and GDS of the signed-off
+   * - Liberty views against flat timing of the chain, setup at SS and TT
+       and hold at FF, 866 items in the functional mode and 914 in shift
+     - within 8.62 ps at SS, 5.47 ps at TT and 4.81 ps at FF in both modes,
+       against a limit of 10 ps. The views without the OCV addition fail it
+       at FF (151 faults, up to 14.48 ps)
+     - "Release 1.0"
+   * - sign-off of the chain on the LEF, Liberty and GDS of the released
        block
-     - SIGNOFF FAIL. The misses are the port budgets counted from the chain's
-       clock port, the abutted nets read as unrouted, the untimed scan ports,
-       the chain bench's mutant score, the two M4 DRC rules and a size check
-       without a limit
-     - "Sign-off of the chain"
+     - SIGNOFF OPEN. What fails is the port budgets counted from the chain's
+       clock port, the abutted nets read as unrouted, and M4.W.3 on the
+       SRAM pads, each a pending row with an own check standing in
+     - "Release 1.0"
    * - routing of the chain over the abstract
      - the routing check passes and finds no open across the abutted edge
-     - "Sign-off of the chain"
+     - "Release 1.0"
    * - DRC of a 20 um stripe across the abutted edge
      - no marker crosses the edge
      - "Views and chain on the first routed block"
    * - ``make check_lef_pins``: the pin rules of the floorplan check,
        supply straps at the M9 pitch, and obstructions over the whole outline
        on M1 to M7 and on no higher layer
-     - passes on the views of the signed-off block
-     - none yet
+     - passes on the views of the released block (288 twin pairs, 42 VDD and
+       42 VSS straps, M1 to M7 closed)
+     - "Release 1.0"
 
-Not run: a row of four or more instances (no run builds more than two), the
-comparison of views and flat timing on the signed-off block, any timing of
-the views in the shift mode, clock skew between neighbours beyond the
-chain's 1 ps, DRC of the whole chain (its deck saw 167 of 832 windows), and
-antenna checks, since the kit has no antenna rules.
+Not run: a row of four or more instances (no run builds more than two), clock
+skew between neighbours beyond the chain's, DRC of the whole chain (its deck
+saw 167 of 832 windows in "Release 1.0"), and antenna checks, since the kit
+has no antenna rules.
 
 Hand-off set
 ------------
