@@ -190,3 +190,12 @@ standard cells and the eight SRAM macros (10,344 um2).
      - not run
      - not run
      - not run
+   * - `release_1_0 <release_1_0.rst>`_, release 1.0 from a clean clone
+     - dd51193
+     - both levels to GDS, whole sign-off of each with ``--record`` and with ``--release``, own checks; ``vxu`` SIGNOFF PASS, ``vxu_chain`` SIGNOFF OPEN (FAIL under the release bars)
+     - +50.8 (SS, sign-off)
+     - 0
+     - +11.7 (FF, sign-off)
+     - 0 edges short of tracks
+     - 0 judged at the block; M4.W.3 only at the chain (12,494, a pending row)
+     - 18,391

@@ -14,39 +14,59 @@ integration notes are in `doc/`.
 
 ## Status
 
-**Not signed off.** The block `vxu` gives SIGNOFF PASS. The chain
-`vxu_chain` gives SIGNOFF FAIL, with every miss listed in `signoff/pending`:
-port budgets that the sign-off command counts from the chain's clock port
-(a fault of the command at a level whose registers sit in Liberty views, with
-our flat check standing in), the abutted nets that its extraction cannot see,
-the scan ports that the functional timing views leave untimed, the chain's
-mutant score, two M4 DRC rules at the chain, and a size check that the locked
-limits give no figure for.
+Release 1.0 is commit dd51193 (tag `v1.0`). From a clean clone at that
+commit, `make signoff` rebuilt both levels from the sources to GDS and ran
+the sign-off command on each (run record "Release 1.0").
+
+**The block `vxu` is signed off: SIGNOFF PASS.** **The chain `vxu_chain` is
+not: SIGNOFF OPEN.** Every item that fails at the chain is a row of
+`signoff/pending` whose reason starts with 'tool:', with an own check that
+stands in for it and passes in `make signoff`:
+
+| Open at the chain | Why | Stand-in |
+|---|---|---|
+| output setup and input hold budgets | the chain is timed through the stages' Liberty views, so the command counts the budgets from the chain's clock port instead of the mean arrival at the stages' registers | `make chain_port_budgets`, every port, abutted net and scan link timed flat from the mean arrival |
+| parasitics of the 288 abutted nets | they join the stages' pins by abutment, with no wire for the chain's extraction | `make flat_timing` and `make chain_port_budgets` |
+| DRC rule M4.W.3 at the SRAMs | the command draws the black-box SRAMs at the block but not inside a hardened stage, so the grid's via pads on their supply bars stand alone | `make check_sram_pads` |
+
+With its release bars (`--release`), where an open item fails, the block gives SIGNOFF PASS and the chain SIGNOFF FAIL on the same three checks.
 
 The RTL froze at commit 2d87956, with two later changes that the flat timing
-of the chain called for (run record "RTL freeze"). Every figure below names
-the run that made it. Misses stand in `signoff/pending`.
+of the chain called for (run record "RTL freeze"). Every figure below is from
+the release run at dd51193 unless its row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS and hold at FF, 5% OCV, both modes | 937.5 ps | setup +40.7 ps, hold +8.1 ps | "Sign-off of the block at the frozen RTL", 9f82076 |
+| core clock, setup at SS and hold at FF, 5% OCV, both modes | 937.5 ps | setup +50.8 ps, hold +11.7 ps | "Release 1.0" |
 | stream port budgets at the block | 465 ps | met within the slack above | same |
-| placed standard cells | about 50,000 | 51,226 (42,043 synthesized) | same |
-| utilization (cells, taps and macros over the core) | 53% | 53.2% | same |
-| aspect, west to east over south to north | 1.7 | 1.697 (241.92 x 142.56 um) | same |
-| `clk` insertion delay and skew at every register and SRAM clock pin | 350 ps, 80 ps | 261.8 ps, 63.4 ps (`make clock_check`) | same layout |
-| SLVT share | at most 35% | 4.4% (`make slvt_share`) | same layout |
-| static drop, block share | 0.5% | 0.255% of VDD at 86.0 mW (estimate: SRAM power as stated) | same |
-| step over three pairs | 64 cycles | 64 | bench, same commit |
-| step with two of its slots in one pair | 128 cycles | 128 | bench |
-| pass-through, one stage and two | 3 and 6 cycles | 3 and 6 | bench |
-| issue to bank write | at most 9 cycles | 8 | bench |
-| coverage of lines and branches | 90% | met | same sign-off run |
-| chain port budgets, timed flat from the mean register arrival | 465 ps, 2.0 ns | met: setup +76.8 ps at SS (``rst_n``), hold +11.2 ps at FF | "Chain port budgets timed flat", 9f82076 |
-| Liberty views against flat timing of the chain | within 10 ps | 8.99 ps at SS, 7.75 at TT, 5.74 at FF | `make flat_timing`, same layout |
-| static drop of the chain, fed at the bumps | 1.5% | 0.463% (3.24 mV) at 172 mW (estimate) | "Sign-off of the chain", 02c17db |
-| `vxu` sign-off | SIGNOFF PASS | SIGNOFF PASS | "Sign-off of the block at the frozen RTL" |
-| `vxu_chain` sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | "Sign-off of the chain", 02c17db |
+| die area | at most 34,500 um2 | 34,488 um2 (241.92 x 142.56 um) | same |
+| placed standard cells | about 50,000 | 52,466 (42,043 synthesized) | same |
+| utilization (cells, taps and macros over the core) | 53% | 53.7% | same |
+| aspect, west to east over south to north | 1.7 | 1.697 | same |
+| pins: twins at equal offsets and layers, clocks, resets and scan on the south edge, supplies on M7 | as planned | met on the database and the LEF (`make check_floorplan`, `make check_lef_pins`) | same |
+| `clk` insertion delay and skew at every register and SRAM clock pin | 350 ps, 80 ps | 278.3 ps, 58.9 ps (`make clock_check`) | same |
+| SLVT share | at most 35% | 6.8% (`make slvt_share`) | same |
+| static drop, block share | 0.5% | 0.250% of VDD at 86.4 mW (estimate: SRAM power as stated) | same |
+| step over three pairs | 64 cycles | 64 | same |
+| step with two of its slots in one pair | 128 cycles | 128 | same |
+| pass-through, one stage and two | 3 and 6 cycles | 3 and 6 | same |
+| issue to bank write | at most 9 cycles | 8 | same |
+| coverage of lines and branches, block and chain | 90% | 99.7% and 99.6%, 98.9% and 98.7% | same |
+| mutants caught, block and chain | 85% | 100%, 90% | same |
+| DRC of the block | no marker | 0 in the default draw and in five more (187 of 375 windows) | "Release 1.0", "Block DRC over six window draws" |
+| chain port budgets, timed flat from the mean register arrival | 465 ps, 2.0 ns | met: setup +70.7 ps at SS, hold +12.1 ps at FF | "Release 1.0" |
+| hold across the abutted edge at FF, timed flat | positive | +84.0 ps | same |
+| Liberty views against flat timing of the chain, both modes | within 10 ps | 8.62 ps at SS, 5.47 at TT, 4.81 at FF | same |
+| static drop of the chain, fed at the bumps | 1.5% | 0.490% (3.43 mV) at 172.9 mW (estimate) | same |
+| `vxu` sign-off | SIGNOFF PASS | SIGNOFF PASS | same |
+| `vxu_chain` sign-off | SIGNOFF PASS | SIGNOFF OPEN, every open item a 'tool:' row | same |
+
+Also open, each with its reason in the run records:
+
+- The DRC deck covered 187 of the block's 375 windows over six draws, and 167 of the chain's 832 in the release run.
+- SRAM timing and power come from typical-only views and stated powers, so power and drop are estimates.
+- The SDCs of the hand-off set take the mean clock arrival from the sign-off command's SDC helper, which they source. An integrator without that installation must replace those lines with the arrivals given in the integration notes.
+- One mutant of the block and five of the chain (three of the main draw and two of the control draw) survive where no port can show them; `tb/README.rst` gives the reason for each.
 
 ## Repository
 
@@ -80,6 +100,9 @@ changes.
 | `make synth` | synthesis of `vxu` |
 | `make place`, `make route`, `make gds`, `make views` | the block's layout to detailed placement, to the routed database, its GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin map) |
 | `make chain` | the two-instance level `vxu_chain` to GDS |
-| `make signoff` | every level from the sources to GDS, `signoff run` on each, and the project's own checks of the targets that sign-off does not measure |
+| `make signoff` | every level from the sources to GDS, `signoff run` on each, and the project's own checks of the targets that sign-off does not measure (`SIGNOFF_ARGS=--record` passes options to both runs) |
+| `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode and the pin map, with a manifest of sizes and checksums |
+| `make flat_timing`, `make chain_port_budgets` | the chain timed through the views against flat timing, and its port budgets timed flat |
+| `make check_sram_pads`, `make check_lef_pins`, `make check_pin_map` | the SRAM pad check, the pin rules on the LEF, and the pin map document against the views |
 
 The test command is `make ci`.
