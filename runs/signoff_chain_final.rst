@@ -76,8 +76,9 @@ The static drop of the chain, with both stages fed from the bump array
 chain's share of 1.5%. Added to the block's own 0.255%, the drop stays under
 the 2% per rail.
 
-The locked limits of the chain give no planned cell count, so the size check
-has nothing to judge against.
+The locked limits of the chain gave no planned cell count at this run, so the
+size check had nothing to judge against. The limits now plan four cells, and
+the size check passes (run record "Release 1.0").
 
 The chain's bench first held only the workload and backpressure runs, which
 covered 88.6% of branches. The operation, conflict, bitmap, framing and core
