@@ -69,7 +69,8 @@ The DRC deck found 12,627 markers of M4.W.3 at the SRAMs inside both stages,
 where the SRAMs' 96 nm M4 supply bars break the rule against even multiples
 of the minimum width. Inside the block the SRAMs are black boxes whose shapes
 the deck leaves out. It also found 74 markers of M4.S.2 in stage 1 near its
-north edge, which are not yet traced to their cause.
+north edge, which were not yet traced to their cause at this run. Run record
+"M4 pads at the chain's SRAMs" traces both rules.
 
 The static drop of the chain, with both stages fed from the bump array
 (225 VDD and 180 VSS points), is 0.463% (3.24 mV) at 172 mW, against the
