@@ -97,9 +97,8 @@ Draws
      - 178
 
 Together the five draws covered 178 of the 375 windows (47.5%), and 187 with
-the windows of the default draw, which runs in every whole sign-off (counted
-from the default draw of the sign-off at 9f82076, on the previous layout of
-the same die). The
+the windows of the default draw of the release run at dd51193, which found
+no marker either (run record "Release 1.0"). The
 windows were counted by ``scripts/drc_window_cover.py``, which places each
 window's GDS on the 25 x 15 grid by the centre of its small shapes, and which
 stops if two windows of one draw fall on the same grid cell. The draws
