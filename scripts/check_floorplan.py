@@ -19,6 +19,8 @@ SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
 SUPPLY_LAYER = "M7"
 SOUTH_PORTS = ("clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "scan_in[", "scan_out[")
 ORIENTATIONS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+SPARE_PREFIX = "spare_"
+TIE_CELLS = ("TIEHI", "TIELO")
 METAL = re.compile(r"M\d+|Pad")
 
 
@@ -734,12 +736,43 @@ class Check:
                 pending.append(self.net_of.get((instance, pin)))
         return False
 
+    def spares(self):
+        """Spare cells wait for a metal-only change. Every input of a spare is driven by a tie cell,
+        every output is left without a net, and the tie cells feed spares only. A spare flop is
+        therefore on no clock and no chain, which scan() holds it to."""
+        components = self.design["components"]
+        spares = sorted(name for name in components if name.startswith(SPARE_PREFIX))
+        for name in spares:
+            master = components[name]["master"]
+            if master.startswith(TIE_CELLS):
+                for pin in self.signal_pins(name, "OUTPUT"):
+                    net = self.net_of.get((name, pin))
+                    for instance, load in self.loads.get(net, []):
+                        if not instance.startswith(SPARE_PREFIX):
+                            self.miss(f"tie cell {name} feeds {instance}/{load}, which is no spare")
+                continue
+            for pin in self.signal_pins(name, "INPUT"):
+                net = self.net_of.get((name, pin))
+                driver = self.driver.get(net)
+                if net is None:
+                    self.miss(f"spare {name}/{pin} is on no net, not on a tie cell")
+                elif driver is None or driver[0] == "PIN" or \
+                        not components[driver[0]]["master"].startswith(TIE_CELLS):
+                    self.miss(f"spare {name}/{pin} is on net {net}, which no tie cell drives")
+            for pin in self.signal_pins(name, "OUTPUT"):
+                net = self.net_of.get((name, pin))
+                if net is not None:
+                    self.miss(f"spare {name}/{pin} drives net {net} instead of being left open")
+        self.figures["spare_cells"] = len(spares)
+
     def scan(self):
         s = self.settings
         chains = int(s["scan_chains"])
         ring = int(s["ring_chain"])
         flops = {name for name, component in self.design["components"].items()
                  if component["master"].startswith("SDF")}
+        spare_flops = {name for name in flops if name.startswith(SPARE_PREFIX)}
+        flops -= spare_flops
         others = [name for name, component in self.design["components"].items()
                   if re.match(r"(DFF|DHL|DLL)", component["master"])]
         for name in others:
@@ -764,6 +797,9 @@ class Check:
                 if not inputs:
                     break
                 flop = inputs[0][0]
+                if flop in spare_flops:
+                    self.miss(f"chain {chain} reaches spare {flop} after {length} flops")
+                    break
                 if flop in stitched:
                     self.miss(f"chain {chain} reaches {flop} a second time")
                     break
@@ -771,7 +807,7 @@ class Check:
                 length += 1
                 source = self.source_port(flop, "CLK")
                 if source != clock:
-                    self.miss(f"chain {chain} holds {flop}, clocked from {source}, not {clock}")
+                    self.miss(f"chain {chain} holds {flop}, clocked from {source or 'no port'}, not {clock}")
                 net = self.net_of.get((flop, "QN"))
             if not ended:
                 self.miss(f"chain {chain} does not end on scan_out[{chain}]")
@@ -786,6 +822,8 @@ class Check:
             self.miss(f"scan flop {flop} is on no chain")
         enable = self.settings["scan_enable"]
         for name, component in self.design["components"].items():
+            if name in spare_flops:
+                continue
             if component["master"].startswith(("SDF", "ICG")) and self.source_port(name, "SE") != enable:
                 self.miss(f"{name}/SE is not driven from {enable}")
 
@@ -798,6 +836,7 @@ class Check:
         self.ports()
         self.layers()
         self.connectivity()
+        self.spares()
         self.scan()
 
     def run_abstract(self):

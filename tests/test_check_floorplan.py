@@ -48,6 +48,98 @@ def truncate(text):
     return text[: text.index("COMPONENTS") + 2000]
 
 
+# Damage to the nets
+# A DEF net is one entry of the NETS section, from its "- name" line to its ";", and names each pin
+# it joins as "( instance pin )".
+def split_nets(text):
+    start = text.index("\nNETS ") + 1
+    end = text.index("\nEND NETS", start) + 1
+    header, *lines = text[start:end].split("\n")
+    entries = []
+    for line in lines:
+        if line.startswith("    - ") or not entries:
+            entries.append(line)
+        else:
+            entries[-1] += "\n" + line
+    return text[:start], header, entries, text[end:]
+
+
+def join_nets(head, header, entries, tail):
+    return "\n".join([head.rstrip("\n"), header] + entries) + tail
+
+
+def scan_flops(text):
+    """Ordinary and spare scan flops, in the order of the components."""
+    names = re.findall(r"^    - (\S+) SDF\S+ ", text, re.M)
+    return [name for name in names if not name.startswith("spare_")], \
+        [name for name in names if name.startswith("spare_")]
+
+
+def entry_of(entries, instance, pin):
+    token = f"( {instance} {pin} )"
+    return next((index for index, entry in enumerate(entries) if token in entry), None)
+
+
+def move_connection(entries, instance, pin, target):
+    """Take a pin off its net and put it on entry target, or leave it on no net when target is None."""
+    token = f"( {instance} {pin} )"
+    source = entry_of(entries, instance, pin)
+    if source is not None:
+        entries[source] = entries[source].replace(" " + token, "", 1)
+    if target is not None:
+        name = entries[target].split()[1]
+        entries[target] = entries[target].replace(f"- {name} ", f"- {name} {token} ", 1)
+
+
+def flop_off_chain(text):
+    """Take an ordinary flop off its chain, which closes behind it: the flop after it takes its SI net."""
+    head, header, entries, tail = split_nets(text)
+    ordinary, _ = scan_flops(text)
+    flops = set(ordinary)
+    for flop in ordinary[1000:]:
+        output = entry_of(entries, flop, "QN")
+        follower = next((name for name in re.findall(r"\( (\S+) SI \)", entries[output] if output is not None else "")
+                         if name in flops), None)
+        feed = entry_of(entries, flop, "SI")
+        if follower and feed is not None:
+            move_connection(entries, flop, "SI", None)
+            move_connection(entries, follower, "SI", feed)
+            return join_nets(head, header, entries, tail), f"scan flop {flop} is on no chain"
+    return text, ""
+
+
+def flop_off_clock(text):
+    """Take an ordinary flop's clock pin off its net."""
+    head, header, entries, tail = split_nets(text)
+    ordinary, _ = scan_flops(text)
+    flop = ordinary[len(ordinary) // 2]
+    move_connection(entries, flop, "CLK", None)
+    return join_nets(head, header, entries, tail), f"holds {flop}, clocked from no port"
+
+
+def spare_output(text):
+    """Let the first spare flop drive a new net from its output."""
+    head, header, entries, tail = split_nets(text)
+    _, spares = scan_flops(text)
+    if not spares:
+        return text, ""
+    entries.insert(0, f"    - damage_spare_qn ( {spares[0]} QN ) + USE SIGNAL ;")
+    header = re.sub(r"\d+", lambda m: str(int(m[0]) + 1), header)
+    return join_nets(head, header, entries, tail), f"spare {spares[0]}/QN drives net damage_spare_qn"
+
+
+def spare_clock(text):
+    """Join the first spare flop's clock pin to the clock of an ordinary flop."""
+    head, header, entries, tail = split_nets(text)
+    ordinary, spares = scan_flops(text)
+    clock = entry_of(entries, ordinary[0], "CLK")
+    if not spares or clock is None:
+        return text, ""
+    move_connection(entries, spares[0], "CLK", clock)
+    return join_nets(head, header, entries, tail), \
+        f"spare {spares[0]}/CLK is on net {entries[clock].split()[1]}, which no tie cell drives"
+
+
 CASES = [
     ("pin moved", move_pin, 1, "twin differ in layer or offset"),
     ("bank turned", turn_bank, 1, "bank0 is turned"),
@@ -55,6 +147,10 @@ CASES = [
     ("blockage dropped", drop_blockage, 1, "no soft blockage at its mouth"),
     ("chain opened", open_chain, 1, "chain 3"),
     ("end gate tied", tie_end_gate, 1, "chain 5 does not end on scan_out[5]"),
+    ("flop off its chain", flop_off_chain, 1, None),
+    ("flop off the clock", flop_off_clock, 1, None),
+    ("spare drives a net", spare_output, 1, None),
+    ("spare on the clock", spare_clock, 1, None),
     ("file cut short", truncate, 2, "cannot read"),
 ]
 
@@ -200,6 +296,8 @@ def main():
 
     for name, damage, expected_code, expected_text in LEF_CASES if args.lef else CASES:
         damaged = damage(text)
+        if expected_text is None:
+            damaged, expected_text = damaged
         if damaged == text:
             print(f"{name}: the damage found nothing to change")
             failures += 1
