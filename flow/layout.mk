@@ -133,6 +133,13 @@ clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl
 	CHECK_DEF=$(FINAL_DIR)/vxu.def CHECK_SPEF=$(FINAL_DIR)/vxu.spef LAYOUT_SDC=$(LAYOUT_SDC) \
 	    CHECK_REPORT=$(FINAL_DIR)/clock_check.rpt openroad -no_init -exit scripts/clock_check.tcl
 
+# The same check on copies of the routed DEF with an ordinary flop tied like a spare, an ordinary flop
+# off the clock, a spare flop driving a net from its output and a spare flop on the clock
+.PHONY: test_clock_check
+
+test_clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl
+	python3 tests/test_clock_check.py $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef $(LAYOUT_SDC) build/checks/clock_check
+
 # Pictures of the routed layout
 pictures: $(FINAL_DIR)/routed.png $(FINAL_DIR)/clock_tree.png
 

@@ -18,28 +18,84 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_SPEF)
 
-# Clock pins
-# Every scan flop and SRAM on clk counts, the clock gates do not. A pin that the clock does not
-# reach has no arrival, and the check then fails.
+# Spare cells
+# A spare flop has its clock pin on a tie cell and stays off the tree. Every input of a spare is held
+# by a tie cell and every output is open, and the tie cells feed spares only. Only instances named
+# spare_ take this rule, and one that breaks it fails the check.
 set block [ord::get_db_block]
-set flops 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set tie [string match TIE* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin $name/[[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$tie && $net ne "NULL"} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+                    lappend spare_faults "$pin feeds [[$load getInst] getName], which is no spare"
+                }
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            lappend spare_faults "$pin drives net [$net getName] instead of being left open"
+        } elseif {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                lappend spare_faults "$pin is on no net, not on a tie cell"
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                lappend spare_faults "$pin is on net [$net getName], which no tie cell drives"
+            }
+        }
+    }
+}
+
+# Clock pins
+# Every other scan flop and every SRAM on clk counts, the clock gates do not. A pin that the clock
+# does not reach has no arrival, and the check then fails.
+set flops {}
 set srams 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
-        incr flops
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    } elseif {[string match SDF* $master]} {
+        lappend flops [$inst getName]
     } elseif {[[$inst getMaster] isBlock]} {
         incr srams
     }
 }
-set ring_flops [llength [all_registers -clock ring_clk -edge_triggered -cells]]
+set ring_flops 0
+foreach cell [all_registers -clock ring_clk -edge_triggered -cells] {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[string match spare_* $name]} {
+        lappend spare_faults "$name is clocked by ring_clk"
+        continue
+    }
+    set clocked($name) ring_clk
+    incr ring_flops
+}
 set pins {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[string match spare_* $name]} {
+        lappend spare_faults "$name is clocked by clk"
+    } elseif {![string match ICG* [get_property $cell ref_name]]} {
         lappend pins $pin
+        set clocked($name) clk
     }
 }
-set expected [expr {$flops + $srams - $ring_flops}]
+set unclocked {}
+foreach name $flops {
+    if {![info exists clocked($name)]} {
+        lappend unclocked $name
+    }
+}
+set expected [expr {[llength $flops] + $srams - $ring_flops}]
 
 # Arrivals
 # Each pin's latest rising arrival, with the late derate, is its insertion delay, and the skew is
@@ -71,11 +127,13 @@ set insertion [lindex $latest 0]
 set skew [expr {$insertion - [lindex $earliest 0]}]
 set summary [list \
     "pins [llength $pins] of $expected expected, $missing without a clock arrival" \
+    "spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]],\
+        [llength $spare_faults] breaking their rule" \
     [format "insertion_ps %.1f at %s (limit %s)" $insertion [lindex $latest 1] $insertion_limit] \
     [format "earliest_ps %.1f at %s" {*}$earliest] \
     [format "skew_ps %.1f (limit %s)" $skew $skew_limit]]
 set report [open $::env(CHECK_REPORT) w]
-puts $report [join [concat $summary $lines] \n]
+puts $report [join [concat $summary [lmap fault $spare_faults {string cat "spare " $fault}] $lines] \n]
 close $report
 puts [join $summary \n]
 
@@ -83,6 +141,13 @@ puts [join $summary \n]
 set faults {}
 if {[llength $pins] != $expected} {
     lappend faults "[llength $pins] clock pins found where $expected flops and SRAMs stand on clk"
+}
+if {[llength $unclocked]} {
+    lappend faults "[llength $unclocked] scan flops are on neither clk nor ring_clk\
+        ([join [lrange $unclocked 0 9] {, }])"
+}
+if {[llength $spare_faults]} {
+    lappend faults "spare cells break their rule: [join [lrange $spare_faults 0 9] {; }]"
 }
 if {$missing} {
     lappend faults "$missing clock pins have no arrival of clk"
