@@ -55,7 +55,7 @@ SCAN_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains.rpt
 # $(call scan_shift,WORK_DIR,NETLIST)
 scan_shift = rm -f $(1)/scan_chains_pkg.sv $(1)/trace.log && mkdir -p $(1) && \
     trace=0 && \
-    { python3 tests/scan/scan_chains.py $(2) $(1)/scan_chains_pkg.sv --report $(SCAN_REPORT) \
+    { python3 tests/scan/scan_chains.py $(2) $(1)/scan_chains_pkg.sv --report $(SCAN_REPORT) --cells $(CELL_MODELS) \
         | tee $(1)/trace.log || trace=$$?; } && \
     $(call check_sim,$(1),vxu_scan_tb,SCAN PASS,\
         $(NETLIST_MODELS) -- $(1)/scan_chains_pkg.sv tests/scan/vxu_scan_tb.sv $(2)) && \
@@ -66,6 +66,9 @@ scan_shift: $(CELL_MODELS)
 
 # The same check on netlist copies with two chains crossed, with one scan enable tied low and with
 # one end gate with its scan_en input tied high. That chain still shifts, so only the trace catches it.
+# Then on copies with a flop taken off its chain, a flop taken off its clock, and a spare flop whose
+# output drives a net or whose clock pin joins the clock. The spares shift nothing, so only the trace
+# catches those two.
 SCAN_BAD := $(CHECKS_DIR)/scan/bad
 
 scan_shift_bad: $(CELL_MODELS)
@@ -78,5 +81,26 @@ scan_shift_bad: $(CELL_MODELS)
 	python3 tests/scan/damage_netlist.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_BAD)/gate/vxu.v --fault gate
 	! ( $(call scan_shift,$(SCAN_BAD)/gate,$(SCAN_BAD)/gate/vxu.v) )
 	test "$$(grep -o '^scan: chain . trace FAIL' $(SCAN_BAD)/gate/trace.log | tr -dc 0-9)" = 5
-	@echo "scan_shift_bad: chains 0 and 1 failed on the crossing, chain 3 on the tied enable and chain 5" \
-	    "on the end gate tied high, as they must"
+	python3 tests/scan/damage_netlist.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_BAD)/unchain/vxu.v --fault unchain \
+	    | tee $(SCAN_BAD)/unchain.txt
+	! ( $(call scan_shift,$(SCAN_BAD)/unchain,$(SCAN_BAD)/unchain/vxu.v) )
+	test "$$(grep -o '^scan: chain . trace FAIL' $(SCAN_BAD)/unchain/trace.log | tr -dc 0-9)" = 2
+	grep -qF "chains, not $$(sed -n 's/^damage_netlist: \(.*\) taken off .*/\1/p' $(SCAN_BAD)/unchain.txt)" \
+	    $(SCAN_BAD)/unchain/trace.log
+	test "$$(grep -o '^scan: chain . FAIL' $(SCAN_BAD)/unchain/sim.log | tr -dc 0-9)" = 2
+	python3 tests/scan/damage_netlist.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_BAD)/clock/vxu.v --fault clock
+	! ( $(call scan_shift,$(SCAN_BAD)/clock,$(SCAN_BAD)/clock/vxu.v) )
+	test "$$(grep -o '^scan: chain . FAIL' $(SCAN_BAD)/clock/sim.log | tr -dc 0-9)" = 4
+	python3 tests/scan/damage_netlist.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_BAD)/spare_output/vxu.v \
+	    --fault spare_output
+	! ( $(call scan_shift,$(SCAN_BAD)/spare_output,$(SCAN_BAD)/spare_output/vxu.v) )
+	grep -q "^scan: spare FAIL, spare spare_[^ ]*/QN drives net damage_spare_qn" $(SCAN_BAD)/spare_output/trace.log
+	python3 tests/scan/damage_netlist.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_BAD)/spare_clock/vxu.v \
+	    --fault spare_clock
+	! ( $(call scan_shift,$(SCAN_BAD)/spare_clock,$(SCAN_BAD)/spare_clock/vxu.v) )
+	grep -q "^scan: spare FAIL, spare spare_[^ ]*/CLK is on net .*, which no tie cell drives" \
+	    $(SCAN_BAD)/spare_clock/trace.log
+	@echo "scan_shift_bad: chains 0 and 1 failed on the crossing, chain 3 on the tied enable, chain 5" \
+	    "on the end gate tied high, chain 2 on the flop taken off it, chain 4 on the flop without its clock," \
+	    "and the trace on the spare driving a net and on the spare on the clock, as they must"
+

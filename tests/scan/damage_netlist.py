@@ -6,7 +6,8 @@ import pathlib
 import re
 import sys
 
-from scan_chains import BUFFER, END_GATE, INVERTER, chain_loads, enable_nets, net_name, read_netlist
+from scan_chains import BUFFER, END_GATE, INVERTER, SCAN_FLOP, SPARE_PREFIX, chain_loads, enable_nets, net_name, \
+    read_netlist
 
 
 def pin_span(text, instance, pin):
@@ -26,10 +27,15 @@ def main():
     parser.add_argument("netlist", type=pathlib.Path)
     parser.add_argument("report", type=pathlib.Path, help="the stitch stage's chain report")
     parser.add_argument("output", type=pathlib.Path)
-    parser.add_argument("--fault", choices=("swap", "enable", "gate"), required=True,
+    parser.add_argument("--fault", choices=("swap", "enable", "gate", "unchain", "clock", "spare_output",
+                                            "spare_clock"), required=True,
                         help="swap: the SI nets of flop 100 of chain 0 and flop 200 of chain 1 trade places;"
                              " enable: flop 500 of chain 3 gets its scan enable tied low;"
-                             " gate: the AND2 at the end of chain 5 gets its scan_en input tied high")
+                             " gate: the AND2 at the end of chain 5 gets its scan_en input tied high;"
+                             " unchain: flop 300 of chain 2 leaves its chain, which closes behind it;"
+                             " clock: flop 700 of chain 4 gets its clock tied low;"
+                             " spare_output: the first spare flop drives a new net from QN;"
+                             " spare_clock: the first spare flop takes the clock of flop 0 of chain 0")
     args = parser.parse_args()
 
     chains = {}
@@ -52,6 +58,35 @@ def main():
         start, end = pin_span(text, chains[3][500], "SE")
         text = text[:start] + "1'b0" + text[end:]
         print(f"damage_netlist: SE of {chains[3][500]} tied low")
+    elif args.fault == "unchain":
+        flop, follower = chains[2][300], chains[2][301]
+        start, end = pin_span(text, flop, "SI")
+        feed = text[start:end]
+        text = text[:start] + "1'b0" + text[end:]
+        start, end = pin_span(text, follower, "SI")
+        text = text[:start] + feed + text[end:]
+        print(f"damage_netlist: {flop} taken off chain 2, its SI tied low and {follower} fed from {feed}")
+    elif args.fault == "clock":
+        start, end = pin_span(text, chains[4][700], "CLK")
+        text = text[:start] + "1'b0" + text[end:]
+        print(f"damage_netlist: CLK of {chains[4][700]} tied low")
+    elif args.fault in ("spare_output", "spare_clock"):
+        spares = sorted(name for name, (master, _) in read_netlist(args.netlist).items()
+                        if name.startswith(SPARE_PREFIX) and SCAN_FLOP.match(master))
+        if not spares:
+            sys.exit("damage_netlist: no spare flop in the netlist")
+        if args.fault == "spare_output":
+            head = re.search(r"\s" + re.escape(spares[0]) + r"\s+\(", text)
+            text = text[:head.end()] + ".QN(damage_spare_qn),\n    " + text[head.end():]
+            wires = text.index("\n wire ")
+            text = text[:wires] + "\n wire damage_spare_qn;" + text[wires:]
+            print(f"damage_netlist: QN of {spares[0]} drives the new net damage_spare_qn")
+        else:
+            start, end = pin_span(text, chains[0][0], "CLK")
+            clock = text[start:end]
+            start, end = pin_span(text, spares[0], "CLK")
+            text = text[:start] + clock + text[end:]
+            print(f"damage_netlist: CLK of {spares[0]} on {clock}, the clock of {chains[0][0]}")
     else:
         # The end gate is the AND2 with scan_en that the last flop's QN reaches through any buffers and
         # inverters.

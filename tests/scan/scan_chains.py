@@ -12,7 +12,9 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDF")
 END_GATE = re.compile(r"^AND2")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 ENABLE = "scan_en"
+SPARE_PREFIX = "spare_"
 
 
 def read_connections(text):
@@ -65,6 +67,68 @@ def read_netlist(path):
     if re.search(r"^\s*assign\s", body, re.M):
         sys.exit(f"scan_chains: {path} has assign statements, which the trace does not follow")
     return cells
+
+
+def read_ports(path):
+    """Port names of the netlist's module."""
+    ports = set()
+    for names in re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^\]]*\]\s*)?([^;]+);", path.read_text(), re.M):
+        ports.update(name.strip().lstrip("\\") for name in names.split(","))
+    return ports
+
+
+def read_directions(path):
+    """Input and output pins of every cell model."""
+    directions = {}
+    for master, body in re.findall(r"^\s*module\s+(\w+)\s*\(.*?\);(.*?)^\s*endmodule", path.read_text(),
+                                   re.S | re.M):
+        pins = {}
+        for direction, names in re.findall(r"^\s*(input|output)\s+([^;]+);", body, re.M):
+            for name in names.split(","):
+                pins[name.strip()] = direction
+        directions[master] = pins
+    if not directions:
+        sys.exit(f"scan_chains: no cell models in {path}")
+    return directions
+
+
+def spare_faults(cells, directions, ports):
+    """Every input of a spare is driven by a tie cell, every output is left open, and the tie cells
+    feed spares only. A write of the netlist leaves an open pin out of the instance."""
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in cells.items():
+        if master not in directions:
+            if name.startswith(SPARE_PREFIX):
+                yield f"spare {name} is a {master}, which has no cell model"
+            continue
+        for pin, net in pins.items():
+            if directions[master].get(pin) == "output":
+                drivers[net_name(net)] = name
+            else:
+                loads[net_name(net)].append((name, pin))
+    for name, (master, pins) in sorted(cells.items()):
+        if not name.startswith(SPARE_PREFIX) or master not in directions:
+            continue
+        if TIE_CELL.match(master):
+            for pin, net in pins.items():
+                net = net_name(net)
+                if not net:
+                    continue
+                for load, load_pin in loads.get(net, []):
+                    if not load.startswith(SPARE_PREFIX):
+                        yield f"tie cell {name} feeds {load}/{load_pin}, which is no spare"
+                if net in ports:
+                    yield f"tie cell {name} reaches port {net}"
+            continue
+        for pin, direction in directions[master].items():
+            net = net_name(pins.get(pin, ""))
+            if direction == "output" and net:
+                yield f"spare {name}/{pin} drives net {net} instead of being left open"
+            elif direction == "input" and not net:
+                yield f"spare {name}/{pin} is on no net, not on a tie cell"
+            elif direction == "input" and not TIE_CELL.match(cells.get(drivers.get(net), ("",))[0]):
+                yield f"spare {name}/{pin} is on net {net}, which no tie cell drives"
 
 
 def split_statements(body):
@@ -191,26 +255,43 @@ def main():
     parser.add_argument("netlist", type=pathlib.Path)
     parser.add_argument("package", type=pathlib.Path, help="SystemVerilog package to write")
     parser.add_argument("--report", type=pathlib.Path, help="the stitch stage's chain report")
+    parser.add_argument("--cells", type=pathlib.Path, required=True,
+                        help="the cell models, for the pin directions of the spare cells")
     args = parser.parse_args()
 
-    for path in (args.netlist, args.report):
+    for path in (args.netlist, args.report, args.cells):
         if path is not None and not path.is_file():
             sys.exit(f"scan_chains: {path} is missing")
     cells = read_netlist(args.netlist)
     loads = chain_loads(cells)
     enables = enable_nets(cells, loads)
-    scan_flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
+    scan_flops = {name for name, (master, _) in cells.items()
+                  if SCAN_FLOP.match(master) and not name.startswith(SPARE_PREFIX)}
     report = read_report(args.report) if args.report else None
+    failures = 0
+
+    # Spare cells
+    # They stay off the chains, so a spare that has lost its ties or drives a net fails here.
+    faults = list(spare_faults(cells, read_directions(args.cells), read_ports(args.netlist)))
+    for fault in faults[:50]:
+        print(f"scan: spare FAIL, {fault}")
+    if len(faults) > 50:
+        print(f"scan: spare FAIL, and {len(faults) - 50} more")
+    failures += bool(faults)
+    spares = sum(1 for name in cells if name.startswith(SPARE_PREFIX))
+    print(f"scan: {spares} spare cells{', each tied and open' if not faults else ''}")
 
     # Trace and compare
     lengths = []
     inverts = []
-    failures = 0
-    on_chains = 0
+    on_chains = set()
     for chain in range(CHAINS):
         flops, inversions, fault = trace(cells, loads, enables, chain)
-        on_chains += len(flops)
+        on_chains.update(flops)
         length = len(flops)
+        spare = next((flop for flop in flops if flop.startswith(SPARE_PREFIX)), None)
+        if spare:
+            fault = "; ".join([f"holds spare {spare}"] + ([fault] if fault else []))
         if report is not None:
             length = len(report[chain])
             if fault is None and flops != report[chain]:
@@ -226,9 +307,11 @@ def main():
         else:
             kind = "inverting" if inversions % 2 else "not inverting"
             print(f"scan: chain {chain} trace, {len(flops)} flops, {kind}")
-    if on_chains != scan_flops:
+    unchained = sorted(scan_flops - on_chains)
+    if unchained:
         failures += 1
-        print(f"scan: {on_chains} of {scan_flops} scan flops are on the traced chains")
+        print(f"scan: {len(scan_flops) - len(unchained)} of {len(scan_flops)} scan flops are on the traced chains,"
+              f" not {', '.join(unchained[:10])}{' and more' if len(unchained) > 10 else ''}")
 
     # Package for the bench
     args.package.parent.mkdir(parents=True, exist_ok=True)
