@@ -8,25 +8,71 @@ source flow/open_stage.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# Spare cells
+# A spare waits for a metal-only change, so every input of it is held by a tie cell and every output
+# is left open, and its tie cells feed nothing but spares. Its flops then sit on no clock and are
+# never stitched. Only instances named spare_ may take this rule, and each one must keep all of it.
+set spare_faults {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set tie [string match TIE* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin $name/[[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$tie && $net ne "NULL"} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+                    lappend spare_faults "$pin feeds [[$load getInst] getName], which is no spare"
+                }
+            }
+            if {[llength [$net getBTerms]]} {
+                lappend spare_faults "$pin reaches a port"
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            lappend spare_faults "$pin drives net [$net getName] instead of being left open"
+        } elseif {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                lappend spare_faults "$pin is on no net, not on a tie cell"
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                lappend spare_faults "$pin is on net [$net getName], which no tie cell drives"
+            }
+        }
+    }
+}
+if {[llength $spare_faults]} {
+    error "scan_stitch: spare cells break their rule: [join [lrange $spare_faults 0 19] {; }]"
+}
+
 # Flops by clock
+# Every other scan flop is on clk or ring_clk, and all of them are stitched.
 foreach clock {clk ring_clk} {
     set flops($clock) {}
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
         set inst [$block findInst [get_full_name $cell]]
         if {[string match SDF* [[$inst getMaster] getName]]} {
             lappend flops($clock) $inst
+            set clocked([$inst getName]) 1
         }
     }
 }
 set scan_flops 0
+set unclocked {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
+        if {![info exists clocked([$inst getName])]} {
+            lappend unclocked [$inst getName]
+        }
     }
 }
 if {[llength $flops(clk)] + [llength $flops(ring_clk)] != $scan_flops} {
     error "scan_stitch: of $scan_flops scan flops, [llength $flops(clk)] are on clk and\
-        [llength $flops(ring_clk)] on ring_clk"
+        [llength $flops(ring_clk)] on ring_clk. On neither: [join [lrange $unclocked 0 19] {, }]"
 }
 
 # Order by location

@@ -9,7 +9,7 @@ SRAM_MODELS := sim/fakeram_256x128.v sim/fakeram7_128x64.v sim/fakeram7_64x256.v
 RTL_MODELS := $(foreach model,$(SRAM_MODELS) sim/ICGx1_ASAP7_75t_R.v,--library $(model))
 NETLIST_MODELS := --netlist --library $(CELL_MODELS) $(foreach model,$(SRAM_MODELS),--library $(model))
 
-.PHONY: xcheck xcheck_netlist xcheck_bad scan_shift scan_shift_bad
+.PHONY: xcheck xcheck_netlist xcheck_bad scan_shift scan_shift_bad test_scan_stitch
 
 # $(call check_sim,WORK_DIR,TOP,PASS_LINE,ARGUMENTS)
 check_sim = tools/check_sim.sh $(1) $(2) "$(3)" $(CHECK_THREADS) $(CHECK_SEED) $(4)
@@ -104,3 +104,26 @@ scan_shift_bad: $(CELL_MODELS)
 	    "on the end gate tied high, chain 2 on the flop taken off it, chain 4 on the flop without its clock," \
 	    "and the trace on the spare driving a net and on the spare on the clock, as they must"
 
+# Scan stitch stage on damaged copies of its input database
+# An ordinary flop tied like a spare, an ordinary flop off the clock, a spare flop driving a net and
+# a spare flop on the clock must each stop the stage with a message or gaps report that names the
+# flop. The input is whichever database the stage reads, taken as it stands.
+STITCH_INPUT := $(shell sed -n 's/^set stage_input //p' flow/scan_stitch.tcl)
+STITCH_BAD := $(CHECKS_DIR)/stitch
+
+# $(call stitch_bad,FAULT)
+stitch_bad = rm -rf $(STITCH_BAD)/$(1) && mkdir -p $(STITCH_BAD)/$(1) && \
+    DAMAGE=$(1) DAMAGE_INPUT=$(LAYOUT_DIR)/$(STITCH_INPUT).odb DAMAGE_OUTPUT=$(STITCH_BAD)/$(1)/$(STITCH_INPUT).odb \
+        $(PNR) -no_init -threads $(CHECK_THREADS) -exit tests/scan/damage_database.tcl > $(STITCH_BAD)/$(1)/damage.log 2>&1 && \
+    expected=$$(sed -n 's/^damage_database: expect //p' $(STITCH_BAD)/$(1)/damage.log) && test -n "$$expected" && \
+    ! LAYOUT_DIR=$(STITCH_BAD)/$(1) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_TOOL_OPTIONS=$(PNR_OPTIONS) \
+        $(PNR) -no_init -threads $(CHECK_THREADS) -exit flow/scan_stitch.tcl > $(STITCH_BAD)/$(1)/stitch.log 2>&1 && \
+    found=$$(grep -h -o -F "$$expected" $(STITCH_BAD)/$(1)/stitch.log $(STITCH_BAD)/$(1)/reports/scan_stitch.gaps.rpt \
+        | sort -u) && test -n "$$found" && echo "$(1): the stage stopped on '$$found'"
+
+test_scan_stitch:
+	$(call stitch_bad,tied)
+	$(call stitch_bad,clock)
+	$(call stitch_bad,spare_output)
+	$(call stitch_bad,spare_clock)
+	@echo "test_scan_stitch: the stage stopped on every damaged copy of $(STITCH_INPUT), as it must"
