@@ -40,6 +40,7 @@ step lef_pins_fails make test_check_lef_pins
 step pin_map make check_pin_map
 step pin_map_fails make test_pin_map
 step clock_insertion_skew make clock_check
+step clock_check_fails make test_clock_check
 step sram_pads make check_sram_pads
 step sram_pads_fails make test_check_sram_pads
 step slvt_share make slvt_share
@@ -49,6 +50,7 @@ step reset_unknowns_netlist make xcheck_netlist
 step reset_check_fails make xcheck_bad
 step scan_shift make scan_shift
 step scan_shift_fails make scan_shift_bad
+step scan_stitch_fails make test_scan_stitch
 step flat_timing make flat_timing
 step flat_timing_fails make test_flat_timing
 step chain_port_budgets make chain_port_budgets
