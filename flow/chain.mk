@@ -9,12 +9,12 @@ CORNERS := SS TT FF
 VIEWS_DIR := build/vxu/views
 VIEWS_DB ?= build/vxu/final/vxu.odb
 VIEWS_THREADS := 4
-VIEWS_COMMON := flow/views.tcl $(VIEWS_DIR)/views.sdc $(VIEWS_DB) $(SRAM_LIBS) \
-    $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_SPEF := $(VIEWS_DIR)/vxu.spef
+VIEWS_COMMON := flow/views.tcl $(VIEWS_DIR)/views.sdc $(VIEWS_DB) $(VIEWS_SPEF) $(SRAM_LIBS)
 
 .PHONY: views chain chain_grid_ir chain_bumps flat_timing test_flat_timing chain_port_budgets \
     test_chain_port_budgets ir_share
-.PRECIOUS: $(VIEWS_DIR)/%.sha256
+.PRECIOUS: $(VIEWS_DIR)/%.sha256 $(VIEWS_DIR)/reference_%.tsv
 
 views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/vxu_$(call lower,$(corner)).lib) \
     $(VIEWS_DIR)/vxu.lef $(VIEWS_DIR)/vxu_func.sdc $(VIEWS_DIR)/vxu_shift.sdc
@@ -27,23 +27,54 @@ $(VIEWS_DIR)/views.sdc: constraints/vxu_func.sdc flow/chain.mk
 	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $<
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]$$' $< > $@
 
-$(VIEWS_DIR)/vxu_%.sdc: constraints/vxu_%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# Hand-off constraints of each mode
+# The mode's constraints pick the register clock pin that each port budget counts from when they are
+# read, through a helper of the sign-off installation. The hand-off SDC names the pins that they pick
+# at the final layout with the SS, TT and FF corners loaded, and stands alone.
+HANDOFF_SDC_INPUTS = scripts/handoff_sdc.tcl $(VIEWS_DB) $(VIEWS_SPEF) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(SRAM_LIBS)
+
+$(VIEWS_DIR)/reference_%.tsv: constraints/vxu_%.sdc $(HANDOFF_SDC_INPUTS)
+	mkdir -p $(VIEWS_DIR)/logs
+	HANDOFF_DB=$(VIEWS_DB) HANDOFF_SDC=$< HANDOFF_TABLE=$@ HANDOFF_SPEF_ss=$(VIEWS_SPEF) \
+	    HANDOFF_SPEF_tt=$(VIEWS_SPEF) HANDOFF_SPEF_ff=$(VIEWS_SPEF) \
+	    $(PNR) -no_init -threads $(VIEWS_THREADS) -exit scripts/handoff_sdc.tcl \
+	    > $(VIEWS_DIR)/logs/reference_$*.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/logs/reference_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/vxu_%.sdc: constraints/vxu_%.sdc scripts/handoff_sdc.py $(VIEWS_DIR)/reference_%.tsv
+	python3 scripts/handoff_sdc.py $< $(VIEWS_DIR)/reference_$*.tsv --output $@
+
+# Parasitics of the final layout
+# OpenROAD extracts them from the final DEF as sign-off reads it, since the router's own extraction
+# gave about a fifth more capacitance (flow/parasitics.tcl). One set of rules serves every corner,
+# so each corner's view and hand-off SPEF take the same extraction.
+PARASITICS_DEF ?= build/vxu/final/vxu.def
+$(VIEWS_DIR)/parasitics.sha256: $(PARASITICS_DEF) FORCE
+	@mkdir -p $(VIEWS_DIR)
+	@$(STAMP) $@ flow/parasitics.tcl $(PARASITICS_DEF) $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
+	    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules --text "$$(openroad -version)"
+
+$(VIEWS_SPEF): $(VIEWS_DIR)/parasitics.sha256
+	mkdir -p $(VIEWS_DIR)/logs
+	PARASITICS_DEF=$(PARASITICS_DEF) PARASITICS_SPEF=$@ openroad -no_init -threads $(VIEWS_THREADS) \
+	    -exit flow/parasitics.tcl > $(VIEWS_DIR)/logs/parasitics.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/logs/parasitics.log; rm -f $@; exit 1; }
 
 # $(call views_session,CORNER)
 views_session = mkdir -p $(VIEWS_DIR)/logs && \
     VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(1) VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=$(VIEWS_DIR)/views.sdc \
+    VIEWS_SPEF=$(VIEWS_SPEF) \
     $(PNR) -no_init -threads $(VIEWS_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/logs/views_$(1).log 2>&1 \
     || { tail -n 20 $(VIEWS_DIR)/logs/views_$(1).log; exit 1; }
 
 define views_corner
-$(VIEWS_DIR)/views_$(1).sha256: $(VIEWS_DIR)/views.sdc $(VIEWS_DB) FORCE
+$(VIEWS_DIR)/views_$(1).sha256: $(VIEWS_DIR)/views.sdc $(VIEWS_DB) $(VIEWS_SPEF) FORCE
 	@$$(STAMP) $$@ $(VIEWS_COMMON) $($(1)_LIBS) --text "$(PNR) $(PNR_VERSION)"
 
 $(VIEWS_DIR)/vxu_$(call lower,$(1)).lib $(VIEWS_DIR)/vxu_$(call lower,$(1)).spef \
     $(VIEWS_DIR)/vxu_$(call lower,$(1))_plain.lib $(2) &: $(VIEWS_DIR)/views_$(1).sha256
 	$$(call views_session,$(1))
+	cp $(VIEWS_SPEF) $(VIEWS_DIR)/vxu_$(call lower,$(1)).spef
 endef
 
 $(eval $(call views_corner,SS,$(VIEWS_DIR)/vxu.lef $(VIEWS_DIR)/vxu.v $(VIEWS_DIR)/vxu_pins.csv))

@@ -20,9 +20,9 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views_dir/vxu_$name.spef
-read_spef $views_dir/vxu_$name.spef
+# They come from the extraction of the final layout in flow/parasitics.tcl, whose rules serve every
+# corner, and are copied as this corner's SPEF of the hand-off set.
+read_spef $::env(VIEWS_SPEF)
 
 # Block OCV at the inputs
 # At the chain, the chain's own derate reaches the model's arcs but not its setup and hold
