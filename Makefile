@@ -172,6 +172,51 @@ handoff: views gds pin_map check_lef_pins
 	        echo "$$(stat -c %s $$file) $$(sha256sum < $$file | cut -d ' ' -f 1) $$file"; done; } > $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
+# Timing of the hand-off set alone
+# Each mode at each corner in a session of its own that reads the netlist, the SPEF and the SDC of
+# the hand-off folder and the kit's Liberty, and nothing of the sign-off installation. It reports the
+# worst setup and hold slack and fails on a port without a budget.
+HANDOFF_TIMING_DIR := build/handoff_timing
+HANDOFF_TIMING_THREADS := 4
+HANDOFF_MODES := func shift
+
+.PHONY: handoff_timing test_handoff_timing
+
+# $(call handoff_session,FOLDER,MODE,CORNER,TABLE)
+handoff_session = mkdir -p $(dir $(4)) && \
+    HANDOFF_DIR=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_TABLE=$(4) \
+    $(PNR) -no_init -threads $(HANDOFF_TIMING_THREADS) -exit scripts/handoff_timing.tcl > $(4:.tsv=.log) 2>&1 \
+    || { tail -n 20 $(4:.tsv=.log); exit 1; }
+
+handoff_timing: handoff
+	rm -rf $(HANDOFF_TIMING_DIR)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+	    $(call handoff_session,$(HANDOFF_DIR),$(mode),$(corner),$(HANDOFF_TIMING_DIR)/$(mode)_$(corner).tsv) &&)) true
+	python3 scripts/handoff_timing.py $(HANDOFF_TIMING_DIR) --report $(HANDOFF_TIMING_DIR)/summary.rpt \
+	    $(if $(HANDOFF_SIGNOFF),--signoff $(HANDOFF_SIGNOFF))
+
+# The session must fail on a hand-off SDC whose reference pin names no pin, and the check on one that
+# leaves an input without its hold budget.
+HANDOFF_BAD := build/handoff_timing_bad
+test_handoff_timing: handoff
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/pin $(HANDOFF_BAD)/delay
+	cp $(HANDOFF_DIR)/vxu.v $(HANDOFF_DIR)/vxu_ss.spef $(HANDOFF_DIR)/vxu_func.sdc $(HANDOFF_BAD)/pin/
+	sed -i 's|^\(set core \[list -clock clk -reference_pin \[get_pins {\)\([^}]*\)/CLK}|\1\2_renamed/CLK}|' \
+	    $(HANDOFF_BAD)/pin/vxu_func.sdc
+	grep -q '_renamed/CLK}' $(HANDOFF_BAD)/pin/vxu_func.sdc
+	if ( $(call handoff_session,$(HANDOFF_BAD)/pin,func,SS,$(HANDOFF_BAD)/pin/func_SS.tsv) ) > /dev/null; then \
+	    echo "test_handoff_timing: an SDC with a renamed reference pin was read"; exit 1; fi
+	cp $(HANDOFF_DIR)/vxu.v $(HANDOFF_DIR)/vxu_ff.spef $(HANDOFF_DIR)/vxu_func.sdc $(HANDOFF_BAD)/delay/
+	grep -q '^set_input_delay {\*}$$core -min 0 $$stream_inputs$$' $(HANDOFF_BAD)/delay/vxu_func.sdc
+	sed -i '/^set_input_delay {\*}$$core -min 0 $$stream_inputs$$/d' $(HANDOFF_BAD)/delay/vxu_func.sdc
+	$(call handoff_session,$(HANDOFF_BAD)/delay,func,FF,$(HANDOFF_BAD)/delay/func_FF.tsv)
+	if python3 scripts/handoff_timing.py $(HANDOFF_BAD)/delay --modes func --corners FF \
+	    --report $(HANDOFF_BAD)/delay/summary.rpt; then \
+	    echo "test_handoff_timing: an SDC without the stream inputs' hold budget passed"; exit 1; fi
+	grep -q 'no hold budget' $(HANDOFF_BAD)/delay/summary.rpt
+	echo "test_handoff_timing: a renamed reference pin and a removed input delay both fail, as they must"
+
 # Targets that sign-off does not measure
 .PHONY: slvt_share test_slvt_share signoff
 

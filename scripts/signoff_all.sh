@@ -54,6 +54,8 @@ step flat_timing_fails make test_flat_timing
 step chain_port_budgets make chain_port_budgets
 step chain_port_budgets_fails make test_chain_port_budgets
 step ir_share make ir_share
+step handoff_timing make handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu/report.json
+step handoff_timing_fails make test_handoff_timing
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
