@@ -392,10 +392,20 @@ macro's arcs and not its checks.
   figure.
 * The views hold no power. The block drew 86.4 mW at TT on the workload
   ("Release 1.0"), an estimate.
-* Both SDC files take their port delays at the mean clock arrival from a
-  helper of the sign-off command, which they source. Outside that
-  installation the chip must set the budgets at the mean register arrival
-  itself.
+* Both SDC files of the hand-off set stand alone. Each port budget counts
+  from one register clock pin named with ``-reference_pin``: the register
+  whose arrival lies nearest the mean arrival of its clock at SS, TT and FF
+  at once, picked at the final layout when the set is built
+  (``scripts/handoff_sdc.tcl``). The block's own constraints in
+  ``constraints/`` pick it when they are read, at each corner, which gives
+  pins whose arrivals lie within a picosecond of these.
+* ``make handoff_timing`` times the hand-off set alone (its netlist, SPEF
+  and SDC, with the kit's Liberty), each mode at each corner, and fails on
+  a port without a budget. In "Release 1.0.1" its worst setup at SS and
+  worst hold at FF lie within 1 ps of sign-off's in both modes. Port paths
+  read more pessimistic there than in sign-off's report (31.9 ps at
+  ``m_axis_tdata[41]``, SS), and they bind setup at TT and FF in ``func``;
+  the run record gives the figures.
 * The kit gives the SRAMs no layout, so the GDS holds them as empty cells
   ("First routed layout of the full netlist"). The grid's via pads on their
   M4 supply bars (0.408 x 0.096 um) then stand alone in the GDS, and a DRC
@@ -470,12 +480,15 @@ of it is committed.
    * - ``vxu_ss.ocv.rpt``, ``vxu_tt.ocv.rpt``, ``vxu_ff.ocv.rpt``
      - the OCV addition to each input's setup and hold check
    * - ``vxu_ss.spef``, ``vxu_tt.spef``, ``vxu_ff.spef``
-     - parasitics. The kit has one set of extraction rules, so the three
-       differ only in rounding
+     - parasitics, extracted from the final DEF with the kit's rules and via
+       resistances (``flow/parasitics.tcl``). The kit has one set of
+       extraction rules, so the three files are the same
    * - ``vxu.v``
      - the routed netlist without taps and fill
    * - ``vxu_func.sdc``, ``vxu_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, generated from those of the flow
+       with the budgets' reference pins written in (``scripts/handoff_sdc.py``)
+       and the clocks propagated
    * - ``vxu_pins.csv``
      - pin, direction, layer, edge and offset of the pin centre in um
    * - ``pin_map.rst``

@@ -65,7 +65,6 @@ Also open, each with its reason in the run records:
 
 - The DRC deck covered 187 of the block's 375 windows over six draws, and 167 of the chain's 832 in the release run.
 - SRAM timing and power come from typical-only views and stated powers, so power and drop are estimates.
-- The SDCs of the hand-off set take the mean clock arrival from the sign-off command's SDC helper, which they source. An integrator without that installation must replace those lines with the arrivals given in the integration notes.
 - One mutant of the block and five of the chain (three of the main draw and two of the control draw) survive where no port can show them; `tb/README.rst` gives the reason for each.
 
 ## Repository
@@ -102,6 +101,7 @@ changes.
 | `make chain` | the two-instance level `vxu_chain` to GDS |
 | `make signoff` | every level from the sources to GDS, `signoff run` on each, and the project's own checks of the targets that sign-off does not measure (`SIGNOFF_ARGS=--record` passes options to both runs) |
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode and the pin map, with a manifest of sizes and checksums |
+| `make handoff_timing` | the hand-off set timed alone, with the kit's Liberty: worst setup and hold of each mode at each corner, failing on a port without a budget (`HANDOFF_SIGNOFF=build/signoff/vxu/report.json` also compares setup at SS and hold at FF with sign-off's, within 1 ps) |
 | `make flat_timing`, `make chain_port_budgets` | the chain timed through the views against flat timing, and its port budgets timed flat |
 | `make check_sram_pads`, `make check_lef_pins`, `make check_pin_map` | the SRAM pad check, the pin rules on the LEF, and the pin map document against the views |
 
