@@ -174,8 +174,8 @@ handoff: views gds pin_map check_lef_pins
 
 # Timing of the hand-off set alone
 # Each mode at each corner in a session of its own that reads the netlist, the SPEF and the SDC of
-# the hand-off folder and the kit's Liberty, and nothing of the sign-off installation. It reports the
-# worst setup and hold slack and fails on a port without a budget.
+# the hand-off folder and the kit's LEF and Liberty, and nothing of the sign-off installation. It
+# reports the worst setup and hold slack and fails on a port without a budget.
 HANDOFF_TIMING_DIR := build/handoff_timing
 HANDOFF_TIMING_THREADS := 4
 HANDOFF_MODES := func shift

@@ -402,10 +402,14 @@ macro's arcs and not its checks.
 * ``make handoff_timing`` times the hand-off set alone (its netlist, SPEF
   and SDC, with the kit's Liberty), each mode at each corner, and fails on
   a port without a budget. In "Release 1.0.1" its worst setup at SS and
-  worst hold at FF lie within 1 ps of sign-off's in both modes. Port paths
-  read more pessimistic there than in sign-off's report (31.9 ps at
-  ``m_axis_tdata[41]``, SS), and they bind setup at TT and FF in ``func``;
-  the run record gives the figures.
+  worst hold at FF lie within 1 ps of sign-off's in both modes. Our timer
+  reads the output budgets tighter than sign-off's report does (64.9 against
+  96.8 ps at ``m_axis_tdata[41]``, ``func``, SS), so they set the worst
+  setup at TT and FF in ``func``; the run record gives every figure.
+* In the shift mode ``scan_en`` holds every clock gate's SE at 1. With the
+  kit's Liberty, OpenSTA then passes no clock edge through the gate, and the
+  registers behind it go untimed in that mode. A chip team that times the
+  shift mode with OpenSTA alone should check that its session clocks them.
 * The kit gives the SRAMs no layout, so the GDS holds them as empty cells
   ("First routed layout of the full netlist"). The grid's via pads on their
   M4 supply bars (0.408 x 0.096 um) then stand alone in the GDS, and a DRC

@@ -31,11 +31,12 @@ $(VIEWS_DIR)/views.sdc: constraints/vxu_func.sdc flow/chain.mk
 # The mode's constraints pick the register clock pin that each port budget counts from when they are
 # read, through a helper of the sign-off installation. The hand-off SDC names the pins that they pick
 # at the final layout with the SS, TT and FF corners loaded, and stands alone.
-HANDOFF_SDC_INPUTS = scripts/handoff_sdc.tcl $(VIEWS_DB) $(VIEWS_SPEF) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(SRAM_LIBS)
+HANDOFF_SDC_INPUTS = scripts/handoff_sdc.tcl $(VIEWS_DIR)/vxu.v $(VIEWS_SPEF) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) \
+    $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 
 $(VIEWS_DIR)/reference_%.tsv: constraints/vxu_%.sdc $(HANDOFF_SDC_INPUTS)
 	mkdir -p $(VIEWS_DIR)/logs
-	HANDOFF_DB=$(VIEWS_DB) HANDOFF_SDC=$< HANDOFF_TABLE=$@ HANDOFF_SPEF_ss=$(VIEWS_SPEF) \
+	HANDOFF_NETLIST=$(VIEWS_DIR)/vxu.v HANDOFF_SDC=$< HANDOFF_TABLE=$@ HANDOFF_SPEF_ss=$(VIEWS_SPEF) \
 	    HANDOFF_SPEF_tt=$(VIEWS_SPEF) HANDOFF_SPEF_ff=$(VIEWS_SPEF) \
 	    $(PNR) -no_init -threads $(VIEWS_THREADS) -exit scripts/handoff_sdc.tcl \
 	    > $(VIEWS_DIR)/logs/reference_$*.log 2>&1 \

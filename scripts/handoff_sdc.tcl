@@ -5,14 +5,19 @@
 set corners {SS TT FF}
 set table $::env(HANDOFF_TABLE)
 
-# Libraries and parasitics of each corner, and the final layout
+# Libraries and parasitics of each corner, and the final netlist
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib [concat $::env(${corner}_LIBS) $::env(SRAM_LIBS)] {
         read_liberty -corner $corner $lib
     }
 }
-read_db $::env(HANDOFF_DB)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
+    read_lef $lef
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design vxu
 foreach corner $corners {
     read_spef -corner $corner $::env(HANDOFF_SPEF_[string tolower $corner])
 }

@@ -39,18 +39,20 @@ def signoff_slacks(path):
     """Worst setup and hold slack of each mode and corner in a sign-off report, in ps."""
     with open(path) as stream:
         report = json.load(stream)
-    checks = [check for check in report.get("checks", []) if check.get("name") == "slack"]
-    if len(checks) != 1:
-        raise ValueError(f"{path}: {len(checks)} slack checks")
+    checks = report.get("checks")
+    if not isinstance(checks, dict) or not isinstance(checks.get("slack"), dict):
+        raise ValueError(f"{path}: no slack check")
     found = {}
-    for item in checks[0].get("items", []):
-        match = re.fullmatch(r"(setup|hold)/(\w+)/(\w+)", item.get("name", ""))
+    for item in checks["slack"].get("items", []):
+        # Register paths and port paths are separate items; the worst of both is the figure.
+        match = re.fullmatch(r"(?:output_)?(setup|hold)/(\w+)/(\w+)", item.get("name", ""))
         if not match:
             continue
         number = re.match(r"\s*([-+]?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?) ns", item.get("text", ""))
         if not number:
             raise ValueError(f"{path}: unreadable slack item {item}")
-        found[(match[2], match[3], match[1])] = float(number[1]) * 1000.0
+        key = (match[2], match[3], match[1])
+        found[key] = min(found.get(key, float("inf")), float(number[1]) * 1000.0)
     if not found:
         raise ValueError(f"{path}: the slack check lists no setup or hold item")
     return found
@@ -87,6 +89,15 @@ def main():
         lines.append(f"{mode:<6} {corner:<6} {setup:10.3f} {hold:10.3f}  {len(missing)}")
         for port, kind in missing:
             faults.append(f"{mode} {corner}: {port} has no {kind} budget")
+
+    # Every figure beside sign-off's, for the record; only the ones below are judged
+    if reference is not None:
+        for (mode, corner), (setup, hold, _) in sorted(tables.items()):
+            for kind, own in (("setup", setup), ("hold", hold)):
+                if (mode, corner, kind) in reference:
+                    theirs = reference[(mode, corner, kind)]
+                    lines.append(f"beside sign-off: {mode} {corner} {kind} {own:.3f} ps, sign-off {theirs:.3f} ps, "
+                                 f"difference {own - theirs:+.3f}")
 
     # The figures that the release compares: setup at SS and hold at FF of each mode
     for mode in args.modes:

@@ -1,5 +1,5 @@
 # Timing of the hand-off set alone, one mode at one corner: the netlist, the parasitics and the SDC
-# of the hand-off folder, with the kit's Liberty of the standard cells and the SRAMs
+# of the hand-off folder, with the kit's LEF and Liberty of the standard cells and the SRAMs
 
 set dir $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
@@ -12,6 +12,12 @@ foreach lib [concat $::env(${corner}_LIBS) $::env(SRAM_LIBS)] {
         error "handoff_timing: $lib is not a file of the kit"
     }
     read_liberty $lib
+}
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
+    if {[string match */build/* [file normalize $lef]]} {
+        error "handoff_timing: $lef is not a file of the kit"
+    }
+    read_lef $lef
 }
 read_verilog $dir/vxu.v
 link_design vxu
