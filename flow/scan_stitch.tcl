@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set stage scan_stitch
-set stage_input 7_global_place
+set stage_input 7a_spares
 source flow/open_stage.tcl
 
 set block [ord::get_db_block]
@@ -20,7 +20,7 @@ foreach clock {clk ring_clk} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
         incr scan_flops
     }
 }

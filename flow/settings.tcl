@@ -74,6 +74,17 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tap_rule 30.0
 
+# Spare stage
+# Islands of spare cells on a grid of this pitch, and extra islands beside the control logic: by
+# role, the patterns of the registers whose mean place they stand beside, and the offsets of each.
+set spare_prefix spare_
+set spare_pitch 15.5
+set spare_extras {
+    sequencer {u_sequencer.*} {-3.0 -2.16 3.0 2.16}
+    crossing {u_ring.u_cdc.u_*_sync.* u_ring.u_cdc.write_request* u_ring.u_cdc.status_request* u_ring.u_cdc.request_seen*} {0.0 2.16}
+    config {u_ring.u_cdc.stage* u_ring.u_cdc.run* u_ring.u_cdc.clear_errors* u_ring.u_cdc.readback_*} {0.0 -2.16}
+}
+
 # Scan stages
 set scan_chains 8
 set ring_chain 7
@@ -101,7 +112,9 @@ set clock_skew_limit 80
 # Repair after the tree
 # Hold is repaired with a margin at the fast corner, where the abutted boundary and the SRAM inputs
 # are at risk, because extracted wires and the other corner's repairs still move it a little.
-set setup_margin 10
+# Setup is repaired up to 40 ps at SS, the floor that the block keeps from release 1.0 on. With
+# the spare islands the lanes' multiplier paths came out at 31.8 ps in our timing without it.
+set setup_margin 40
 set hold_margin 15
 set port_buffer BUFx2_ASAP7_75t_SL
 
