@@ -134,8 +134,47 @@ clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl
 	CHECK_DEF=$(FINAL_DIR)/vxu.def CHECK_SPEF=$(FINAL_DIR)/vxu.spef LAYOUT_SDC=$(LAYOUT_SDC) \
 	    CHECK_REPORT=$(FINAL_DIR)/clock_check.rpt openroad -no_init -exit scripts/clock_check.tcl
 
+# Spare cells
+# The tables of the islands and their instances are regenerated into doc/, where they are committed,
+# and their check fails when the committed copies differ from the final layout.
+SPARE_ISLANDS := $(LAYOUT_DIR)/reports/spare_islands.tsv
+SPARE_TABLE = python3 scripts/spare_table.py $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
+.PHONY: spare_table check_spare_table test_spare_table
+
+$(SPARE_ISLANDS): $(LAYOUT_DIR)/7a_spares.odb
+
+spare_table: $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
+	$(SPARE_TABLE) --rst doc/spares.rst --csv doc/spares.csv
+
+check_spare_table: $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
+	$(SPARE_TABLE) --rst doc/spares.rst --csv doc/spares.csv --check
+
+# The check must fail on a committed table with one place changed, and the generator on a layout
+# that has lost one spare.
+SPARE_BAD := build/checks/spare_table
+test_spare_table: $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
+	rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	cp doc/spares.rst doc/spares.csv $(SPARE_BAD)/
+	sed -i '3s/^\(spare_00_,spare_00_flop0,[^,]*,\)[0-9.]*/\1999.999/' $(SPARE_BAD)/spares.csv
+	grep -q '^spare_00_,spare_00_flop0,[^,]*,999.999,' $(SPARE_BAD)/spares.csv
+	if $(SPARE_TABLE) --rst $(SPARE_BAD)/spares.rst --csv $(SPARE_BAD)/spares.csv --check; then \
+	    echo "test_spare_table: a table with a moved spare passed"; exit 1; fi
+	grep -v '^ *- spare_00_nand1 ' $(FINAL_DIR)/vxu.def > $(SPARE_BAD)/lost.def
+	if python3 scripts/spare_table.py $(SPARE_BAD)/lost.def $(SPARE_ISLANDS) --rst $(SPARE_BAD)/lost.rst \
+	    --csv $(SPARE_BAD)/lost.csv; then echo "test_spare_table: a layout without spare_00_nand1 passed"; exit 1; fi
+	echo "test_spare_table: a moved spare and a lost one both fail, as they must"
+
 # Pictures of the routed layout
-pictures: $(FINAL_DIR)/routed.png $(FINAL_DIR)/clock_tree.png
+pictures: $(FINAL_DIR)/routed.png $(FINAL_DIR)/clock_tree.png $(FINAL_DIR)/spares.png
+
+# The islands marked on the final placement, red on the grid and cyan beside the control logic
+$(FINAL_DIR)/spares.png: $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS) flow/spare_picture.tcl scripts/spare_table.py
+	PICTURE_DEF=$(FINAL_DIR)/vxu.def PICTURE_PNG=$(abspath $(FINAL_DIR)/cells.png) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/spare_picture.tcl > $(LAYOUT_DIR)/logs/spare_picture.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/spare_picture.log; exit 1; }
+	$(SPARE_TABLE) --rst $(FINAL_DIR)/spares.rst --csv $(FINAL_DIR)/spares.csv \
+	    --draw $(FINAL_DIR)/spares.draw --size $$(identify -format %wx%h $(FINAL_DIR)/cells.png)
+	convert $(FINAL_DIR)/cells.png -draw "$$(cat $(FINAL_DIR)/spares.draw)" $@
 
 $(FINAL_DIR)/routed.png: $(FINAL_DIR)/vxu.def flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DIR)/vxu.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
