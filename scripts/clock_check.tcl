@@ -20,13 +20,13 @@ read_spef $::env(CHECK_SPEF)
 
 # Spare cells
 # A spare flop has its clock pin on a tie cell and stays off the tree. Every input of a spare is held
-# by a tie cell and every output is open, and the tie cells feed spares only. Only instances named
-# spare_ take this rule, and one that breaks it fails the check.
+# by a tie cell and every output is open, and the tie cells feed spares only. Only instances with the
+# spare prefix take this rule, and one that breaks it fails the check.
 set block [ord::get_db_block]
 set spare_faults {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name]} continue
+    if {![string match ${spare_prefix}* $name]} continue
     set tie [string match TIE* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$tie && $net ne "NULL"} {
             foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+                if {[$load isInputSignal] && ![string match ${spare_prefix}* [[$load getInst] getName]]} {
                     lappend spare_faults "$pin feeds [[$load getInst] getName], which is no spare"
                 }
             }
@@ -60,7 +60,7 @@ set flops {}
 set srams 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
         continue
     } elseif {[string match SDF* $master]} {
         lappend flops [$inst getName]
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
 set ring_flops 0
 foreach cell [all_registers -clock ring_clk -edge_triggered -cells] {
     set name [[sta::sta_to_db_inst $cell] getName]
-    if {[string match spare_* $name]} {
+    if {[string match ${spare_prefix}* $name]} {
         lappend spare_faults "$name is clocked by ring_clk"
         continue
     }
@@ -82,7 +82,7 @@ set pins {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set name [[sta::sta_to_db_inst $cell] getName]
-    if {[string match spare_* $name]} {
+    if {[string match ${spare_prefix}* $name]} {
         lappend spare_faults "$name is clocked by clk"
     } elseif {![string match ICG* [get_property $cell ref_name]]} {
         lappend pins $pin
@@ -127,7 +127,7 @@ set insertion [lindex $latest 0]
 set skew [expr {$insertion - [lindex $earliest 0]}]
 set summary [list \
     "pins [llength $pins] of $expected expected, $missing without a clock arrival" \
-    "spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]],\
+    "spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${spare_prefix}*]],\
         [llength $spare_faults] breaking their rule" \
     [format "insertion_ps %.1f at %s (limit %s)" $insertion [lindex $latest 1] $insertion_limit] \
     [format "earliest_ps %.1f at %s" {*}$earliest] \
