@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
                     lappend spare_faults "$pin feeds [[$load getInst] getName], which is no spare"
                 }
             }
+            if {[llength [$net getBTerms]]} {
+                lappend spare_faults "$pin reaches a port"
+            }
         } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
             lappend spare_faults "$pin drives net [$net getName] instead of being left open"
         } elseif {[$iterm isInputSignal]} {
