@@ -47,7 +47,7 @@ $(VIEWS_DIR)/vxu_%.sdc: constraints/vxu_%.sdc scripts/handoff_sdc.py $(VIEWS_DIR
 
 # Parasitics of the final layout
 # OpenROAD extracts them from the final DEF as sign-off reads it, since the router's own extraction
-# gave about a fifth more capacitance (flow/parasitics.tcl). One set of rules serves every corner,
+# gave 8% more capacitance in all (flow/parasitics.tcl). One set of rules serves every corner,
 # so each corner's view and hand-off SPEF take the same extraction.
 PARASITICS_DEF ?= build/vxu/final/vxu.def
 $(VIEWS_DIR)/parasitics.sha256: $(PARASITICS_DEF) FORCE

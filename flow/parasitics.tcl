@@ -1,9 +1,9 @@
 # Parasitics of the final layout for its timing views and the hand-off set, extracted by OpenROAD
 # from the final DEF
 #
-# The router's own extraction gave about a fifth more capacitance per net than sign-off's reading
-# of the same DEF, and 9 ps less setup slack at SS (run record "Release 1.0.1"), so the views and
-# the hand-off set take this extraction, whose figures agree with sign-off's.
+# The router's own extraction gave 8% more capacitance in all than sign-off's reading of the same
+# DEF, and 9 ps less setup slack at SS (run record "Release 1.0.1"), so the views and the hand-off
+# set take this extraction, whose parasitics equal sign-off's.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
