@@ -51,6 +51,8 @@ step reset_check_fails make xcheck_bad
 step scan_shift make scan_shift
 step scan_shift_fails make scan_shift_bad
 step scan_stitch_fails make test_scan_stitch
+step spare_table make check_spare_table
+step spare_table_fails make test_spare_table
 step flat_timing make flat_timing
 step flat_timing_fails make test_flat_timing
 step chain_port_budgets make chain_port_budgets
