@@ -33,9 +33,11 @@ proc input_slacks {} {
     set slacks {}
     foreach port [all_inputs -no_clocks] {
         foreach delay {max min} {
-            set path [find_timing_paths -from $port -path_delay $delay]
-            if {[llength $path]} {
-                dict set slacks [get_full_name $port] $delay [get_property $path slack]
+            foreach edge {rise fall} {
+                set path [find_timing_paths -${edge}_from $port -path_delay $delay]
+                if {[llength $path]} {
+                    dict set slacks [get_full_name $port] $delay $edge [get_property $path slack]
+                }
             }
         }
     }
@@ -45,22 +47,27 @@ set derated [input_slacks]
 unset_timing_derate
 set plain [input_slacks]
 
+# The addition is taken for a rising and a falling input apart, since the two can reach different
+# registers over paths of different length: one addition for both once made a falling input's
+# constraint 12.7 ps too tight (run record "Spare cells").
 set report [open $views_dir/vxu_$name.ocv.rpt w]
-puts $report [format "%-24s %10s %10s" input setup_ps hold_ps]
+puts $report [format "%-24s %10s %10s %10s %10s" input setup_rise setup_fall hold_rise hold_fall]
 set ocv {}
 dict for {port slacks} $plain {
     set line [format %-24s $port]
     foreach delay {max min} kind {setup hold} {
-        if {![dict exists $slacks $delay]} {
-            append line [format " %10s" -]
-            continue
+        foreach edge {rise fall} {
+            if {![dict exists $slacks $delay $edge]} {
+                append line [format " %10s" -]
+                continue
+            }
+            set addition [expr {[dict get $slacks $delay $edge] - [dict get $derated $port $delay $edge]}]
+            if {$addition < -0.01} {
+                error "views: $port has more $kind slack with the derates than without ($edge)"
+            }
+            dict set ocv $port $kind $edge $addition
+            append line [format " %10.2f" $addition]
         }
-        set addition [expr {[dict get $slacks $delay] - [dict get $derated $port $delay]}]
-        if {$addition < -0.01} {
-            error "views: $port has more $kind slack with the derates than without"
-        }
-        dict set ocv $port $kind $addition
-        append line [format " %10.2f" $addition]
     }
     puts $report $line
 }
@@ -71,7 +78,8 @@ close $report
 write_timing_model -library_name vxu_$name $views_dir/vxu_${name}_plain.lib
 
 # OCV added to the model
-# Every number of a setup or hold table of an input gets that input's addition.
+# Every number of a setup or hold table of an input gets that input's addition for the same
+# transition: rise_constraint for a rising input, fall_constraint for a falling one.
 proc add_to_values {head numbers tail addition} {
     set shifted [lmap value [split $numbers ,] {format %.2f [expr {$value + $addition}]}]
     return $head[join $shifted ,]$tail
@@ -80,17 +88,24 @@ set model [open $views_dir/vxu_${name}_plain.lib]
 set lib [open $views_dir/vxu_$name.lib w]
 set pin {}
 set kind {}
+set edge {}
 set changed 0
 while {[gets $model line] >= 0} {
     if {[regexp {^\s*(pin|bus|timing)\(} $line]} {
         regexp {^\s*pin\("([^"]+)"\)} $line -> pin
         set kind {}
+        set edge {}
     }
     regexp {^\s*timing_type : (setup|hold)_(rising|falling);} $line -> kind
-    if {$kind ne {} && [dict exists $ocv $pin $kind]
-        && [regexp {^(\s*(?:values\()?")([-+0-9.eE,]+)(".*)$} $line -> head numbers tail]} {
-        set line [add_to_values $head $numbers $tail [dict get $ocv $pin $kind]]
-        incr changed
+    regexp {^\s*(rise|fall)_constraint\(} $line -> edge
+    if {$kind ne {} && [regexp {^(\s*(?:values\()?")([-+0-9.eE,]+)(".*)$} $line -> head numbers tail]} {
+        if {$edge eq {}} {
+            error "views: a $kind table of $pin stands outside a rise or fall constraint"
+        }
+        if {[dict exists $ocv $pin $kind $edge]} {
+            set line [add_to_values $head $numbers $tail [dict get $ocv $pin $kind $edge]]
+            incr changed
+        }
     }
     puts $lib $line
 }
