@@ -142,7 +142,8 @@ HANDOFF_DIR := build/handoff
 HANDOFF_FILES := $(FINAL_DIR)/vxu.gds $(VIEWS_DIR)/vxu.lef $(VIEWS_DIR)/vxu.v \
     $(foreach corner,ss tt ff,$(VIEWS_DIR)/vxu_$(corner).lib $(VIEWS_DIR)/vxu_$(corner).spef \
         $(VIEWS_DIR)/vxu_$(corner).ocv.rpt) \
-    $(VIEWS_DIR)/vxu_func.sdc $(VIEWS_DIR)/vxu_shift.sdc $(VIEWS_DIR)/vxu_pins.csv $(PIN_MAP)
+    $(VIEWS_DIR)/vxu_func.sdc $(VIEWS_DIR)/vxu_shift.sdc $(VIEWS_DIR)/vxu_pins.csv $(PIN_MAP) \
+    doc/spares.rst doc/spares.csv
 
 .PHONY: pin_map check_pin_map test_pin_map check_lef_pins test_check_lef_pins handoff
 
@@ -161,7 +162,7 @@ check_lef_pins: $(VIEWS_DIR)/vxu.lef
 test_check_lef_pins: $(VIEWS_DIR)/vxu.lef
 	python3 tests/test_check_floorplan.py --lef $<
 
-handoff: views gds pin_map check_lef_pins
+handoff: views gds pin_map check_lef_pins check_spare_table
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/

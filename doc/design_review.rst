@@ -220,3 +220,75 @@ after the RTL froze. Each changed the flow or its checks, not the RTL.
        runs with stage 1 computing and stage 0 passing its columns through,
        and the backpressure run computes in both stages at once.
      - Run record "Chain bench computing in both stages", 90% of 30.
+   * - C5
+     - The views' parasitics came from the router's own extraction, which
+       read 8% more capacitance than sign-off's extraction of the same DEF,
+       so the views and the hand-off SPEF were about 9 ps slower at SS than
+       the layout that sign-off signs.
+     - low
+     - The views and the hand-off set take OpenROAD's extraction of the
+       final DEF with the kit's via resistances, which equals sign-off's.
+     - Run record "Release 1.0.1", ``make handoff_timing``.
+   * - C6
+     - The views added one OCV figure to both the rising and the falling
+       constraints of an input. Where the two transitions reach registers
+       over paths of different length, the shorter took the longer one's
+       addition, 12.7 ps too tight against flat timing at one abutted net
+       once the spare cells had moved the placement.
+     - medium
+     - The addition is taken for a rising and a falling input apart.
+     - Run record "Spare cells", ``make flat_timing``.
+
+Review of the plan after release 1.0
+------------------------------------
+
+The releases after 1.0 were reviewed the same way before their work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - With run and halt set, a restart finds the sticky ``STATUS.overflow``
+       still 1 and halts before address 0; an overflow left from a run with
+       bit 2 at 0 halts the next run at once; a write of run, clear and halt
+       together halts for one cycle before the clear acts.
+     - high
+     - The halt follows only an overflow raised by a lane step that started
+       in the current run; a flag left from an earlier run, or one that the
+       same write clears, does not halt.
+     - Bench runs of release 1.2 against the model.
+   * - P2
+     - The overflow flag reaches the sequencer about 7 cycles after its beat
+       issues, while the next instructions may already have started, so the
+       halt would fall at a later instruction than in the model.
+     - high
+     - With bit 2 at 1 an instruction starts only once every earlier lane
+       step has made its last bank write, at about 8 cycles a step, in this
+       mode only.
+     - Bench runs of release 1.2 with the overflow in the first, a middle
+       and the last beat of a step.
+   * - P3
+     - Spare scan flops with tied clocks and no chain: the clock check
+       counts every scan flop as a sink, the scan stitch stage stops on flops
+       off the clock, and the scan shift check and the floorplan check report
+       flops on no chain.
+     - high
+     - Spare instances share the prefix ``spare_``, and the four checks hold
+       them to their own rule (tied inputs, open outputs, on no chain and no
+       clock) while every other flop keeps the old one.
+     - ``make test_scan_stitch``, ``test_clock_check``, ``scan_shift_bad``
+       and ``test_check_floorplan``; run record "Spare cells".
+   * - P4
+     - The DRC draw depends on the top name, the seed and the wiring, so the
+       patched block's default draw is nearly release 1.1's, and a window
+       that holds new wires and that 1.1 missed is missed again.
+     - medium
+     - Seeded draws are added until every window that holds a changed wire
+       has been checked, and the seeds are recorded.
+     - Run record of release 1.2.

@@ -373,6 +373,21 @@ chain"). The block times its own shift paths with +11.7 ps of hold at FF
 +12.1 ps of hold at FF at the worst port, and the scan links from one stage
 into the next hold +185.4 ps at FF ("Release 1.0").
 
+Spare cells
+-----------
+
+From release 1.1 the block carries 744 spare cells in 62 islands for a
+metal-only change: 58 on a 15.5 um grid over the standard-cell area and four
+beside the sequencer, the ring crossing and the CONFIG registers ("Neston-VXU
+spare cells", ``doc/spares.rst``, with every instance and its place in
+``doc/spares.csv``). Each island holds two SDFHx1 scan flops, two INVx2, two
+NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1 and a BUFx4, with every
+input on one of two TIELOx1 cells and every output open. Every spare instance
+and net starts with ``spare_``. The spare flops are on no scan chain and no
+clock, so they add nothing to the scan patterns or the clock tree. A patch
+that uses a spare flop joins its clock pin to a leaf of the ``clk`` tree and
+its scan pins to a chain.
+
 What the views leave out
 ------------------------
 
@@ -500,3 +515,8 @@ of it is committed.
        bits of a bus folded into rows of even pitch. ``make pin_map``
        regenerates it, and ``make check_pin_map`` fails when the committed
        copy differs from the views
+   * - ``spares.rst``, ``spares.csv``
+     - the spare islands and every spare instance with its master and place
+       ("Neston-VXU spare cells"). ``make spare_table`` regenerates them, and
+       ``make check_spare_table`` fails when the committed copies differ from
+       the final layout
