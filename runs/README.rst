@@ -199,3 +199,12 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0 edges short of tracks
      - 0 judged at the block; M4.W.3 only at the chain (12,494, a pending row)
      - 18,391
+   * - `release_1_0_1 <release_1_0_1.rst>`_, release 1.0.1 from a clean clone: hand-off SDCs that stand alone, views from OpenROAD's extraction
+     - ae16b48
+     - both levels to GDS, whole sign-off of each with ``--record`` and with ``--release``, own checks, hand-off timing; ``vxu`` SIGNOFF PASS, ``vxu_chain`` SIGNOFF OPEN (FAIL under the release bars)
+     - +50.8 (SS, sign-off); hand-off set alone +50.3
+     - 0
+     - +11.7 (FF, sign-off); hand-off set alone +12.0
+     - 0 edges short of tracks
+     - 0 judged at the block; M4.W.3 only at the chain (12,494, a pending row)
+     - 18,391

@@ -23,15 +23,15 @@ vxu_chain,bench_chain_passthrough_cycles,6
 vxu_chain,bench_cycles,9931
 vxu_chain,bench_shared_pair_step_cycles,128
 vxu_chain,bench_step_cycles,64
-vxu_chain,cell_area_um2,55.1999
+vxu_chain,cell_area_um2,55.1416
 vxu_chain,core_area_um2,78382.1
 vxu_chain,die_area_um2,78382.1
 vxu_chain,excepted_endpoints,0
 vxu_chain,exceptions,2
-vxu_chain,hold_slack_ns,-0.25294
+vxu_chain,hold_slack_ns,-0.25071
 vxu_chain,period_ns,0.9375
 vxu_chain,power_mw,172.923
-vxu_chain,setup_slack_ns,-0.188782
+vxu_chain,setup_slack_ns,-0.202917
 vxu_chain,synth_cells,0
 vxu_chain,timed_endpoints,1784
-vxu_chain,wire_length_um,15306
+vxu_chain,wire_length_um,15308.8

@@ -14,9 +14,13 @@ integration notes are in `doc/`.
 
 ## Status
 
-Release 1.0 is commit dd51193 (tag `v1.0`). From a clean clone at that
+Release 1.0.1 is commit ae16b48 (tag `v1.0.1`). From a clean clone at that
 commit, `make signoff` rebuilt both levels from the sources to GDS and ran
-the sign-off command on each (run record "Release 1.0").
+the sign-off command on each (run record "Release 1.0.1"). It changes the
+hand-off set of release 1.0 (commit dd51193, tag `v1.0`, run record
+"Release 1.0"): its SDCs stand alone, and `make handoff_timing` times the set
+with the kit alone, within 0.52 ps of sign-off on setup at SS and hold at FF
+in both modes. The block's layout is that of release 1.0.
 
 **The block `vxu` is signed off: SIGNOFF PASS.** **The chain `vxu_chain` is
 not: SIGNOFF OPEN.** Every item that fails at the chain is a row of
@@ -33,11 +37,11 @@ With its release bars (`--release`), where an open item fails, the block gives S
 
 The RTL froze at commit 2d87956, with two later changes that the flat timing
 of the chain called for (run record "RTL freeze"). Every figure below is from
-the release run at dd51193 unless its row names another run.
+the release run at ae16b48 unless its row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS and hold at FF, 5% OCV, both modes | 937.5 ps | setup +50.8 ps, hold +11.7 ps | "Release 1.0" |
+| core clock, setup at SS and hold at FF, 5% OCV, both modes | 937.5 ps | setup +50.8 ps, hold +11.7 ps | "Release 1.0.1" |
 | stream port budgets at the block | 465 ps | met within the slack above | same |
 | die area | at most 34,500 um2 | 34,488 um2 (241.92 x 142.56 um) | same |
 | placed standard cells | about 50,000 | 52,466 (42,043 synthesized) | same |
@@ -53,17 +57,18 @@ the release run at dd51193 unless its row names another run.
 | issue to bank write | at most 9 cycles | 8 | same |
 | coverage of lines and branches, block and chain | 90% | 99.7% and 99.6%, 98.9% and 98.7% | same |
 | mutants caught, block and chain | 85% | 100%, 90% | same |
-| DRC of the block | no marker | 0 in the default draw and in five more (187 of 375 windows) | "Release 1.0", "Block DRC over six window draws" |
-| chain port budgets, timed flat from the mean register arrival | 465 ps, 2.0 ns | met: setup +70.7 ps at SS, hold +12.1 ps at FF | "Release 1.0" |
-| hold across the abutted edge at FF, timed flat | positive | +84.0 ps | same |
-| Liberty views against flat timing of the chain, both modes | within 10 ps | 8.62 ps at SS, 5.47 at TT, 4.81 at FF | same |
-| static drop of the chain, fed at the bumps | 1.5% | 0.490% (3.43 mV) at 172.9 mW (estimate) | same |
+| DRC of the block | no marker | 0 in the default draw and in five more (187 of 375 windows) | "Release 1.0.1", "Block DRC over six window draws" |
+| chain port budgets, timed flat from the mean register arrival | 465 ps, 2.0 ns | met: setup +63.5 ps at SS, hold +14.6 ps at FF | "Release 1.0.1" |
+| hold across the abutted edge at FF, timed flat | positive | +84.3 ps | same |
+| Liberty views against flat timing of the chain, both modes | within 10 ps | 8.49 ps at SS, 5.49 at TT, 4.70 at FF | same |
+| hand-off set timed alone against sign-off, setup at SS and hold at FF, both modes | within 1 ps | within 0.52 ps (`make handoff_timing`) | same |
+| static drop of the chain, fed at the bumps | 1.5% | 0.496% at 172.9 mW (estimate) | same |
 | `vxu` sign-off | SIGNOFF PASS | SIGNOFF PASS | same |
 | `vxu_chain` sign-off | SIGNOFF PASS | SIGNOFF OPEN, every open item a 'tool:' row | same |
 
 Also open, each with its reason in the run records:
 
-- The DRC deck covered 187 of the block's 375 windows over six draws, and 167 of the chain's 832 in the release run.
+- The DRC deck covered 187 of the block's 375 windows over six draws, and 167 of the chain's 832 in the release run: 188 windows of the block have not been checked by any draw.
 - SRAM timing and power come from typical-only views and stated powers, so power and drop are estimates.
 - One mutant of the block and five of the chain (three of the main draw and two of the control draw) survive where no port can show them; `tb/README.rst` gives the reason for each.
 
