@@ -29,7 +29,7 @@ $(VIEWS_DIR)/views.sdc: constraints/vxu_func.sdc flow/chain.mk
 
 # Hand-off constraints of each mode
 # The mode's constraints pick the register clock pin that each port budget counts from when they are
-# read, through a helper of the sign-off installation. The hand-off SDC names the pins that they pick
+# read, through an SDC procedure of the sign-off installation. The hand-off SDC names the pins that they pick
 # at the final layout with the SS, TT and FF corners loaded, and stands alone.
 HANDOFF_SDC_INPUTS = scripts/handoff_sdc.tcl $(VIEWS_DIR)/vxu.v $(VIEWS_SPEF) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) \
     $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)

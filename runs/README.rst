@@ -208,3 +208,21 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0 edges short of tracks
      - 0 judged at the block; M4.W.3 only at the chain (12,494, a pending row)
      - 18,391
+   * - `spare_cells <spare_cells.rst>`_, spare stage with the spare rules of the checks
+     - 6f005e1
+     - routed and ECO, sign-off without the bench (separate LVS and DRC runs), own checks, views and chain
+     - +65.4 (SS, sign-off)
+     - 0
+     - +11.3 (FF, sign-off)
+     - 0 edges short of tracks
+     - 0 judged in the default draw
+     - 18,392
+   * - `release_1_1 <release_1_1.rst>`_, release 1.1 from a clean clone: spare cells
+     - 15886f8
+     - both levels to GDS, whole sign-off of each with ``--record`` and with ``--release``, own checks, hand-off timing; ``vxu`` SIGNOFF PASS, ``vxu_chain`` SIGNOFF OPEN
+     - +65.4 (SS, sign-off); hand-off set alone +64.9
+     - 0
+     - +11.3 (FF, sign-off); hand-off set alone +11.4
+     - 0 edges short of tracks
+     - 0 judged at the block; M4.W.3 only at the chain (12,494, a pending row)
+     - 18,392

@@ -53,12 +53,12 @@ Hand-off constraints
 --------------------
 
 The SDCs in ``constraints/`` find the register clock pin that each port
-budget counts from when they are read, through a helper of the sign-off
+budget counts from when they are read, through an SDC procedure of the sign-off
 installation. The hand-off SDCs are generated from them
 (``scripts/handoff_sdc.py``) with the pins written in: for each mode, a
 session with the final netlist, its parasitics and the SS, TT and FF
 libraries (``scripts/handoff_sdc.tcl``) reads the mode's constraints with the
-tree marked as built, and the helper picks the register whose arrival lies
+tree marked as built, and that procedure picks the register whose arrival lies
 nearest the mean arrival of its clock at all three corners at once. In this
 run both modes picked ``u_sequencer.fetch_address[1]$_DFFE_PP_/CLK`` for
 ``clk`` and ``u_ring.u_cdc.copy_status[3]$_DFFE_PP_/CLK`` for ``ring_clk``.

@@ -45,7 +45,7 @@ Causes
 
 Every slack miss starts or ends at a port of the chain. The chain has no
 registers of its own, and its stages are timed through their Liberty views,
-whose arcs hold the stages' clock insertion. The helper that places port
+whose arcs hold the stages' clock insertion. The SDC procedure that places port
 budgets at the mean clock arrival leaves macros out, so at the chain it falls
 back to the clock port, and each budget loses the stages' insertion delay.
 The paths across the abutted edge pass. ``make chain_port_budgets`` times the

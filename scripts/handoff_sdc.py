@@ -3,7 +3,7 @@
 pins picked at the final layout written in place of the lines that pick them at run time.
 
 The constraints that the flow and sign-off read find the register nearest the mean clock arrival
-when they are read, through a helper of the sign-off installation. A chip team has the hand-off
+when they are read, through an SDC procedure of the sign-off installation. A chip team has the hand-off
 set and the kit only, so its SDC names the pins that scripts/handoff_sdc.tcl found.
 """
 

@@ -14,13 +14,14 @@ integration notes are in `doc/`.
 
 ## Status
 
-Release 1.0.1 is commit ae16b48 (tag `v1.0.1`). From a clean clone at that
+Release 1.1 is commit 15886f8 (tag `v1.1`). From a clean clone at that
 commit, `make signoff` rebuilt both levels from the sources to GDS and ran
-the sign-off command on each (run record "Release 1.0.1"). It changes the
-hand-off set of release 1.0 (commit dd51193, tag `v1.0`, run record
-"Release 1.0"): its SDCs stand alone, and `make handoff_timing` times the set
-with the kit alone, within 0.52 ps of sign-off on setup at SS and hold at FF
-in both modes. The block's layout is that of release 1.0.
+the sign-off command on each (run record "Release 1.1"). It adds 744 spare
+cells in 62 islands for a metal-only change (run record "Spare cells",
+`doc/spares.rst`) to the block of release 1.0.1 (commit ae16b48, tag
+`v1.0.1`), whose hand-off SDCs stand alone and whose hand-off set times
+alone within a picosecond of sign-off (run record "Release 1.0.1"). Release
+1.0 is commit dd51193 (tag `v1.0`).
 
 **The block `vxu` is signed off: SIGNOFF PASS.** **The chain `vxu_chain` is
 not: SIGNOFF OPEN.** Every item that fails at the chain is a row of
@@ -37,38 +38,39 @@ With its release bars (`--release`), where an open item fails, the block gives S
 
 The RTL froze at commit 2d87956, with two later changes that the flat timing
 of the chain called for (run record "RTL freeze"). Every figure below is from
-the release run at ae16b48 unless its row names another run.
+the release run at 15886f8 unless its row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS and hold at FF, 5% OCV, both modes | 937.5 ps | setup +50.8 ps, hold +11.7 ps | "Release 1.0.1" |
+| core clock, setup at SS and hold at FF, 5% OCV, both modes | 937.5 ps, and from release 1.1 at least +40 ps and +8 ps | setup +65.4 ps, hold +11.3 ps | "Release 1.1" |
 | stream port budgets at the block | 465 ps | met within the slack above | same |
 | die area | at most 34,500 um2 | 34,488 um2 (241.92 x 142.56 um) | same |
-| placed standard cells | about 50,000 | 52,466 (42,043 synthesized) | same |
+| placed standard cells | about 50,000 | 52,766 (42,043 synthesized; 744 spare and 124 tie cells) | same |
 | utilization (cells, taps and macros over the core) | 53% | 53.7% | same |
 | aspect, west to east over south to north | 1.7 | 1.697 | same |
 | pins: twins at equal offsets and layers, clocks, resets and scan on the south edge, supplies on M7 | as planned | met on the database and the LEF (`make check_floorplan`, `make check_lef_pins`) | same |
-| `clk` insertion delay and skew at every register and SRAM clock pin | 350 ps, 80 ps | 278.3 ps, 58.9 ps (`make clock_check`) | same |
-| SLVT share | at most 35% | 6.8% (`make slvt_share`) | same |
-| static drop, block share | 0.5% | 0.250% of VDD at 86.4 mW (estimate: SRAM power as stated) | same |
+| `clk` insertion delay and skew at every register and SRAM clock pin | 350 ps, 80 ps | 263.6 ps, 46.6 ps (`make clock_check`) | same |
+| SLVT share | at most 35% | 4.9% (`make slvt_share`) | same |
+| static drop, block share | 0.5% | 0.250% of VDD at 86.0 mW (estimate: SRAM power as stated) | same |
 | step over three pairs | 64 cycles | 64 | same |
 | step with two of its slots in one pair | 128 cycles | 128 | same |
 | pass-through, one stage and two | 3 and 6 cycles | 3 and 6 | same |
 | issue to bank write | at most 9 cycles | 8 | same |
 | coverage of lines and branches, block and chain | 90% | 99.7% and 99.6%, 98.9% and 98.7% | same |
 | mutants caught, block and chain | 85% | 100%, 90% | same |
-| DRC of the block | no marker | 0 in the default draw and in five more (187 of 375 windows) | "Release 1.0.1", "Block DRC over six window draws" |
-| chain port budgets, timed flat from the mean register arrival | 465 ps, 2.0 ns | met: setup +63.5 ps at SS, hold +14.6 ps at FF | "Release 1.0.1" |
-| hold across the abutted edge at FF, timed flat | positive | +84.3 ps | same |
-| Liberty views against flat timing of the chain, both modes | within 10 ps | 8.49 ps at SS, 5.49 at TT, 4.70 at FF | same |
-| hand-off set timed alone against sign-off, setup at SS and hold at FF, both modes | within 1 ps | within 0.52 ps (`make handoff_timing`) | same |
-| static drop of the chain, fed at the bumps | 1.5% | 0.496% at 172.9 mW (estimate) | same |
+| DRC of the block | no marker | 0 in the default draw (75 of 375 windows); on the layout of release 1.0, 0 in six draws (187 windows) | "Release 1.1", "Block DRC over six window draws" |
+| chain port budgets, timed flat from the mean register arrival | 465 ps, 2.0 ns | met: setup +96.2 ps at SS, hold +16.4 ps at FF | "Release 1.1" |
+| hold across the abutted edge at FF, timed flat | positive | +76.3 ps | same |
+| Liberty views against flat timing of the chain, both modes | within 10 ps | 9.14 ps at SS, 6.50 at TT, 5.11 at FF | same |
+| hand-off set timed alone against sign-off, setup at SS and hold at FF, both modes | within 1 ps | within 0.54 ps (`make handoff_timing`) | same |
+| static drop of the chain, fed at the bumps | 1.5% | 0.467% at 172.2 mW (estimate) | same |
+| spare cells | about 750, 1.5% | 744 in 62 islands, 1.41% of the placed cells | same, "Spare cells" |
 | `vxu` sign-off | SIGNOFF PASS | SIGNOFF PASS | same |
 | `vxu_chain` sign-off | SIGNOFF PASS | SIGNOFF OPEN, every open item a 'tool:' row | same |
 
 Also open, each with its reason in the run records:
 
-- The DRC deck covered 187 of the block's 375 windows over six draws, and 167 of the chain's 832 in the release run: 188 windows of the block have not been checked by any draw.
+- The DRC deck has covered 187 of the block's 375 windows, over six draws on the layout of release 1.0, and 75 in the default draw of release 1.1: 188 windows of the block have not been checked by any draw. It covered 167 of the chain's 832 in the release run.
 - SRAM timing and power come from typical-only views and stated powers, so power and drop are estimates.
 - One mutant of the block and five of the chain (three of the main draw and two of the control draw) survive where no port can show them; `tb/README.rst` gives the reason for each.
 
@@ -83,7 +85,7 @@ Also open, each with its reason in the run records:
 | `tb/`, `tests/` | the self-checking benches, their cases, and the project's own checks |
 | `constraints/` | timing constraints by level and mode |
 | `flow/` | the layout stages of both levels, one script each |
-| `scripts/` | checks and helpers that belong to no single tool |
+| `scripts/` | checks and scripts that belong to no single tool |
 | `tools/` | everything that is specific to the synthesis, layout, simulation and equivalence tools, with their versions and the step each runs |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -107,6 +109,7 @@ changes.
 | `make signoff` | every level from the sources to GDS, `signoff run` on each, and the project's own checks of the targets that sign-off does not measure (`SIGNOFF_ARGS=--record` passes options to both runs) |
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode and the pin map, with a manifest of sizes and checksums |
 | `make handoff_timing` | the hand-off set timed alone, with the kit's Liberty: worst setup and hold of each mode at each corner, failing on a port without a budget (`HANDOFF_SIGNOFF=build/signoff/vxu/report.json` also compares setup at SS and hold at FF with sign-off's, within 1 ps) |
+| `make spare_table`, `make check_spare_table` | the tables of the spare islands and instances in `doc/`, regenerated from the final layout, and their check |
 | `make flat_timing`, `make chain_port_budgets` | the chain timed through the views against flat timing, and its port budgets timed flat |
 | `make check_sram_pads`, `make check_lef_pins`, `make check_pin_map` | the SRAM pad check, the pin rules on the LEF, and the pin map document against the views |
 
