@@ -8,10 +8,11 @@ edge of the first instance, pass east through every instance by abutment,
 and leave at the east edge of the fourth. The ports' behaviour is specified in
 "Neston-VXU interface", and the floorplan and budgets in "Neston-VXU plan".
 
-Every measured figure below names the run record that gave it. The record
-"Release 1.0" was made on the released block and chain. The other records
-were made on earlier builds of the block, and their figures were not
-measured again on the released one.
+Every measured figure below names the run record that gave it. The records
+"Release 1.1" and "Spare cells" were made on the released block and chain,
+"Release 1.0" and "Release 1.0.1" on the block before its spare cells. The
+other records were made on earlier builds of the block, and their figures
+were not measured again on the released one.
 
 Rows
 ----
@@ -124,9 +125,9 @@ Clocks
 
 ``clk`` (937.5 ps) and ``ring_clk`` (5 ns, asynchronous to ``clk``) enter on
 M5 near the centre of the south edge. Inside the block, the ``clk`` tree
-reaches the registers at a mean of 218 ps at SS in the functional mode and
-235 ps in shift, with 50.9 ps of skew ("Release 1.0"). At every register and
-SRAM clock pin the insertion is at most 278.3 ps and the skew 58.9 ps,
+reaches the registers at a mean of 215 ps at SS in the functional mode and
+233 ps in shift, with 39.4 ps of skew ("Release 1.1"). At every register and
+SRAM clock pin the insertion is at most 263.6 ps and the skew 46.6 ps,
 within the specification's 350 ps and 80 ps. The timing views are written with this tree propagated, so
 their clock-to-output arcs already hold it.
 
@@ -143,15 +144,15 @@ pins and one leaf buffer straight below each pin:
      - Run record
    * - mean ``clk`` arrival at the stages' registers, from the chain's clock
        port
-     - 292.6 ps at SS, 216.5 ps at TT, 174.2 ps at FF (functional mode)
-     - "Release 1.0"
+     - 289.4 ps at SS, 215.2 ps at TT, 173.7 ps at FF (functional mode)
+     - "Release 1.1"
 
 A timing run of the chip through the views must place the budgets at the
 mean register arrival. Counted from the chip's clock port, every budget loses
 the instances' insertion delay, which is how the chain's sign-off misses its
-port budgets (-188.8 ps of output setup at SS, "Release 1.0"). Timed flat
+port budgets (-199.5 ps of output setup at SS, "Release 1.1"). Timed flat
 from the mean arrival, every port of the chain meets its budget, with
-+70.7 ps of setup at SS and +12.1 ps of hold at FF ("Release 1.0").
++96.2 ps of setup at SS and +16.4 ps of hold at FF ("Release 1.1").
 
 Resets
 ------
@@ -210,11 +211,11 @@ keep:
      - Worst slack
      - Run record
    * - setup at SS
-     - +324.2 ps
-     - "Release 1.0"
+     - +380.0 ps
+     - "Release 1.1"
    * - hold at FF
-     - +84.0 ps
-     - "Release 1.0"
+     - +76.3 ps
+     - "Release 1.1"
 
 The chip must add nothing to these nets: no buffer, wire or gap between
 neighbours. Any lateness of the east neighbour's ``clk`` pin against the west
@@ -314,22 +315,22 @@ its M7 pins, and 1.5% in the chip grid, because the two drops add:
      - Share
      - Worst drop
      - Run record
-   * - block at 86.4 mW
+   * - block at 86.0 mW
      - 0.5%
      - 0.250% of VDD (1.75 mV)
-     - "Release 1.0"
+     - "Release 1.1"
    * - chip grid alone, 103 mW per instance spread evenly
      - 1.5%
      - 0.26% (1.78 mV on VSS)
      - "Chip grid drop estimate at the chain"
-   * - chain of two instances fed at the bumps, 172.9 mW
+   * - chain of two instances fed at the bumps, 172.2 mW
      - 1.5%
-     - 0.490% (3.43 mV)
-     - "Release 1.0"
+     - 0.467% (3.27 mV)
+     - "Release 1.1"
 
-With the block's own share the drop is 0.74% of the supply (``make
-ir_share``, "Release 1.0"). Every power figure rests on the SRAMs' stated
-powers (67.9 mW of the block's 86.4 mW at TT on the workload), so all are
+With the block's own share the drop is 0.70% of the supply (``make
+ir_share``, "Release 1.1"). Every power figure rests on the SRAMs' stated
+powers (67.9 mW of the block's 86.0 mW at TT on the workload), so all are
 estimates. The chip must keep its own drop,
 from the bumps to the M7 pins, within 1.5% per rail.
 
@@ -368,10 +369,10 @@ holds an odd number of flops, so a chain of four instances does not invert.
 The timing views are written with ``scan_en`` free, so they carry the arcs
 to ``scan_out`` and from ``scan_in`` beside the functional ones, and a chip
 times its scan links in the shift mode through them ("Scan ports of the
-chain"). The block times its own shift paths with +11.7 ps of hold at FF
-("Release 1.0"). Timed flat, the chain meets every budget in shift, with
-+12.1 ps of hold at FF at the worst port, and the scan links from one stage
-into the next hold +185.4 ps at FF ("Release 1.0").
+chain"). The block times its own shift paths with +11.3 ps of hold at FF
+("Release 1.1"). Timed flat, the chain meets every budget in shift, with
++16.4 ps of hold at FF at the worst port, and the scan links from one stage
+into the next hold +182.3 ps at FF ("Release 1.1").
 
 Spare cells
 -----------
@@ -405,8 +406,8 @@ macro's arcs and not its checks.
 * The SRAMs have a typical view only, which the views use at every corner.
   Paths through the SRAMs are therefore estimates, and so is every power
   figure.
-* The views hold no power. The block drew 86.4 mW at TT on the workload
-  ("Release 1.0"), an estimate.
+* The views hold no power. The block drew 86.0 mW at TT on the workload
+  ("Release 1.1"), an estimate.
 * Both SDC files of the hand-off set stand alone. Each port budget counts
   from one register clock pin named with ``-reference_pin``: the register
   whose arrival lies nearest the mean arrival of its clock at SS, TT and FF
@@ -429,7 +430,7 @@ macro's arcs and not its checks.
   ("First routed layout of the full netlist"). The grid's via pads on their
   M4 supply bars (0.408 x 0.096 um) then stand alone in the GDS, and a DRC
   run that does not draw the SRAMs reads them as M4 of a forbidden width
-  (M4.W.3, 12,494 markers at the chain, "Release 1.0"). Each pad lies on a
+  (M4.W.3, 12,494 markers at the chain, "Release 1.1"). Each pad lies on a
   supply pin of its SRAM (``make check_sram_pads``, "M4 pads at the chain's
   SRAMs") and merges with the SRAM's own metal once that is merged in.
 * The M1 and M2 rails on the north and south edges, and their vias, reach up
@@ -447,19 +448,19 @@ Checks on the views
      - Run record
    * - Liberty views against flat timing of the chain, setup at SS and TT
        and hold at FF, 866 items in the functional mode and 914 in shift
-     - within 8.62 ps at SS, 5.47 ps at TT and 4.81 ps at FF in both modes,
-       against a limit of 10 ps. The views without the OCV addition fail it
-       at FF (151 faults, up to 14.48 ps)
-     - "Release 1.0"
+     - within 9.14 ps at SS, 6.50 ps at TT and 5.11 ps at FF, against a
+       limit of 10 ps. The views without the OCV addition fail it at FF
+       (151 faults, up to 12.71 ps)
+     - "Release 1.1"
    * - sign-off of the chain on the LEF, Liberty and GDS of the released
        block
      - SIGNOFF OPEN. What fails is the port budgets counted from the chain's
        clock port, the abutted nets read as unrouted, and M4.W.3 on the
        SRAM pads, each a pending row with an own check standing in
-     - "Release 1.0"
+     - "Release 1.1"
    * - routing of the chain over the abstract
      - the routing check passes and finds no open across the abutted edge
-     - "Release 1.0"
+     - "Release 1.1"
    * - DRC of a 20 um stripe across the abutted edge
      - no marker crosses the edge
      - "Views and chain on the first routed block"
@@ -468,11 +469,11 @@ Checks on the views
        on M1 to M7 and on no higher layer
      - passes on the views of the released block (288 twin pairs, 42 VDD and
        42 VSS straps, M1 to M7 closed)
-     - "Release 1.0"
+     - "Release 1.1"
 
 Not run: a row of four or more instances (no run builds more than two), clock
 skew between neighbours beyond the chain's, DRC of the whole chain (its deck
-saw 167 of 832 windows in "Release 1.0"), and antenna checks, since the kit
+saw 167 of 832 windows in "Release 1.1"), and antenna checks, since the kit
 has no antenna rules.
 
 Hand-off set

@@ -37,8 +37,12 @@ With the release bars:
 
 ::
 
-   RELEASE_VXU
-   RELEASE_CHAIN
+   SIGNOFF PASS vxu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL vxu_chain (not signed off): 27 passed; failed: drc, parasitics, slack;
+       not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars the record check compared the block's figures with
+the ones just written and passed (22 of 22 items).
 
 The chain's open items are its four 'tool:' rows of ``signoff/pending`` and
 nothing else: output setup -199.5 ps at ``m_axis_tdata[124]`` (``func``, SS)
@@ -131,6 +135,14 @@ markers in the 13 rules that stock blocks break too). The six draws of run
 record "Block DRC over six window draws" covered 187 windows, but of the
 layout of release 1.0; on this layout only the default draw has run. The 188
 windows that no draw has reached stay open, as the README lists.
+
+Pictures and hand-off set
+-------------------------
+
+``runs/vxu_routed.png``, ``runs/vxu_clock_tree.png`` and ``runs/vxu_spares.png``
+are this run's pictures (``make pictures``). ``make handoff_timing`` after the
+release bars gave setup +64.91 ps (``func``) and +466.53 ps (``shift``) at SS
+and hold +11.38 ps in both modes at FF, within 0.54 ps of sign-off.
 
 What was not run
 ----------------

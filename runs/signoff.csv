@@ -6,32 +6,32 @@ vxu,bench_shared_pair_step_cycles,128
 vxu,bench_step_cycles,64
 vxu,bench_workload_end_ns,35206
 vxu,bench_workload_start_ns,12786
-vxu,cell_area_um2,8046.85
+vxu,cell_area_um2,8048.26
 vxu,core_area_um2,34488.1
 vxu,die_area_um2,34488.1
 vxu,excepted_endpoints,736
 vxu,exceptions,10
-vxu,hold_slack_ns,0.011661
+vxu,hold_slack_ns,0.011337
 vxu,max_delays_ns,0.9375
 vxu,period_ns,0.9375
-vxu,power_mw,86.3974
-vxu,setup_slack_ns,0.05079
+vxu,power_mw,86.0229
+vxu,setup_slack_ns,0.065443
 vxu,synth_cells,42043
 vxu,timed_endpoints,45312
-vxu,wire_length_um,491163
+vxu,wire_length_um,489992
 vxu_chain,bench_chain_passthrough_cycles,6
 vxu_chain,bench_cycles,9931
 vxu_chain,bench_shared_pair_step_cycles,128
 vxu_chain,bench_step_cycles,64
-vxu_chain,cell_area_um2,55.1416
+vxu_chain,cell_area_um2,54.9812
 vxu_chain,core_area_um2,78382.1
 vxu_chain,die_area_um2,78382.1
 vxu_chain,excepted_endpoints,0
 vxu_chain,exceptions,2
-vxu_chain,hold_slack_ns,-0.25071
+vxu_chain,hold_slack_ns,-0.237613
 vxu_chain,period_ns,0.9375
-vxu_chain,power_mw,172.923
-vxu_chain,setup_slack_ns,-0.202917
+vxu_chain,power_mw,172.175
+vxu_chain,setup_slack_ns,-0.199501
 vxu_chain,synth_cells,0
 vxu_chain,timed_endpoints,1784
-vxu_chain,wire_length_um,15308.8
+vxu_chain,wire_length_um,15308.9
