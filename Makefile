@@ -125,6 +125,9 @@ include flow/chain.mk
 # Own simulation checks
 include tests/checks.mk
 
+# Halt on overflow, a patch on copies of the RTL and testbench
+include eco/halt.mk
+
 # Checks
 .PHONY: bench ci
 
