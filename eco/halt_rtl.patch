@@ -141,17 +141,15 @@ Halt on overflow, the RTL change of release 1.2 against rtl/ (make halt_rtl appl
  
    assign sources_full = a_state == STATE_FULL && (!head.has_b || b_state == STATE_FULL);
    assign destination_free = dst_state == STATE_EMPTY || dst_state == STATE_FULL;
-@@ -510,8 +514,8 @@
+@@ -510,7 +514,7 @@
      end
    end
  
 -  assign start = running && head_valid && !head.illegal && ready;
--  assign stop_illegal = running && head_valid && head.illegal;
 +  assign start = running && head_valid && !head.illegal && ready && !hold;
-+  assign stop_illegal = running && head_valid && head.illegal && !hold;
+   assign stop_illegal = running && head_valid && head.illegal;
    assign queue_pop = start;
    assign end_start = start && head.is_end;
- 
 @@ -656,7 +660,7 @@
        run_previous <= run;
        if (run_rise) begin
@@ -161,25 +159,26 @@ Halt on overflow, the RTL change of release 1.2 against rtl/ (make halt_rtl appl
          running <= 1'b0;
        end
        if (stop_illegal) begin
-@@ -723,6 +727,56 @@
+@@ -723,6 +727,57 @@
      end
    end
  
-+  // Halt on overflow. In this mode an instruction waits until every lane step
-+  // before it has made its last bank write, and once a lane step of the
-+  // current run has overflowed, the sequencer stops in front of the next one.
-+  // The record and the stale flag have no reset of their own, since a core
-+  // reset clears running and run, which clear them.
++  // Halt on overflow. In this mode an instruction waits for the last bank write
++  // of every lane step before it, and once a lane step of the current run has
++  // overflowed and every started step has made its last write, the sequencer
++  // stops in front of the next instruction. The record and the stale flag have
++  // no reset of their own, since a core reset clears running and run, which
++  // clear them.
 +  logic run_overflow;
 +  logic stale_step;
++  logic steps_pending;
 +  logic tail_done;
 +  logic overflow_recorded;
-+  logic halted;
 +
++  assign steps_pending = step_busy || (write_counting && !last_write);
 +  assign overflow_recorded = run_overflow && !clear_errors;
-+  assign halted = halt_on_overflow && overflow_recorded;
-+  assign hold = halt_on_overflow && (overflow_recorded || step_busy || write_counting);
-+  assign stop_overflow = head_valid && halted;
++  assign hold = halt_on_overflow && (overflow_recorded || steps_pending);
++  assign stop_overflow = head_valid && halt_on_overflow && overflow_recorded && !steps_pending;
 +
 +  // A run can start while a step of the previous run is still issuing, and that
 +  // step's overflows must not halt the new run. Its last overflow comes while
@@ -192,7 +191,7 @@ Halt on overflow, the RTL change of release 1.2 against rtl/ (make halt_rtl appl
 +  always_ff @(posedge clk) begin
 +    if (!run || tail_done) begin
 +      stale_step <= 1'b0;
-+    end else if (run_rise && (step_busy || write_counting)) begin
++    end else if (run_rise && steps_pending) begin
 +      stale_step <= 1'b1;
 +    end
 +  end
