@@ -382,6 +382,77 @@ Conditions for an instruction to start:
 A source that is also the destination (``ADD 0 = 0 + 4``) is allowed. Each
 word is read before it is written.
 
+Halt on overflow
+~~~~~~~~~~~~~~~~
+
+``CONTROL`` bit 2, ``halt_on_overflow``, stops a program at its first
+arithmetic overflow instead of running it to END. With bit 2 at 0 the block
+behaves exactly as the rest of this document describes, cycle for cycle, and
+nothing below applies.
+
+In this section a lane step is one of ADD, SUB, MIN, MAX, MUL, SCALE and the
+six compares, and its last write is the cycle 8 cycles after its last issue,
+in which a slot result makes its last bank write. A run lasts from the
+``CONTROL`` write that sets ``run`` from 0 to 1 to the next write that clears
+it.
+
+The sequencer keeps an overflow record for the current run. The record is set
+by every overflow that sets ``STATUS.overflow`` (a signed overflow of ADD or
+SUB in a valid row) and comes from a lane step that started in the current
+run. It is cleared when ``CONTROL`` takes a write that starts a run, or a
+write with bit 1 at 1. So an overflow left from an earlier run never counts,
+even one raised by a step of the earlier run that is still finishing when the
+new run starts, and neither does an overflow that the same write clears. An
+overflow raised after a clear counts again, just as it sets
+``STATUS.overflow`` again. An END does not clear the record.
+
+While bit 2 is 1, two rules apply:
+
+1. An instruction starts only once every lane step that started before it
+   has made its last write. It can start in the cycle of that write at the
+   earliest. The overflows of all earlier steps are then known.
+2. Once the record is set and every lane step that has started has made its
+   last write, the sequencer halts. It starts no further instruction, whether
+   or not the conditions of the next one hold, and ``STATUS.running`` clears.
+   The program counter in ``STATUS`` shows the instruction that did not
+   start.
+
+Steps that have started run to the end, SENDs that have started leave the east
+port, and ``STATUS.overflow`` is set as with bit 2 at 0. Ingress goes on
+storing columns, since ``CONTROL.run`` is still 1. An overflow in a NULL row
+sets neither ``STATUS.overflow`` nor the record, and never halts.
+
+The halt therefore falls at the instruction after the step that overflowed,
+the same instruction as in the instruction-level model. For example, take
+``ADD 2 = 4 + 8``, ``SEND 9``, ``ADD 3 = 5 + 10``, ``SEND 3``, END with all
+sources full. With an overflow in any valid row of the first ADD, the
+sequencer halts with program counter 1, slot 9 is not sent and the second ADD
+never starts. With bit 2 at 0 the same program sends both slots.
+
+An illegal word stops the sequencer as soon as it is the next instruction,
+with bit 2 at 1 as at 0, and rule 1 does not hold it back.
+
+A halted sequencer stays halted, whatever is then written to bits 1 and 2,
+until ``CONTROL.run`` is written 0 and then 1. It then starts again at address
+0 with a clear record, so the new run halts only on an overflow of its own,
+even while ``STATUS.overflow`` is still 1.
+
+Bit 2 can be written while a program runs. ``CONTROL`` takes a write at one
+``clk`` edge for all of its bits. If that is edge ``w``, every instruction
+that starts at edge ``w+1`` or later follows the new value of bit 2, and an
+instruction that started at edge ``w`` or earlier is not affected. When bit 2
+goes from 0 to 1, the next instruction waits for every earlier lane step,
+including steps started with bit 2 at 0, and the sequencer halts if the
+record is set. An overflow that the current run raised while bit 2 was 0
+therefore halts the program once bit 2 is written 1. A write with bits 1 and
+2 both at 1 clears the record at the same edge, so it does not halt for an
+overflow raised before it. When bit 2 goes from 1 to 0 before a halt, the
+rules end for every instruction that starts after edge ``w``.
+
+Bit 2 is not readable. A core reset clears it, the record and a halt, as it
+stops the sequencer and clears ``STATUS``. A ring reset leaves all three as
+they are.
+
 Step timing
 -----------
 
@@ -410,6 +481,14 @@ pairs takes 128 cycles. Issue to bank write stays 8 cycles.
 
 A bitmap step (AND, OR, NOT, ISNULL) reads its words from the bitmap SRAM and
 writes its pair, taking fewer than 10 cycles.
+
+With ``CONTROL`` bit 2 at 1, a lane step cannot start before the last write of
+the lane step ahead of it (section Halt on overflow), so steps no longer
+overlap. A run of independent lane steps over three pairs then issues one step
+every 72 cycles, the 64 cycles of issue plus the 8 from the last issue to the
+last write. The testbench prints this as ``halt_mode_step_cycles``, measured
+from the ports as ``step_cycles`` is, and it must read 72. ``STEP_CYCLES`` and
+``WRITE_DELAY`` of each step are the same as with bit 2 at 0.
 
 Bitmap SRAM and bank pair conflicts
 -----------------------------------
@@ -537,7 +616,7 @@ CONFIG registers (written over the crossing, cleared by a core reset):
    * - 1
      - ``CONTROL``
      - 0 ``run``; writing 1 to bit 1 clears ``overflow``, ``framing`` and
-       ``illegal``
+       ``illegal``; 2 ``halt_on_overflow`` (section Halt on overflow)
    * - 2
      - ``READBACK``
      - 6:0 program address; the core copies that program word into
@@ -582,7 +661,8 @@ Both resets are synchronous and active low. Each clears its own domain only.
 
 Core reset (``rst_n``). The sequencer stops, the lanes, skid buffer and egress
 queue are emptied, every slot and pair becomes empty, the CONFIG registers and
-the ``STATUS`` bits and counters clear, and the SRAM contents are kept.
+the ``STATUS`` bits and counters clear, and the SRAM contents are kept. This
+includes ``CONTROL`` bit 2, the overflow record of the run and a halt.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge at which
 ``rst_n`` is sampled low, so no beat is transferred at an edge at which the
 logic behind the port is already in reset. A beat transferred at that first
@@ -596,7 +676,8 @@ at the west edge by this instance's core reset is lost.
 
 Ring reset (``ring_rst_n``). The ring register, the frame parser, the sticky
 ring bits and the ring side of the crossing clear, ``ring_out_valid`` is low,
-and the core keeps running. A write that had already raised its request
+and the core keeps running. ``CONTROL`` bit 2, the overflow record and a halt
+are kept. A write that had already raised its request
 completes in the core, because the held word has no reset. Frames resume as
 described under Ring.
 
