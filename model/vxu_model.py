@@ -49,6 +49,9 @@ FRAME_WORDS = {PROG: 6, CONFIG: 3, READ: 3, CLEAR: 1}
 REG_STAGE = 0
 REG_CONTROL = 1
 REG_READBACK = 2
+CONTROL_RUN = 1
+CONTROL_CLEAR = 2
+CONTROL_HALT = 4
 REG_RING = 0
 REG_STATUS = 1
 REG_SEGMENTS = 2
@@ -227,6 +230,8 @@ class Core:
         self.overflow = 0
         self.framing = 0
         self.illegal = 0
+        self.halt_on_overflow = 0
+        self.run_overflow = 0
         self.stopped = False
         self.pc = 0
         self.segments = 0
@@ -247,15 +252,18 @@ class Core:
         if register == REG_STAGE:
             self.stage = data & 0xF
         elif register == REG_CONTROL:
-            if data & 2:
+            if data & CONTROL_CLEAR:
                 self.overflow = 0
                 self.framing = 0
                 self.illegal = 0
-            run = data & 1
+                self.run_overflow = 0
+            run = data & CONTROL_RUN
             if run and not self.run:
                 self.pc = 0
                 self.stopped = False
+                self.run_overflow = 0
             self.run = run
+            self.halt_on_overflow = int(bool(data & CONTROL_HALT))
         elif register == REG_READBACK:
             self.readback = data & 0x7F
         else:
@@ -347,6 +355,9 @@ class Core:
             self.illegal = 1
             self.stopped = True
             return True
+        if self.halt_on_overflow and self.run_overflow:
+            self.stopped = True
+            return True
         f = fields(word)
         op = f["op"]
         dst, a, b = f["dst"], f["a"], f["b"]
@@ -368,6 +379,7 @@ class Core:
                 values.append(value)
                 if overflow and (valid >> row) & 1:
                     self.overflow = 1
+                    self.run_overflow = 1
             self.bank[dst] = values
             self.bitmap[dst] = valid
             slots[dst] = FULL
