@@ -9,7 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from vxu_model import (  # noqa: E402
-    ADD, ALL_ROWS, AND, BEATS, COMPARES, CONFIG, Core, END, EQ, FREE, FREEB, GE, GT,
+    ADD, ALL_ROWS, AND, BEATS, COMPARES, CONFIG, CONTROL_CLEAR, CONTROL_HALT, CONTROL_RUN,
+    Core, END, EQ, FREE, FREEB, GE, GT,
     ISNULL, LE, LT, MASK64, MAX, MIN, MUL, ModelError, NOT, OR, PROG, READ, REG_CONTROL,
     REG_PROGRAM0, REG_READBACK, REG_RING, REG_STAGE, REG_STATUS, ROWS, Ring, SCALE, SEND,
     SENDB, SUB, USED_FIELDS, WRITE_HEADER_GAP, boolean_beats, clear_frame, column_beats,
@@ -468,6 +469,14 @@ def workload(cases):
         phase(name, program=program, stage=STAGE, control=1,
               inputs=segments(source, 1, slots))
     phase("wl_main", program=MAIN, control=1, inputs=main_segments(source, 32))
+
+    # The same step time with CONTROL bit 2 at 1, on values that never overflow
+    source = Source(14)
+    for name, program in [("wl_halt1", one_step(8, 0, 4)),
+                          ("wl_halt9", nine_steps([8, 9, 10, 11], 0, 4))]:
+        phase(name, program=program, control=RUN_HALT,
+              inputs=quiet_column(source, 0) + quiet_column(source, 4))
+        expect_status(core, name, running=1, pc=0)
 
 
 def conflicts(cases):
@@ -1237,8 +1246,262 @@ def lanes2(cases):
     phase("l2_valid", inputs=overflow_columns(source, (99,), SUB))
 
 
+# Halt on overflow
+RUN_HALT = CONTROL_RUN | CONTROL_HALT
+RUN_CLEAR_HALT = CONTROL_RUN | CONTROL_CLEAR | CONTROL_HALT
+QUIET = 1 << 40
+
+
+def quiet_column(source, slot):
+    """A column whose sums and differences with another such column never overflow."""
+    values = [source.rng.randint(-QUIET, QUIET) & MASK64 for _ in range(ROWS)]
+    return column_beats(values, random_valid(source.rng), slot_dest(slot))
+
+
+def overflow_pair(source, op, slot_a, slot_b, rows, null=False):
+    """Quiet columns for slots slot_a and slot_b, except that op of the two
+    overflows in each of rows. With null set, each of those rows is NULL in one
+    of the columns, else it is valid in both."""
+    rng = source.rng
+    values_a = [rng.randint(-QUIET, QUIET) & MASK64 for _ in range(ROWS)]
+    values_b = [rng.randint(-QUIET, QUIET) & MASK64 for _ in range(ROWS)]
+    valid_a = random_valid(rng)
+    valid_b = random_valid(rng)
+    for row in rows:
+        values_a[row] = (INT64_MAX if op == ADD else INT64_MIN) & MASK64
+        values_b[row] = rng.randint(1, 1000)
+        valid_a |= 1 << row
+        valid_b |= 1 << row
+        if null and row % 2:
+            valid_a &= ~(1 << row)
+        elif null:
+            valid_b &= ~(1 << row)
+    return (column_beats(values_a, valid_a, slot_dest(slot_a))
+            + column_beats(values_b, valid_b, slot_dest(slot_b)))
+
+
+def expect_status(core, name, running, pc, overflow=None):
+    """Guards the intent of a case against a change of the model or the program."""
+    if core.running() != running or core.pc != pc:
+        raise ModelError("%s: the model stops with running %d at %d, the case wants %d at %d"
+                         % (name, core.running(), core.pc, running, pc))
+    if overflow is not None and core.overflow != overflow:
+        raise ModelError("%s: overflow %d, the case wants %d" % (name, core.overflow, overflow))
+
+
+# The step that may overflow writes slot 2 from slots 4 and 8, and the SEND
+# and the step behind it use other slots, so only the halt holds them back.
+def position_program(op):
+    return [step(op, 2, 4, 8), send(9, NEXT | 9), step(ADD, 3, 5, 10), send(3, NEXT | 3),
+            send(2, NEXT | 2), free(4), free(8), free(5), free(10), ENDWORD]
+
+
+def position_inputs(source, op, rows, null=False):
+    inputs = quiet_column(source, 5) + quiet_column(source, 10) + quiet_column(source, 9)
+    return inputs + overflow_pair(source, op, 4, 8, rows, null)
+
+
+# Every slot emptied, then a wait for slot 11, which no input fills. The
+# model tries ingress ahead of the sequencer, so a case frees no slot ahead of
+# the input that fills it, and a halted case is followed by this program.
+CLEAN = [free(slot) for slot in range(12)] + [step(ADD, 11, 11, 11), ENDWORD]
+CLEAN_WAIT = 12
+
+
+def clean(phase, core, name):
+    overflow = core.overflow
+    phase(name, program=CLEAN, control=CONTROL_RUN)
+    expect_status(core, name, running=1, pc=CLEAN_WAIT, overflow=overflow)
+
+
+def halt(cases):
+    core = Core()
+    phase = Phase(cases, core)
+    source = Source(15)
+
+    # Overflow in the first, a middle and the last beat, in different lanes
+    positions = [(ADD, "add", [("first", 1), ("middle", 130), ("last", 255)]),
+                 (SUB, "sub", [("first", 0), ("middle", 127), ("last", 252)])]
+    first = True
+    for op, op_name, rows in positions:
+        for where, row in rows:
+            name = "hl_%s_%s" % (op_name, where)
+            phase(name, program=position_program(op), stage=STAGE if first else None,
+                  control=RUN_HALT, inputs=position_inputs(source, op, [row]))
+            expect_status(core, name, running=0, pc=1, overflow=1)
+            clean(phase, core, name + "_clean")
+            first = False
+
+    # The halt also falls before an instruction whose conditions never hold
+    waits = [step(ADD, 2, 4, 8), step(MAX, 6, 7, 11), send(6, NEXT | 6), free(4), free(8),
+             ENDWORD]
+    phase("hl_wait", program=waits, control=RUN_HALT,
+          inputs=overflow_pair(source, ADD, 4, 8, [77]))
+    expect_status(core, "hl_wait", running=0, pc=1, overflow=1)
+    clean(phase, core, "hl_wait_clean")
+
+    # An illegal word right behind the step stops the sequencer before the halt
+    illegal = [step(SUB, 2, 4, 8), instruction(0x07), send(2, NEXT | 2), free(4), free(8),
+               ENDWORD]
+    phase("hl_illegal", program=illegal, control=RUN_HALT,
+          inputs=overflow_pair(source, SUB, 4, 8, [200]))
+    expect_status(core, "hl_illegal", running=0, pc=1, overflow=1)
+    clean(phase, core, "hl_illegal_clean")
+
+    # Run, clear and halt in one write while STATUS.overflow is set
+    phase("hl_combined", program=position_program(ADD), control=RUN_CLEAR_HALT,
+          inputs=position_inputs(source, ADD, []))
+    expect_status(core, "hl_combined", running=1, pc=0, overflow=0)
+
+    # Overflow in NULL rows only
+    phase("hl_null", program=position_program(SUB), control=RUN_HALT,
+          inputs=position_inputs(source, SUB, range(3, ROWS, 7), null=True))
+    expect_status(core, "hl_null", running=1, pc=0, overflow=0)
+
+    # A run with bit 2 at 0 that overflows, then a run with bit 2 at 1 that does not
+    phase("hl_after0_a", program=position_program(SUB), control=CONTROL_RUN,
+          inputs=position_inputs(source, SUB, [64, 65]))
+    expect_status(core, "hl_after0_a", running=1, pc=0, overflow=1)
+    phase("hl_after0_b", program=position_program(ADD), control=RUN_HALT,
+          inputs=position_inputs(source, ADD, []))
+    expect_status(core, "hl_after0_b", running=1, pc=0, overflow=1)
+
+    # A halt, then run written 0 and 1 with STATUS.overflow still set. The
+    # program starts again at address 0, sends slot 6 again, and halts again
+    # on the same step, whose sources still hold their values.
+    restart = [step(MAX, 6, 5, 10), send(6, NEXT | 6), step(ADD, 2, 4, 8), send(9, NEXT | 9),
+               send(2, NEXT | 2), free(4), free(8), free(5), free(10), ENDWORD]
+    phase("hl_restart_halt", program=restart, control=RUN_HALT,
+          inputs=position_inputs(source, ADD, [140]))
+    expect_status(core, "hl_restart_halt", running=0, pc=3, overflow=1)
+    phase("hl_restart_stop", control=CONTROL_HALT, check=0)
+    phase("hl_restart_run", control=RUN_HALT)
+    expect_status(core, "hl_restart_run", running=0, pc=3, overflow=1)
+
+
+# Two steps, each with its SEND, on two parts of the input: slots 4 and 8
+# first, then slots 5 and 10
+SPLIT = [step(ADD, 2, 4, 8), send(2, NEXT | 2), step(ADD, 3, 5, 10), send(3, NEXT | 3),
+         free(4), free(8), free(5), free(10), ENDWORD]
+
+
+def split_first(source, rows):
+    return overflow_pair(source, ADD, 4, 8, rows)
+
+
+def split_second(source):
+    return overflow_pair(source, ADD, 5, 10, [])
+
+
+def halt_control(cases):
+    core = Core()
+    phase = Phase(cases, core)
+    source = Source(16)
+
+    # Bit 2 written 1 after an overflow of the current run, with the program
+    # waiting for input, then bits 1 and 2 written while halted
+    phase("hc_late_a", program=SPLIT, stage=STAGE, control=CONTROL_RUN,
+          inputs=split_first(source, [33]))
+    expect_status(core, "hc_late_a", running=1, pc=2, overflow=1)
+    phase("hc_late_b", control=RUN_HALT, inputs=split_second(source))
+    expect_status(core, "hc_late_b", running=0, pc=2, overflow=1)
+    phase("hc_stay_run", control=CONTROL_RUN)
+    phase("hc_stay_clear", control=CONTROL_RUN | CONTROL_CLEAR)
+    phase("hc_stay_all", control=RUN_CLEAR_HALT)
+    expect_status(core, "hc_stay_all", running=0, pc=2, overflow=0)
+    clean(phase, core, "hc_late_clean")
+
+    # Bit 2 written 1 while the program waits, before the overflow
+    phase("hc_early_a", program=SPLIT, control=CONTROL_RUN)
+    expect_status(core, "hc_early_a", running=1, pc=0, overflow=0)
+    phase("hc_early_b", control=RUN_HALT,
+          inputs=split_first(source, [250]) + split_second(source))
+    expect_status(core, "hc_early_b", running=0, pc=1, overflow=1)
+    clean(phase, core, "hc_early_clean")
+
+    # Bit 2 written 0 while the program waits, before the overflow
+    phase("hc_off_a", program=SPLIT, control=RUN_HALT)
+    phase("hc_off_b", control=CONTROL_RUN, inputs=split_first(source, [5]) + split_second(source))
+    expect_status(core, "hc_off_b", running=1, pc=0, overflow=1)
+
+    # An overflow of the segment before the last END still counts
+    phase("hc_end_a", program=SPLIT, control=CONTROL_RUN,
+          inputs=split_first(source, [180]) + split_second(source))
+    expect_status(core, "hc_end_a", running=1, pc=0, overflow=1)
+    phase("hc_end_b", control=RUN_HALT)
+    expect_status(core, "hc_end_b", running=0, pc=0, overflow=1)
+
+    # Bit 2 written with bit 1 after an overflow: no halt, but the next
+    # overflow counts again
+    phase("hc_clear_a", program=SPLIT, control=CONTROL_RUN, inputs=split_first(source, [99]))
+    phase("hc_clear_b", control=RUN_CLEAR_HALT, inputs=split_second(source))
+    expect_status(core, "hc_clear_b", running=1, pc=0, overflow=0)
+    phase("hc_clear_c", inputs=split_first(source, [100]))
+    expect_status(core, "hc_clear_c", running=0, pc=1, overflow=1)
+    clean(phase, core, "hc_clear_clean")
+
+    # A step of the earlier run still issues when the new run starts, and
+    # overflows in its last beat. The bench writes run 0 and then run 1 while
+    # that step issues; its sources and result share pair 0 so that it takes
+    # about 192 cycles. In the new run the first step waits for input, then
+    # the same step overflows again, and the halt comes right behind it.
+    old = [step(ADD, 6, 4, 8), send(6, NEXT | 6), free(4), free(8), step(ADD, 2, 0, 1),
+           step(ADD, 3, 2, 10), send(3, NEXT | 3), free(0), free(1), free(10), ENDWORD]
+    phase("hc_old_a", program=old, control=CONTROL_RUN, check=CHECK_OUTPUTS,
+          inputs=quiet_column(source, 4) + quiet_column(source, 8)
+          + overflow_pair(source, ADD, 0, 1, [254]))
+    expect_status(core, "hc_old_a", running=1, pc=5, overflow=1)
+    core.configure(REG_CONTROL, 0)
+    phase("hc_old_b", control=RUN_HALT, inputs=quiet_column(source, 4) + quiet_column(source, 8))
+    expect_status(core, "hc_old_b", running=0, pc=5, overflow=1)
+    clean(phase, core, "hc_old_clean")
+
+    # The same with bit 2 at 0 in the new run, whose first step starts while
+    # the old step still issues, ahead of its overflow. Bit 2 is written 1
+    # once the new run waits for input.
+    older = [step(ADD, 6, 4, 8), send(6, NEXT | 6, release=0), step(ADD, 7, 9, 11), free(9),
+             free(11), step(ADD, 2, 0, 1), step(ADD, 3, 2, 10), send(3, NEXT | 3), free(0),
+             free(1), free(10), ENDWORD]
+    phase("hc_older_a", program=older, control=CONTROL_RUN, check=CHECK_OUTPUTS,
+          inputs=quiet_column(source, 4) + quiet_column(source, 8) + quiet_column(source, 9)
+          + quiet_column(source, 11) + overflow_pair(source, ADD, 0, 1, [253]))
+    expect_status(core, "hc_older_a", running=1, pc=6, overflow=1)
+    core.configure(REG_CONTROL, 0)
+    phase("hc_older_b", control=CONTROL_RUN)
+    expect_status(core, "hc_older_b", running=1, pc=2, overflow=1)
+    phase("hc_older_c", control=RUN_HALT,
+          inputs=quiet_column(source, 9) + quiet_column(source, 11))
+    expect_status(core, "hc_older_c", running=0, pc=6, overflow=1)
+
+
+def halt_reset(cases):
+    core = Core()
+    phase = Phase(cases, core)
+    source = Source(17)
+
+    # A ring reset while halted, and one while the program waits with bit 2 at 1
+    phase("hr_halt", program=position_program(SUB), stage=STAGE, control=RUN_HALT,
+          inputs=position_inputs(source, SUB, [44]))
+    expect_status(core, "hr_halt", running=0, pc=1, overflow=1)
+    phase("hr_ring_kept")
+    clean(phase, core, "hr_clean")
+    phase("hr_wait_a", program=SPLIT, control=RUN_HALT)
+    expect_status(core, "hr_wait_a", running=1, pc=0, overflow=1)
+    phase("hr_wait_b", inputs=split_first(source, [211]))
+    expect_status(core, "hr_wait_b", running=0, pc=1, overflow=1)
+
+    # A core reset while halted, then runs with bit 2 at 0 and at 1
+    core.reset()
+    phase("hr_core_after", program=SPLIT, stage=STAGE, control=CONTROL_RUN,
+          inputs=split_first(source, [3]) + split_second(source))
+    expect_status(core, "hr_core_after", running=1, pc=0, overflow=1)
+    phase("hr_core_halt", program=SPLIT, control=RUN_HALT,
+          inputs=split_first(source, [128]) + split_second(source))
+    expect_status(core, "hr_core_halt", running=0, pc=1, overflow=1)
+
+
 GROUPS = [workload, conflicts, ops, backpressure, bitmap, framing, ring, core_reset,
-          ring_reset, chain, lanes2]
+          ring_reset, chain, lanes2, halt, halt_control, halt_reset]
 
 
 def main():
