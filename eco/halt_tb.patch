@@ -1,8 +1,16 @@
 diff --git a/tb/vxu_harness.sv b/tb/vxu_harness.sv
-index 5bd42c7..c0a6cc3 100644
+index 5bd42c7..53b8a56 100644
 --- a/tb/vxu_harness.sv
 +++ b/tb/vxu_harness.sv
-@@ -692,9 +692,9 @@ module vxu_harness (
+@@ -56,6 +56,7 @@ module vxu_harness (
+   localparam int META_RESET_BEAT = 18;
+   localparam int META_RESET_DELAY = 19;
+   localparam int META_READBACK = 20;
++  localparam int META_RESTART = 21;
+ 
+   // Illegal words in the ops run, as many as model/make_cases.py writes
+   localparam int ILLEGAL_WORDS = 57;
+@@ -692,9 +693,9 @@ module vxu_harness (
      if (meta[META_READBACK][8])
        ring_config(compute_stage, REG_READBACK, 16'(meta[META_READBACK][6:0]));
      if (meta[META_CONTROL][8])
@@ -14,7 +22,7 @@ index 5bd42c7..c0a6cc3 100644
      ring_settle();
    endtask
  
-@@ -946,6 +946,7 @@ module vxu_harness (
+@@ -946,6 +947,7 @@ module vxu_harness (
      longint shared_pair;
      longint shared_ab;
      longint passthrough;
@@ -22,7 +30,7 @@ index 5bd42c7..c0a6cc3 100644
      int step_cycles;
      int write_delay;
  
-@@ -998,6 +999,12 @@ module vxu_harness (
+@@ -998,6 +1000,12 @@ module vxu_harness (
      $display("FIGURE workload_start_ns %0d", longint'($realtime));
      run_phase("wl_main");
      $display("FIGURE workload_end_ns %0d", longint'($realtime));
@@ -35,7 +43,7 @@ index 5bd42c7..c0a6cc3 100644
    endtask
  
    task automatic test_conflicts();
-@@ -1425,6 +1432,109 @@ module vxu_harness (
+@@ -1425,6 +1433,110 @@ module vxu_harness (
      phase_check();
    endtask
  
@@ -85,29 +93,30 @@ index 5bd42c7..c0a6cc3 100644
 +    run_phase("hc_clear_b");
 +    run_phase("hc_clear_c");
 +    run_phase("hc_clear_clean");
-+    restart_during_step("hc_old_a", "hc_old_b", 16'h0005);
++    restart_during_step("hc_old");
++    run_phase("hc_old_b");
 +    run_phase("hc_old_clean");
-+    restart_during_step("hc_older_a", "hc_older_b", 16'h0001);
-+    run_phase("hc_older_c");
++    restart_during_step("hc_older");
++    run_phase("hc_older_b");
 +  endtask
 +
-+  // The first phase's last input beat completes the sources of a long step.
-+  // Run is written 0 once that step has started and 1 again while it still
-+  // issues, at the write spacing of the directed writes, and the second phase
-+  // then writes the same CONTROL value once more, which changes nothing.
++  // The phase's last input beat completes the sources of a long step. Run is
++  // written 0 once that step has started and 1 again while it still issues,
++  // at the write spacing of the directed writes. The scratch runs with probes
++  // in the RTL saw the step start 13 to 21 cycles after the last beat, the
++  // stop 36 to 43 cycles after the start and the new run 88 to 94 cycles
++  // before the step's last issue.
 +  localparam int RESTART_DELAY = 20;
 +
-+  task automatic restart_during_step(input string first, input string second,
-+                                     input logic [15:0] control);
-+    phase_setup(first);
++  task automatic restart_during_step(input string name);
++    phase_setup(name);
 +    phase_stream();
 +    wait (source_queue.size() == 0);
 +    wait_cycles(RESTART_DELAY);
 +    ring_config(compute_stage, REG_CONTROL, 16'h0000);
-+    ring_config(compute_stage, REG_CONTROL, control);
++    ring_config(compute_stage, REG_CONTROL, 16'(meta[META_RESTART][2:0]));
 +    phase_wait();
 +    phase_check();
-+    run_phase(second);
 +  endtask
 +
 +  // Ring resets and a core reset while halted, or waiting with bit 2 at 1
@@ -145,7 +154,7 @@ index 5bd42c7..c0a6cc3 100644
    task automatic test_chain_workload();
      longint step;
      longint passthrough;
-@@ -1509,6 +1619,9 @@ module vxu_harness (
+@@ -1509,6 +1621,9 @@ module vxu_harness (
        "ring":         test_ring();
        "core_reset":   test_core_reset();
        "ring_reset":   test_ring_reset();

@@ -23,7 +23,7 @@ META_NAMES = [
     "program_words", "input_beats", "expect0_beats", "expect1_beats",
     "expect2_beats", "stage", "control", "status", "segments", "program1_words",
     "stage1", "control1", "status1", "segments1", "check", "later_beat",
-    "earlier_beat", "min_distance", "reset_beat", "reset_delay", "readback",
+    "earlier_beat", "min_distance", "reset_beat", "reset_delay", "readback", "restart",
 ]
 META = {name: index for index, name in enumerate(META_NAMES)}
 META_WORDS = 32
@@ -290,9 +290,11 @@ class Phase:
 
     def __call__(self, name, program=None, stage=None, control=None, inputs=(),
                  program1=None, stage1=None, control1=None, check=CHECK_OUTPUTS | CHECK_STATUS,
-                 order=None, reset=None, readback=None):
+                 order=None, reset=None, readback=None, restart=None):
         """With reset set, the bench resets the core inside the phase, so the
-        model takes none of its input and nothing is checked."""
+        model takes none of its input and nothing is checked. With restart
+        set, the bench writes CONTROL 0 and then that value after the last
+        input beat, while the last step that this input starts still runs."""
         meta = {key: 0 for key in META}
         meta["later_beat"] = meta["earlier_beat"] = meta["reset_beat"] = NONE
         self.load(self.core, program, stage, control, meta, "", readback)
@@ -305,6 +307,11 @@ class Phase:
             self.core.settle()
             if self.core.pending:
                 raise ModelError("%s: input left waiting" % name)
+            if restart is not None:
+                self.core.configure(REG_CONTROL, 0)
+                self.core.configure(REG_CONTROL, restart)
+                self.core.settle()
+                meta["restart"] = 0x100 | restart
             passed, sent = self.core.take_outputs()
             if self.core1 is None:
                 expect = [[c for _, c in passed], [c for _, c in sent], []]
@@ -1441,18 +1448,16 @@ def halt_control(cases):
     clean(phase, core, "hc_clear_clean")
 
     # A step of the earlier run still issues when the new run starts, and
-    # overflows in its last beat. The bench writes run 0 and then run 1 while
-    # that step issues; its sources and result share pair 0 so that it takes
-    # about 192 cycles. In the new run the first step waits for input, then
-    # the same step overflows again, and the halt comes right behind it.
+    # overflows in its last beat. Its sources and result share pair 0, so that
+    # it takes about 192 cycles. In the new run the first step waits for input,
+    # then the same step overflows again, and the halt comes right behind it.
     old = [step(ADD, 6, 4, 8), send(6, NEXT | 6), free(4), free(8), step(ADD, 2, 0, 1),
            step(ADD, 3, 2, 10), send(3, NEXT | 3), free(0), free(1), free(10), ENDWORD]
-    phase("hc_old_a", program=old, control=CONTROL_RUN, check=CHECK_OUTPUTS,
+    phase("hc_old", program=old, control=CONTROL_RUN, restart=RUN_HALT,
           inputs=quiet_column(source, 4) + quiet_column(source, 8)
           + overflow_pair(source, ADD, 0, 1, [254]))
-    expect_status(core, "hc_old_a", running=1, pc=5, overflow=1)
-    core.configure(REG_CONTROL, 0)
-    phase("hc_old_b", control=RUN_HALT, inputs=quiet_column(source, 4) + quiet_column(source, 8))
+    expect_status(core, "hc_old", running=1, pc=0, overflow=1)
+    phase("hc_old_b", inputs=quiet_column(source, 4) + quiet_column(source, 8))
     expect_status(core, "hc_old_b", running=0, pc=5, overflow=1)
     clean(phase, core, "hc_old_clean")
 
@@ -1462,16 +1467,13 @@ def halt_control(cases):
     older = [step(ADD, 6, 4, 8), send(6, NEXT | 6, release=0), step(ADD, 7, 9, 11), free(9),
              free(11), step(ADD, 2, 0, 1), step(ADD, 3, 2, 10), send(3, NEXT | 3), free(0),
              free(1), free(10), ENDWORD]
-    phase("hc_older_a", program=older, control=CONTROL_RUN, check=CHECK_OUTPUTS,
+    phase("hc_older", program=older, control=CONTROL_RUN, restart=CONTROL_RUN,
           inputs=quiet_column(source, 4) + quiet_column(source, 8) + quiet_column(source, 9)
           + quiet_column(source, 11) + overflow_pair(source, ADD, 0, 1, [253]))
-    expect_status(core, "hc_older_a", running=1, pc=6, overflow=1)
-    core.configure(REG_CONTROL, 0)
-    phase("hc_older_b", control=CONTROL_RUN)
-    expect_status(core, "hc_older_b", running=1, pc=2, overflow=1)
-    phase("hc_older_c", control=RUN_HALT,
+    expect_status(core, "hc_older", running=1, pc=2, overflow=1)
+    phase("hc_older_b", control=RUN_HALT,
           inputs=quiet_column(source, 9) + quiet_column(source, 11))
-    expect_status(core, "hc_older_c", running=0, pc=6, overflow=1)
+    expect_status(core, "hc_older_b", running=0, pc=6, overflow=1)
 
 
 def halt_reset(cases):
