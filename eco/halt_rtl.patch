@@ -130,27 +130,31 @@ Halt on overflow, the RTL change of release 1.2 against rtl/ (make halt_rtl appl
    input  logic        last_write,
    input  logic        last_write_bank,
    input  logic [5:0]  finishing_object,
-@@ -489,8 +491,10 @@
+@@ -489,8 +491,11 @@
    logic destination_claimed;
    logic command_room;
    logic ready;
 +  logic hold;
++  logic may_start;
    logic start;
    logic stop_illegal;
 +  logic stop_overflow;
  
    assign sources_full = a_state == STATE_FULL && (!head.has_b || b_state == STATE_FULL);
    assign destination_free = dst_state == STATE_EMPTY || dst_state == STATE_FULL;
-@@ -510,7 +514,7 @@
+@@ -510,7 +515,10 @@
      end
    end
  
 -  assign start = running && head_valid && !head.illegal && ready;
-+  assign start = running && head_valid && !head.illegal && ready && !hold;
++  // The halt gate comes from registers only, so it joins running rather than
++  // the late start conditions.
++  assign may_start = running && !hold;
++  assign start = may_start && head_valid && !head.illegal && ready;
    assign stop_illegal = running && head_valid && head.illegal;
    assign queue_pop = start;
    assign end_start = start && head.is_end;
-@@ -656,7 +660,7 @@
+@@ -656,7 +664,7 @@
        run_previous <= run;
        if (run_rise) begin
          running <= 1'b1;
@@ -159,7 +163,7 @@ Halt on overflow, the RTL change of release 1.2 against rtl/ (make halt_rtl appl
          running <= 1'b0;
        end
        if (stop_illegal) begin
-@@ -723,6 +727,57 @@
+@@ -723,6 +731,57 @@
      end
    end
  
