@@ -7,7 +7,7 @@ HALT_RTL_PATCH := eco/halt_rtl.patch
 HALT_TB_PATCH := eco/halt_tb.patch
 HALT_FILES := $(HALT_DIR)/rtl/vxu.f
 
-.PHONY: halt_rtl halt_synth halt_equivalence test_apply_patch
+.PHONY: halt_rtl halt_synth halt_equivalence halt_size test_apply_patch test_cone_diff
 
 halt_rtl: $(HALT_DIR)/rtl.applied $(HALT_DIR)/tb.applied
 
@@ -67,3 +67,17 @@ $(HALT_EQUIV_DIR)/passed: $(HALT_EQUIV_DIR)/inputs.sha256
 # The patch step on bad patches
 test_apply_patch:
 	tests/test_apply_patch.sh
+
+# Size of the change: added registers, registers whose function changed, and the cells of changed
+# fan-in cones. With the mode bit held at its reset value (QN high), no register may change.
+halt_size: $(SYNTH_DIR)/vxu.v $(HALT_SYNTH_DIR)/vxu.v
+	python3 scripts/cone_diff.py $(SYNTH_DIR)/vxu.v $(HALT_SYNTH_DIR)/vxu.v --function --list > $(HALT_DIR)/size.txt
+	python3 scripts/cone_diff.py $(SYNTH_DIR)/vxu.v $(HALT_SYNTH_DIR)/vxu.v --function \
+	    --tie u_ring.u_cdc.halt_on_overflow.QN=1 > $(HALT_DIR)/size_mode_off.txt
+	grep -v '^    ' $(HALT_DIR)/size.txt
+	grep '^registers whose inputs differ in function' $(HALT_DIR)/size_mode_off.txt
+	grep -q '^registers whose inputs differ in function .*: 0$$' $(HALT_DIR)/size_mode_off.txt
+
+# The size script on small netlists and on bad ones, with the libraries of their cells
+test_cone_diff:
+	tests/test_cone_diff.sh $(foreach lib,$(SS_LIBS),$(if $(or $(findstring SEQ_LVT,$(lib)),$(findstring _RVT_,$(lib))),$(lib)))
