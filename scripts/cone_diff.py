@@ -442,17 +442,25 @@ def main():
                       if not base.leaf(name) and not base.buffer(name)}
         patched_cells = {patched.cell_name(name) for name in patched.netlist.instances
                          if not patched.leaf(name) and not patched.buffer(name)}
-        rows = []
-        all_new = {}
-        all_old = {}
+        rows = {}
         for key in added + structure_changed:
             new = patched.cone(patched_ends[key])
             old = base.cone(base_ends[key]) if key in base_ends else {}
             only_new = {cell: kind for cell, kind in new.items() if cell not in base_cells}
             only_old = {cell: kind for cell, kind in old.items() if cell not in patched_cells}
-            all_new.update(only_new)
-            all_old.update(only_old)
-            rows.append((key, only_new, only_old))
+            rows[key] = (only_new, only_old)
+
+        def differing(keys):
+            new_cells = {}
+            old_cells = {}
+            for key in keys:
+                if key in rows:
+                    new_cells.update(rows[key][0])
+                    old_cells.update(rows[key][1])
+            return new_cells, old_cells
+
+        all_new, all_old = differing(added + structure_changed)
+        reach_new, reach_old = differing(added + reached_common)
     except NetlistError as error:
         sys.exit(f"cone_diff: {error}")
 
@@ -480,9 +488,14 @@ def main():
     print(f"cells in those cones found only in the base netlist: {len(all_old)}")
     for kind, count in sorted(collections.Counter(all_old.values()).items()):
         print(f"  - {count} {kind}")
+    print(f"cells that differ in the cones of the added registers and of those they reach: "
+          f"{len(reach_new)} only in the patched netlist, {len(reach_old)} only in the base netlist")
+    for label, cells in (("+", reach_new), ("-", reach_old)):
+        for kind, count in sorted(collections.Counter(cells.values()).items()):
+            print(f"  {label} {count} {kind}")
     if args.list:
         print("register cells_only_patched cells_only_base")
-        for key, only_new, only_old in rows:
+        for key, (only_new, only_old) in rows.items():
             print(f"    {key} {len(only_new)} {len(only_old)}")
 
 

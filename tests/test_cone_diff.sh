@@ -72,7 +72,8 @@ if python3 scripts/cone_diff.py "$work/base.v" "$work/patched.v" "${libs[@]}" --
         grep -qx "    q" "$work/good.txt" &&
         grep -q "^registers whose fan-in differs in structure (cell types): 1$" "$work/good.txt" &&
         grep -qx "cells in those cones found only in the patched netlist: 2" "$work/good.txt" &&
-        grep -qx "cells in those cones found only in the base netlist: 0" "$work/good.txt"; then
+        grep -qx "cells in those cones found only in the base netlist: 0" "$work/good.txt" &&
+        grep -q "those they reach: 2 only in the patched netlist, 0 only in the base netlist$" "$work/good.txt"; then
     echo "PASS  one new register and one changed cone found, the renamed inverter is no change"
 else
     echo "FAIL  small netlists"
