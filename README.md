@@ -79,6 +79,7 @@ Also open, each with its reason in the run records:
 | `tb/`, `tests/` | the self-checking benches, their cases, and the project's own checks |
 | `constraints/` | timing constraints by level and mode |
 | `flow/` | the layout stages of both levels, one script each |
+| `eco/` | the halt-on-overflow change of release 1.2, as patches on the RTL and testbench that make applies to copies |
 | `scripts/` | checks and helpers that belong to no single tool |
 | `tools/` | everything that is specific to the synthesis, layout, simulation and equivalence tools, with their versions and the step each runs |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
@@ -104,5 +105,6 @@ changes.
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode and the pin map, with a manifest of sizes and checksums |
 | `make flat_timing`, `make chain_port_budgets` | the chain timed through the views against flat timing, and its port budgets timed flat |
 | `make check_sram_pads`, `make check_lef_pins`, `make check_pin_map` | the SRAM pad check, the pin rules on the LEF, and the pin map document against the views |
+| `make halt_rtl`, `make halt_synth`, `make halt_equivalence`, `make halt_size` | the patched copies of the halt-on-overflow change, their synthesis and equivalence check, and the change's size against the base netlist (`eco/README.rst`) |
 
 The test command is `make ci`.
