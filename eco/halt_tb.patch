@@ -1,5 +1,5 @@
 diff --git a/tb/vxu_harness.sv b/tb/vxu_harness.sv
-index 5bd42c7..53b8a56 100644
+index 5bd42c7..af2fcee 100644
 --- a/tb/vxu_harness.sv
 +++ b/tb/vxu_harness.sv
 @@ -56,6 +56,7 @@ module vxu_harness (
@@ -43,7 +43,7 @@ index 5bd42c7..53b8a56 100644
    endtask
  
    task automatic test_conflicts();
-@@ -1425,6 +1433,110 @@ module vxu_harness (
+@@ -1425,6 +1433,111 @@ module vxu_harness (
      phase_check();
    endtask
  
@@ -58,8 +58,6 @@ index 5bd42c7..53b8a56 100644
 +    end
 +    run_phase("hl_wait");
 +    run_phase("hl_wait_clean");
-+    run_phase("hl_illegal");
-+    run_phase("hl_illegal_clean");
 +    source_gap_percent = 10;
 +    sink_ready_percent = 80;
 +    run_phase("hl_combined");
@@ -71,6 +69,9 @@ index 5bd42c7..53b8a56 100644
 +    run_phase("hl_restart_halt");
 +    run_phase("hl_restart_stop");
 +    run_phase("hl_restart_run");
++    run_phase("hl_restart_clean");
++    run_phase("hl_illegal");
++    run_phase("hl_illegal_clean");
 +  endtask
 +
 +  // Bit 2 written while a program runs, and runs that start while a step of
@@ -154,7 +155,7 @@ index 5bd42c7..53b8a56 100644
    task automatic test_chain_workload();
      longint step;
      longint passthrough;
-@@ -1509,6 +1621,9 @@ module vxu_harness (
+@@ -1509,6 +1622,9 @@ module vxu_harness (
        "ring":         test_ring();
        "core_reset":   test_core_reset();
        "ring_reset":   test_ring_reset();

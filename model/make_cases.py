@@ -1315,9 +1315,9 @@ CLEAN = [free(slot) for slot in range(12)] + [step(ADD, 11, 11, 11), ENDWORD]
 CLEAN_WAIT = 12
 
 
-def clean(phase, core, name):
-    overflow = core.overflow
-    phase(name, program=CLEAN, control=CONTROL_RUN)
+def clean(phase, core, name, control=CONTROL_RUN):
+    overflow = 0 if control & CONTROL_CLEAR else core.overflow
+    phase(name, program=CLEAN, control=control)
     expect_status(core, name, running=1, pc=CLEAN_WAIT, overflow=overflow)
 
 
@@ -1346,14 +1346,6 @@ def halt(cases):
           inputs=overflow_pair(source, ADD, 4, 8, [77]))
     expect_status(core, "hl_wait", running=0, pc=1, overflow=1)
     clean(phase, core, "hl_wait_clean")
-
-    # An illegal word right behind the step stops the sequencer before the halt
-    illegal = [step(SUB, 2, 4, 8), instruction(0x07), send(2, NEXT | 2), free(4), free(8),
-               ENDWORD]
-    phase("hl_illegal", program=illegal, control=RUN_HALT,
-          inputs=overflow_pair(source, SUB, 4, 8, [200]))
-    expect_status(core, "hl_illegal", running=0, pc=1, overflow=1)
-    clean(phase, core, "hl_illegal_clean")
 
     # Run, clear and halt in one write while STATUS.overflow is set
     phase("hl_combined", program=position_program(ADD), control=RUN_CLEAR_HALT,
@@ -1384,6 +1376,15 @@ def halt(cases):
     phase("hl_restart_stop", control=CONTROL_HALT, check=0)
     phase("hl_restart_run", control=RUN_HALT)
     expect_status(core, "hl_restart_run", running=0, pc=3, overflow=1)
+    clean(phase, core, "hl_restart_clean")
+
+    # An illegal word right behind the step stops the sequencer before the halt
+    illegal = [step(SUB, 2, 4, 8), instruction(0x07), send(2, NEXT | 2), free(4), free(8),
+               ENDWORD]
+    phase("hl_illegal", program=illegal, control=RUN_HALT,
+          inputs=overflow_pair(source, SUB, 4, 8, [200]))
+    expect_status(core, "hl_illegal", running=0, pc=1, overflow=1)
+    clean(phase, core, "hl_illegal_clean", CONTROL_RUN | CONTROL_CLEAR)
 
 
 # Two steps, each with its SEND, on two parts of the input: slots 4 and 8
