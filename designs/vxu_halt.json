@@ -65,7 +65,10 @@
       "+test=framing",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=halt",
+      "+test=halt_control",
+      "+test=halt_reset"
     ],
     "timescale": "1ns/1ps"
   },
