@@ -1,16 +1,17 @@
 diff --git a/tb/vxu_harness.sv b/tb/vxu_harness.sv
-index 5bd42c7..af2fcee 100644
+index 5bd42c7..713d223 100644
 --- a/tb/vxu_harness.sv
 +++ b/tb/vxu_harness.sv
-@@ -56,6 +56,7 @@ module vxu_harness (
+@@ -56,6 +56,8 @@ module vxu_harness (
    localparam int META_RESET_BEAT = 18;
    localparam int META_RESET_DELAY = 19;
    localparam int META_READBACK = 20;
 +  localparam int META_RESTART = 21;
++  localparam int META_DURING = 22;
  
    // Illegal words in the ops run, as many as model/make_cases.py writes
    localparam int ILLEGAL_WORDS = 57;
-@@ -692,9 +693,9 @@ module vxu_harness (
+@@ -692,9 +694,9 @@ module vxu_harness (
      if (meta[META_READBACK][8])
        ring_config(compute_stage, REG_READBACK, 16'(meta[META_READBACK][6:0]));
      if (meta[META_CONTROL][8])
@@ -22,7 +23,7 @@ index 5bd42c7..af2fcee 100644
      ring_settle();
    endtask
  
-@@ -946,6 +947,7 @@ module vxu_harness (
+@@ -946,6 +948,7 @@ module vxu_harness (
      longint shared_pair;
      longint shared_ab;
      longint passthrough;
@@ -30,7 +31,7 @@ index 5bd42c7..af2fcee 100644
      int step_cycles;
      int write_delay;
  
-@@ -998,6 +1000,12 @@ module vxu_harness (
+@@ -998,6 +1001,12 @@ module vxu_harness (
      $display("FIGURE workload_start_ns %0d", longint'($realtime));
      run_phase("wl_main");
      $display("FIGURE workload_end_ns %0d", longint'($realtime));
@@ -43,7 +44,7 @@ index 5bd42c7..af2fcee 100644
    endtask
  
    task automatic test_conflicts();
-@@ -1425,6 +1433,111 @@ module vxu_harness (
+@@ -1425,6 +1434,135 @@ module vxu_harness (
      phase_check();
    endtask
  
@@ -99,6 +100,11 @@ index 5bd42c7..af2fcee 100644
 +    run_phase("hc_old_clean");
 +    restart_during_step("hc_older");
 +    run_phase("hc_older_b");
++    run_phase("hc_older_clean");
++    restart_during_step("hc_edge");
++    run_phase("hc_edge_b");
++    run_phase("hc_edge_clean");
++    status_during_step("hc_running");
 +  endtask
 +
 +  // The phase's last input beat completes the sources of a long step. Run is
@@ -116,6 +122,25 @@ index 5bd42c7..af2fcee 100644
 +    wait_cycles(RESTART_DELAY);
 +    ring_config(compute_stage, REG_CONTROL, 16'h0000);
 +    ring_config(compute_stage, REG_CONTROL, 16'(meta[META_RESTART][2:0]));
++    phase_wait();
++    phase_check();
++  endtask
++
++  // STATUS read while a 192-cycle step that overflowed in its first beat still
++  // issues. A READ returns the core's state of 5 to 56 core cycles before its
++  // last word, so with the step starting about 20 cycles after the last input
++  // beat, the state read lies well between that first overflow and the step's
++  // last write.
++  localparam int DURING_DELAY = 100;
++
++  task automatic status_during_step(input string name);
++    logic [15:0] value;
++    phase_setup(name);
++    phase_stream();
++    wait (source_queue.size() == 0);
++    wait_cycles(DURING_DELAY);
++    read_register(compute_stage, REG_STATUS, value);
++    check_masked({name, " STATUS while the step issues"}, value, meta[META_DURING][31:0]);
 +    phase_wait();
 +    phase_check();
 +  endtask
@@ -155,7 +180,7 @@ index 5bd42c7..af2fcee 100644
    task automatic test_chain_workload();
      longint step;
      longint passthrough;
-@@ -1509,6 +1622,9 @@ module vxu_harness (
+@@ -1509,6 +1647,9 @@ module vxu_harness (
        "ring":         test_ring();
        "core_reset":   test_core_reset();
        "ring_reset":   test_ring_reset();

@@ -24,6 +24,7 @@ META_NAMES = [
     "expect2_beats", "stage", "control", "status", "segments", "program1_words",
     "stage1", "control1", "status1", "segments1", "check", "later_beat",
     "earlier_beat", "min_distance", "reset_beat", "reset_delay", "readback", "restart",
+    "during",
 ]
 META = {name: index for index, name in enumerate(META_NAMES)}
 META_WORDS = 32
@@ -290,11 +291,13 @@ class Phase:
 
     def __call__(self, name, program=None, stage=None, control=None, inputs=(),
                  program1=None, stage1=None, control1=None, check=CHECK_OUTPUTS | CHECK_STATUS,
-                 order=None, reset=None, readback=None, restart=None):
+                 order=None, reset=None, readback=None, restart=None, during=None):
         """With reset set, the bench resets the core inside the phase, so the
         model takes none of its input and nothing is checked. With restart
         set, the bench writes CONTROL 0 and then that value after the last
-        input beat, while the last step that this input starts still runs."""
+        input beat, while the last step that this input starts still runs.
+        With during set, the bench reads STATUS while that step runs and
+        expects that value."""
         meta = {key: 0 for key in META}
         meta["later_beat"] = meta["earlier_beat"] = meta["reset_beat"] = NONE
         self.load(self.core, program, stage, control, meta, "", readback)
@@ -329,6 +332,8 @@ class Phase:
                 meta["segments1"] = 0xFFFF << 16 | (self.core1.segments & 0xFFFF)
         if order is not None:
             meta["later_beat"], meta["earlier_beat"], meta["min_distance"] = order
+        if during is not None:
+            meta["during"] = 0xFFFF << 16 | during
         if program is not None:
             self.cases.write(name + ".prog.hex", program, 16)
         if program1 is not None:
@@ -1475,6 +1480,29 @@ def halt_control(cases):
     phase("hc_older_b", control=RUN_HALT,
           inputs=quiet_column(source, 9) + quiet_column(source, 11))
     expect_status(core, "hc_older_b", running=0, pc=6, overflow=1)
+    clean(phase, core, "hc_older_clean")
+
+    # As above, but the new run's first step overflows in its first beat, in
+    # the cycle after the old step's last overflow, and the old step does not
+    # overflow. That first overflow counts.
+    phase("hc_edge", program=older, control=CONTROL_RUN, restart=CONTROL_RUN,
+          inputs=overflow_pair(source, ADD, 4, 8, [2]) + quiet_column(source, 9)
+          + quiet_column(source, 11) + overflow_pair(source, ADD, 0, 1, []))
+    expect_status(core, "hc_edge", running=1, pc=2, overflow=1)
+    phase("hc_edge_b", control=RUN_HALT)
+    expect_status(core, "hc_edge_b", running=0, pc=2, overflow=1)
+    clean(phase, core, "hc_edge_clean")
+
+    # The sequencer halts only once the step that overflowed has made its last
+    # write, so STATUS.running still reads 1 while a 192-cycle step that
+    # overflowed in its first beat still issues
+    long_step = [step(SUB, 2, 0, 1), send(9, NEXT | 9), free(0), free(1), ENDWORD]
+    during = 1 | 1 << 1 | STAGE << 4 | 1 << 8
+    phase("hc_running", program=long_step, control=RUN_HALT, during=during,
+          inputs=quiet_column(source, 9) + overflow_pair(source, SUB, 0, 1, [0]))
+    expect_status(core, "hc_running", running=0, pc=1, overflow=1)
+    if core.status() | 1 != during:
+        raise ModelError("hc_running: STATUS %04x at the halt" % core.status())
 
 
 def halt_reset(cases):
