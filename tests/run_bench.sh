@@ -5,14 +5,18 @@ set -u
 cd "$(dirname "$0")/.."
 
 use_simulator=0
-if [ "${1:-}" = "--simulator" ]; then
-  use_simulator=1
-fi
+halt=0
+for option in "$@"; do
+  case "$option" in
+    --simulator) use_simulator=1 ;;
+    --halt) halt=1 ;;
+    *) echo "unknown option $option" >&2; exit 2 ;;
+  esac
+done
 
 build=build/bench
 logs=$build/logs
 period=0.9375
-mkdir -p "$logs"
 
 runs=(
   "vxu_tb +test=workload"
@@ -38,6 +42,41 @@ runs=(
   "vxu_chain_tb +test=core_reset +stage=1"
   "vxu_lanes2_tb +test=lanes2"
 )
+tops=(vxu_tb vxu_chain_tb vxu_lanes2_tb)
+rtl_list=rtl/vxu.f
+bench_dir=tb
+
+# The patched copies of release 1.2, which make halt_rtl writes
+if [ $halt -eq 1 ]; then
+  build=build/bench_halt
+  logs=$build/logs
+  rtl_list=build/vxu_halt/rtl/vxu.f
+  bench_dir=build/vxu_halt/tb
+  if [ ! -e "$rtl_list" ] || [ ! -e "$bench_dir/vxu_harness.sv" ]; then
+    echo "FAIL  no patched copies (run make halt_rtl)"
+    exit 1
+  fi
+  runs=(
+    "vxu_tb +test=workload"
+    "vxu_tb +test=conflicts"
+    "vxu_tb +test=ops"
+    "vxu_tb +test=backpressure"
+    "vxu_tb +test=bitmap"
+    "vxu_tb +test=framing"
+    "vxu_tb +test=ring"
+    "vxu_tb +test=core_reset"
+    "vxu_tb +test=ring_reset"
+    "vxu_tb +test=halt"
+    "vxu_tb +test=halt_control"
+    "vxu_tb +test=halt_reset"
+  )
+  tops=(vxu_tb)
+  if [ $use_simulator -eq 1 ]; then
+    echo "FAIL  --halt builds with Verilator only"
+    exit 1
+  fi
+fi
+mkdir -p "$logs"
 
 if ! python3 model/make_cases.py > "$logs/cases.log" 2>&1; then
   echo "FAIL  cases (see $logs/cases.log)"
@@ -46,10 +85,14 @@ fi
 
 # Verilator build of each top, four jobs at most
 if [ $use_simulator -eq 0 ]; then
-  for top in vxu_tb vxu_chain_tb vxu_lanes2_tb; do
+  for top in "${tops[@]}"; do
+    chain=rtl/vxu_chain.sv
+    if [ $halt -eq 1 ]; then
+      chain=
+    fi
     if ! verilator --binary --timing -j 4 --Mdir "$build/obj_$top" --top-module "$top" \
         --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-        -f rtl/vxu.f rtl/vxu_chain.sv -f sim/sim.f tb/vxu_harness.sv "tb/$top.sv" \
+        -f "$rtl_list" $chain -f sim/sim.f "$bench_dir/vxu_harness.sv" "$bench_dir/$top.sv" \
         -o "$top" > "$logs/build_$top.log" 2>&1; then
       echo "FAIL  build of $top (see $logs/build_$top.log)"
       exit 1
