@@ -1,5 +1,5 @@
 diff --git a/tb/vxu_harness.sv b/tb/vxu_harness.sv
-index 5bd42c7..713d223 100644
+index 5bd42c7..7ea36ef 100644
 --- a/tb/vxu_harness.sv
 +++ b/tb/vxu_harness.sv
 @@ -56,6 +56,8 @@ module vxu_harness (
@@ -109,10 +109,10 @@ index 5bd42c7..713d223 100644
 +
 +  // The phase's last input beat completes the sources of a long step. Run is
 +  // written 0 once that step has started and 1 again while it still issues,
-+  // at the write spacing of the directed writes. The scratch runs with probes
-+  // in the RTL saw the step start 13 to 21 cycles after the last beat, the
-+  // stop 36 to 43 cycles after the start and the new run 88 to 94 cycles
-+  // before the step's last issue.
++  // at the write spacing of the directed writes. Probes in the RTL saw the
++  // step start 13 to 21 cycles after the last beat, run 0 taken 35 to 43
++  // cycles after the start and run 1 taken 88 to 95 cycles before the step's
++  // last issue.
 +  localparam int RESTART_DELAY = 20;
 +
 +  task automatic restart_during_step(input string name);
@@ -127,10 +127,10 @@ index 5bd42c7..713d223 100644
 +  endtask
 +
 +  // STATUS read while a 192-cycle step that overflowed in its first beat still
-+  // issues. A READ returns the core's state of 5 to 56 core cycles before its
-+  // last word, so with the step starting about 20 cycles after the last input
-+  // beat, the state read lies well between that first overflow and the step's
-+  // last write.
++  // issues. A READ returns a state at most 9 ring cycles plus 8 core cycles
++  // old. Probes in the RTL saw the first overflow 17 cycles after the last
++  // input beat and the last write 206 cycles after it. The state read is from
++  // 44 to 122 cycles after that beat, between the two with room to spare.
 +  localparam int DURING_DELAY = 100;
 +
 +  task automatic status_during_step(input string name);
