@@ -1,16 +1,17 @@
 diff --git a/tb/vxu_harness.sv b/tb/vxu_harness.sv
-index 5bd42c7..53b8a56 100644
+index 5bd42c7..7ea36ef 100644
 --- a/tb/vxu_harness.sv
 +++ b/tb/vxu_harness.sv
-@@ -56,6 +56,7 @@ module vxu_harness (
+@@ -56,6 +56,8 @@ module vxu_harness (
    localparam int META_RESET_BEAT = 18;
    localparam int META_RESET_DELAY = 19;
    localparam int META_READBACK = 20;
 +  localparam int META_RESTART = 21;
++  localparam int META_DURING = 22;
  
    // Illegal words in the ops run, as many as model/make_cases.py writes
    localparam int ILLEGAL_WORDS = 57;
-@@ -692,9 +693,9 @@ module vxu_harness (
+@@ -692,9 +694,9 @@ module vxu_harness (
      if (meta[META_READBACK][8])
        ring_config(compute_stage, REG_READBACK, 16'(meta[META_READBACK][6:0]));
      if (meta[META_CONTROL][8])
@@ -22,7 +23,7 @@ index 5bd42c7..53b8a56 100644
      ring_settle();
    endtask
  
-@@ -946,6 +947,7 @@ module vxu_harness (
+@@ -946,6 +948,7 @@ module vxu_harness (
      longint shared_pair;
      longint shared_ab;
      longint passthrough;
@@ -30,7 +31,7 @@ index 5bd42c7..53b8a56 100644
      int step_cycles;
      int write_delay;
  
-@@ -998,6 +1000,12 @@ module vxu_harness (
+@@ -998,6 +1001,12 @@ module vxu_harness (
      $display("FIGURE workload_start_ns %0d", longint'($realtime));
      run_phase("wl_main");
      $display("FIGURE workload_end_ns %0d", longint'($realtime));
@@ -43,7 +44,7 @@ index 5bd42c7..53b8a56 100644
    endtask
  
    task automatic test_conflicts();
-@@ -1425,6 +1433,110 @@ module vxu_harness (
+@@ -1425,6 +1434,135 @@ module vxu_harness (
      phase_check();
    endtask
  
@@ -58,8 +59,6 @@ index 5bd42c7..53b8a56 100644
 +    end
 +    run_phase("hl_wait");
 +    run_phase("hl_wait_clean");
-+    run_phase("hl_illegal");
-+    run_phase("hl_illegal_clean");
 +    source_gap_percent = 10;
 +    sink_ready_percent = 80;
 +    run_phase("hl_combined");
@@ -71,6 +70,9 @@ index 5bd42c7..53b8a56 100644
 +    run_phase("hl_restart_halt");
 +    run_phase("hl_restart_stop");
 +    run_phase("hl_restart_run");
++    run_phase("hl_restart_clean");
++    run_phase("hl_illegal");
++    run_phase("hl_illegal_clean");
 +  endtask
 +
 +  // Bit 2 written while a program runs, and runs that start while a step of
@@ -98,14 +100,19 @@ index 5bd42c7..53b8a56 100644
 +    run_phase("hc_old_clean");
 +    restart_during_step("hc_older");
 +    run_phase("hc_older_b");
++    run_phase("hc_older_clean");
++    restart_during_step("hc_edge");
++    run_phase("hc_edge_b");
++    run_phase("hc_edge_clean");
++    status_during_step("hc_running");
 +  endtask
 +
 +  // The phase's last input beat completes the sources of a long step. Run is
 +  // written 0 once that step has started and 1 again while it still issues,
-+  // at the write spacing of the directed writes. The scratch runs with probes
-+  // in the RTL saw the step start 13 to 21 cycles after the last beat, the
-+  // stop 36 to 43 cycles after the start and the new run 88 to 94 cycles
-+  // before the step's last issue.
++  // at the write spacing of the directed writes. Probes in the RTL saw the
++  // step start 13 to 21 cycles after the last beat, run 0 taken 35 to 43
++  // cycles after the start and run 1 taken 88 to 95 cycles before the step's
++  // last issue.
 +  localparam int RESTART_DELAY = 20;
 +
 +  task automatic restart_during_step(input string name);
@@ -115,6 +122,25 @@ index 5bd42c7..53b8a56 100644
 +    wait_cycles(RESTART_DELAY);
 +    ring_config(compute_stage, REG_CONTROL, 16'h0000);
 +    ring_config(compute_stage, REG_CONTROL, 16'(meta[META_RESTART][2:0]));
++    phase_wait();
++    phase_check();
++  endtask
++
++  // STATUS read while a 192-cycle step that overflowed in its first beat still
++  // issues. A READ returns a state at most 9 ring cycles plus 8 core cycles
++  // old. Probes in the RTL saw the first overflow 17 cycles after the last
++  // input beat and the last write 206 cycles after it. The state read is from
++  // 44 to 122 cycles after that beat, between the two with room to spare.
++  localparam int DURING_DELAY = 100;
++
++  task automatic status_during_step(input string name);
++    logic [15:0] value;
++    phase_setup(name);
++    phase_stream();
++    wait (source_queue.size() == 0);
++    wait_cycles(DURING_DELAY);
++    read_register(compute_stage, REG_STATUS, value);
++    check_masked({name, " STATUS while the step issues"}, value, meta[META_DURING][31:0]);
 +    phase_wait();
 +    phase_check();
 +  endtask
@@ -154,7 +180,7 @@ index 5bd42c7..53b8a56 100644
    task automatic test_chain_workload();
      longint step;
      longint passthrough;
-@@ -1509,6 +1621,9 @@ module vxu_harness (
+@@ -1509,6 +1647,9 @@ module vxu_harness (
        "ring":         test_ring();
        "core_reset":   test_core_reset();
        "ring_reset":   test_ring_reset();
