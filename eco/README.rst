@@ -151,7 +151,8 @@ Results
 -------
 
 All figures below come from commit 7d1e3ea, whose RTL patch is that of
-be7a9cc. Timing figures are synthesis estimates before layout.
+be7a9cc, except the sign-off bench, which ran after the halt runs joined the
+bench of ``vxu_halt``. Timing figures are synthesis estimates before layout.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +160,9 @@ be7a9cc. Timing figures are synthesis estimates before layout.
    * - Run
      - Result
    * - ``signoff run signoff/vxu_halt.toml --only lock,design,bench -j 4``
-     - lock 2 of 2, design 14 of 14 and bench 13 of 13 items passed: the nine runs of the base bench pass on the patched RTL with the patched testbench, ``bench_halt_mode_step_cycles`` 72
+     - lock 2 of 2, design 14 of 14 and bench 16 of 16 items passed: the nine runs of the base bench and the three halt runs pass on the patched RTL with the patched testbench, ``bench_halt_mode_step_cycles`` 72
+   * - ``signoff run signoff/vxu_halt.toml --only lock,design,bench,coverage,mutants -j 4``
+     - lines 99.7% (1121 of 1124), branches 99.6% (531 of 533), mutants 30 of 30 and control 19 of 20 caught; no mutant of this draw lies in the lines that the patch adds, and the survivor is the ring-side status copy listed in the testbench notes
    * - ``make halt_equivalence``
      - equivalent, in 17 s
    * - ``make halt_equivalence`` with the base netlist (``HALT_EQUIV_NETLIST=build/vxu/synth/vxu.v``)
@@ -271,9 +274,6 @@ have 403 ps or more of slack.
 Open
 ----
 
-* The three runs of the halt bench (``halt``, ``halt_control`` and
-  ``halt_reset``) are not yet in ``designs/vxu_halt.json``, so sign-off has
-  not run them, and coverage and mutants of ``vxu_halt`` have not been run.
 * ``stale_step`` relies on the spacing of crossing writes, which an assertion
   checks only in the runs that the bench makes. No proof covers it.
 * The layout, the scan stitching of the three new flops and everything after
