@@ -164,6 +164,13 @@ test_spare_table: $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
 	    --csv $(SPARE_BAD)/lost.csv; then echo "test_spare_table: a layout without spare_00_nand1 passed"; exit 1; fi
 	echo "test_spare_table: a moved spare and a lost one both fail, as they must"
 
+# The same check on copies of the routed DEF with an ordinary flop tied like a spare, an ordinary flop
+# off the clock, a spare flop driving a net from its output and a spare flop on the clock
+.PHONY: test_clock_check
+
+test_clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl
+	python3 tests/test_clock_check.py $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef $(LAYOUT_SDC) build/checks/clock_check
+
 # Pictures of the routed layout
 pictures: $(FINAL_DIR)/routed.png $(FINAL_DIR)/clock_tree.png $(FINAL_DIR)/spares.png
 
