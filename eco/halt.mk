@@ -81,3 +81,99 @@ halt_size: $(SYNTH_DIR)/vxu.v $(HALT_SYNTH_DIR)/vxu.v
 # The size script on small netlists and on bad ones, with the libraries of their cells
 test_cone_diff:
 	tests/test_cone_diff.sh $(foreach lib,$(SS_LIBS),$(if $(or $(findstring SEQ_LVT,$(lib)),$(findstring _RVT_,$(lib))),$(lib)))
+
+# Layout patch
+# A scripted stage on the routed database of release 1.1 that wires spare cells only. It reads the
+# base's final database and its scan chain report, and writes the patched final files.
+HALT_LAYOUT_DIR := $(HALT_DIR)/layout
+HALT_FINAL_DIR := $(HALT_DIR)/final
+HALT_LAYOUT_THREADS := 4
+HALT_BASE_SCAN_REPORT := $(LAYOUT_DIR)/reports/scan_chains.rpt
+HALT_SCAN_REPORT := $(HALT_LAYOUT_DIR)/reports/scan_chains.rpt
+
+.PHONY: halt_layout halt_gds
+
+halt_layout: $(HALT_FINAL_DIR)/vxu.def
+halt_gds: $(HALT_FINAL_DIR)/vxu.gds
+
+$(HALT_BASE_SCAN_REPORT): $(LAYOUT_DIR)/8_scan_stitch.odb
+
+$(HALT_LAYOUT_DIR)/halt_eco.sha256: $(FINAL_DIR)/vxu.odb $(HALT_BASE_SCAN_REPORT) FORCE
+	@$(STAMP) $@ flow/halt_eco.tcl $(LAYOUT_COMMON) $(FINAL_DIR)/vxu.odb $(HALT_BASE_SCAN_REPORT) \
+	    --text "$(PNR) $(PNR_VERSION)"
+
+$(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.odb $(HALT_FINAL_DIR)/vxu.v $(HALT_FINAL_DIR)/vxu.spef \
+    $(HALT_SCAN_REPORT) &: $(HALT_LAYOUT_DIR)/halt_eco.sha256
+	mkdir -p $(HALT_LAYOUT_DIR)/logs
+	cp $(FINAL_DIR)/vxu.odb $(HALT_LAYOUT_DIR)/base.odb
+	LAYOUT_DIR=$(HALT_LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_TOOL_OPTIONS=$(PNR_OPTIONS) \
+	    HALT_FINAL_DIR=$(HALT_FINAL_DIR) HALT_SCAN_REPORT=$(HALT_BASE_SCAN_REPORT) \
+	    $(PNR) -no_init -threads $(HALT_LAYOUT_THREADS) -exit flow/halt_eco.tcl > $(HALT_LAYOUT_DIR)/logs/halt_eco.log 2>&1 \
+	    || { tail -n 20 $(HALT_LAYOUT_DIR)/logs/halt_eco.log; exit 1; }
+	rm -f $(HALT_LAYOUT_DIR)/base.odb
+
+# GDS of the patched layout, through the merge of the base
+$(HALT_FINAL_DIR)/gds.sha256: $(HALT_FINAL_DIR)/vxu.def FORCE
+	@$(STAMP) $@ $(HALT_FINAL_DIR)/vxu.def scripts/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(CELL_GDS)
+
+$(HALT_FINAL_DIR)/vxu.gds: $(HALT_FINAL_DIR)/gds.sha256
+	$(PYTHON_EXE) scripts/merge_gds.py $(HALT_FINAL_DIR)/vxu.def $@ --top vxu \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(CELL_GDS),--gds $(gds)) > $(HALT_LAYOUT_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(HALT_LAYOUT_DIR)/logs/gds.log; exit 1; }
+	tail -n 1 $(HALT_LAYOUT_DIR)/logs/gds.log
+
+# Equivalence of the patched layout's netlist with the patched RTL
+# The netlist is the base's with the spares wired in, so the hints come from the base's synthesis.
+HALT_LAYOUT_EQUIV_DIR := $(HALT_DIR)/layout_equivalence
+HALT_LAYOUT_EQUIV_THREADS := 4
+HALT_LAYOUT_EQUIV_RUN = $(call prove_equal,vxu,$(HALT_FILES),$(HALT_FINAL_DIR)/vxu.v,$(SYNTH_DIR)/stages,$(HALT_LAYOUT_EQUIV_DIR),$(VXU_PARAMETERS))
+
+.PHONY: halt_layout_equivalence
+
+halt_layout_equivalence: $(HALT_LAYOUT_EQUIV_DIR)/passed
+
+$(HALT_LAYOUT_EQUIV_DIR)/inputs.sha256 $(HALT_LAYOUT_EQUIV_DIR)/passed: EQUIV_THREADS := $(HALT_LAYOUT_EQUIV_THREADS)
+
+$(HALT_LAYOUT_EQUIV_DIR)/inputs.sha256: $(HALT_FINAL_DIR)/vxu.v $(SYNTH_DIR)/vxu.v $(HALT_DIR)/rtl.applied FORCE
+	@$(STAMP) $@ --list $(HALT_FILES) $(HALT_FINAL_DIR)/vxu.v tools/equiv.sh scripts/drop_ports.py $(SS_LIBS) $(SRAM_LIBS) \
+	    --text "$(EQUIV_VERSION)" --text "$(SYNTH_VERSION)" --text "$(HALT_LAYOUT_EQUIV_RUN)"
+
+$(HALT_LAYOUT_EQUIV_DIR)/passed: $(HALT_LAYOUT_EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	$(HALT_LAYOUT_EQUIV_RUN)
+	touch $@
+
+# Scan shift through every chain of the patched netlist, in the order of the stage's chain report,
+# which also names the spares in service
+HALT_CHECKS_DIR := $(CHECKS_DIR)/halt
+HALT_SCAN_BAD := $(HALT_CHECKS_DIR)/scan_bad
+
+.PHONY: halt_scan_shift halt_scan_shift_bad
+
+halt_scan_shift halt_scan_shift_bad: SCAN_REPORT = $(HALT_SCAN_REPORT)
+
+halt_scan_shift: $(CELL_MODELS) $(HALT_FINAL_DIR)/vxu.v
+	$(call scan_shift,$(HALT_CHECKS_DIR)/scan,$(HALT_FINAL_DIR)/vxu.v)
+
+# The same check with a spare in service taken off its chain, and with a report that leaves the
+# spares in service out, so that their wiring breaks the spare rule
+halt_scan_shift_bad: $(CELL_MODELS) $(HALT_FINAL_DIR)/vxu.v
+	mkdir -p $(HALT_SCAN_BAD)
+	python3 tests/scan/damage_netlist.py $(HALT_FINAL_DIR)/vxu.v $(HALT_SCAN_REPORT) $(HALT_SCAN_BAD)/unchain/vxu.v \
+	    --fault service_unchain | tee $(HALT_SCAN_BAD)/unchain.txt
+	! ( $(call scan_shift,$(HALT_SCAN_BAD)/unchain,$(HALT_SCAN_BAD)/unchain/vxu.v) )
+	flop=$$(sed -n 's/^damage_netlist: \(.*\) taken off .*/\1/p' $(HALT_SCAN_BAD)/unchain.txt) && \
+	    grep -qF "chains, not $$flop" $(HALT_SCAN_BAD)/unchain/trace.log && \
+	    chain=$$(awk -v flop="$$flop" '$$1 ~ /^[0-9]+$$/ && $$2 == flop {print $$1}' $(HALT_SCAN_REPORT)) && \
+	    test "$$(grep -o '^scan: chain . FAIL' $(HALT_SCAN_BAD)/unchain/sim.log | tr -dc 0-9)" = "$$chain"
+	mkdir -p $(HALT_SCAN_BAD)/unlisted
+	grep -v '^in_service ' $(HALT_SCAN_REPORT) > $(HALT_SCAN_BAD)/unlisted/scan_chains.rpt
+	! python3 tests/scan/scan_chains.py $(HALT_FINAL_DIR)/vxu.v $(HALT_SCAN_BAD)/unlisted/scan_chains_pkg.sv \
+	    --report $(HALT_SCAN_BAD)/unlisted/scan_chains.rpt --cells $(CELL_MODELS) > $(HALT_SCAN_BAD)/unlisted/trace.log
+	grep -q '^scan: spare FAIL, spare spare_[^ ]* drives net halt_' $(HALT_SCAN_BAD)/unlisted/trace.log
+	grep -q '^scan: chain . trace FAIL, holds spare spare_' $(HALT_SCAN_BAD)/unlisted/trace.log
+	@echo "halt_scan_shift_bad: the spare in service taken off its chain failed its chain, and the spares" \
+	    "left out of the report failed the spare rule, as they must"
