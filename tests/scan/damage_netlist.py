@@ -28,21 +28,26 @@ def main():
     parser.add_argument("report", type=pathlib.Path, help="the stitch stage's chain report")
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--fault", choices=("swap", "enable", "gate", "unchain", "clock", "spare_output",
-                                            "spare_clock"), required=True,
+                                            "spare_clock", "service_unchain"), required=True,
                         help="swap: the SI nets of flop 100 of chain 0 and flop 200 of chain 1 trade places;"
                              " enable: flop 500 of chain 3 gets its scan enable tied low;"
                              " gate: the AND2 at the end of chain 5 gets its scan_en input tied high;"
                              " unchain: flop 300 of chain 2 leaves its chain, which closes behind it;"
                              " clock: flop 700 of chain 4 gets its clock tied low;"
                              " spare_output: the first spare flop drives a new net from QN;"
-                             " spare_clock: the first spare flop takes the clock of flop 0 of chain 0")
+                             " spare_clock: the first spare flop takes the clock of flop 0 of chain 0;"
+                             " service_unchain: the first spare flop in service leaves its chain, which closes"
+                             " behind it")
     args = parser.parse_args()
 
     chains = {}
+    in_service = []
     for line in args.report.read_text().splitlines():
         fields = line.split()
         if len(fields) == 2 and fields[0].isdigit():
             chains.setdefault(int(fields[0]), []).append(fields[1].replace("\\", ""))
+        elif len(fields) == 2 and fields[0] == "in_service":
+            in_service.append(fields[1].replace("\\", ""))
     text = args.netlist.read_text()
 
     if args.fault == "swap":
@@ -58,14 +63,21 @@ def main():
         start, end = pin_span(text, chains[3][500], "SE")
         text = text[:start] + "1'b0" + text[end:]
         print(f"damage_netlist: SE of {chains[3][500]} tied low")
-    elif args.fault == "unchain":
+    elif args.fault in ("unchain", "service_unchain"):
         flop, follower = chains[2][300], chains[2][301]
+        if args.fault == "service_unchain":
+            places = [(chain, order.index(name)) for name in in_service for chain, order in chains.items()
+                      if name in order]
+            if not places:
+                sys.exit("damage_netlist: the report has no spare flop in service on a chain")
+            chain, index = places[0]
+            flop, follower = chains[chain][index], chains[chain][index + 1]
         start, end = pin_span(text, flop, "SI")
         feed = text[start:end]
         text = text[:start] + "1'b0" + text[end:]
         start, end = pin_span(text, follower, "SI")
         text = text[:start] + feed + text[end:]
-        print(f"damage_netlist: {flop} taken off chain 2, its SI tied low and {follower} fed from {feed}")
+        print(f"damage_netlist: {flop} taken off its chain, its SI tied low and {follower} fed from {feed}")
     elif args.fault == "clock":
         start, end = pin_span(text, chains[4][700], "CLK")
         text = text[:start] + "1'b0" + text[end:]

@@ -92,9 +92,10 @@ def read_directions(path):
     return directions
 
 
-def spare_faults(cells, directions, ports):
+def spare_faults(cells, directions, ports, in_service=frozenset()):
     """Every input of a spare is driven by a tie cell, every output is left open, and the tie cells
-    feed spares only. A write of the netlist leaves an open pin out of the instance."""
+    feed spares only. A write of the netlist leaves an open pin out of the instance. A spare that a
+    metal-only change has taken into service is an ordinary cell and is not held to this."""
     drivers = {}
     loads = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
@@ -108,7 +109,7 @@ def spare_faults(cells, directions, ports):
             else:
                 loads[net_name(net)].append((name, pin))
     for name, (master, pins) in sorted(cells.items()):
-        if not name.startswith(SPARE_PREFIX) or master not in directions:
+        if not name.startswith(SPARE_PREFIX) or name in in_service or master not in directions:
             continue
         if TIE_CELL.match(master):
             for pin, net in pins.items():
@@ -239,15 +240,19 @@ def trace(cells, loads, enables, chain):
 
 
 def read_report(path):
-    """Chain members in order, from the second part of the stitch report."""
+    """Chain members in order, from the second part of the stitch report, and the spares in service,
+    which the report of a metal-only change lists in a third part."""
     chains = collections.defaultdict(list)
+    in_service = set()
     for line in path.read_text().splitlines():
         fields = line.split()
         if len(fields) == 2 and fields[0].isdigit():
             chains[int(fields[0])].append(fields[1].replace("\\", ""))
+        elif len(fields) == 2 and fields[0] == "in_service":
+            in_service.add(fields[1].replace("\\", ""))
     if sorted(chains) != list(range(CHAINS)):
         sys.exit(f"scan_chains: {path} does not list chains 0 to {CHAINS - 1}")
-    return chains
+    return chains, in_service
 
 
 def main():
@@ -265,21 +270,26 @@ def main():
     cells = read_netlist(args.netlist)
     loads = chain_loads(cells)
     enables = enable_nets(cells, loads)
+    report, in_service = read_report(args.report) if args.report else (None, set())
+    unknown = sorted(name for name in in_service if name not in cells or not name.startswith(SPARE_PREFIX))
+    if unknown:
+        sys.exit(f"scan_chains: the report puts {', '.join(unknown[:10])} in service, which the netlist has no spare of")
     scan_flops = {name for name, (master, _) in cells.items()
-                  if SCAN_FLOP.match(master) and not name.startswith(SPARE_PREFIX)}
-    report = read_report(args.report) if args.report else None
+                  if SCAN_FLOP.match(master) and (not name.startswith(SPARE_PREFIX) or name in in_service)}
     failures = 0
 
     # Spare cells
     # They stay off the chains, so a spare that has lost its ties or drives a net fails here.
-    faults = list(spare_faults(cells, read_directions(args.cells), read_ports(args.netlist)))
+    faults = list(spare_faults(cells, read_directions(args.cells), read_ports(args.netlist), in_service))
     for fault in faults[:50]:
         print(f"scan: spare FAIL, {fault}")
     if len(faults) > 50:
         print(f"scan: spare FAIL, and {len(faults) - 50} more")
     failures += bool(faults)
-    spares = sum(1 for name in cells if name.startswith(SPARE_PREFIX))
+    spares = sum(1 for name in cells if name.startswith(SPARE_PREFIX) and name not in in_service)
     print(f"scan: {spares} spare cells{', each tied and open' if not faults else ''}")
+    if in_service:
+        print(f"scan: {len(in_service)} spare cells in service, held to the rule of ordinary cells")
 
     # Trace and compare
     lengths = []
@@ -289,7 +299,7 @@ def main():
         flops, inversions, fault = trace(cells, loads, enables, chain)
         on_chains.update(flops)
         length = len(flops)
-        spare = next((flop for flop in flops if flop.startswith(SPARE_PREFIX)), None)
+        spare = next((flop for flop in flops if flop.startswith(SPARE_PREFIX) and flop not in in_service), None)
         if spare:
             fault = "; ".join([f"holds spare {spare}"] + ([fault] if fault else []))
         if report is not None:
