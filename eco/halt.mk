@@ -177,3 +177,17 @@ halt_scan_shift_bad: $(CELL_MODELS) $(HALT_FINAL_DIR)/vxu.v
 	grep -q '^scan: chain . trace FAIL, holds spare spare_' $(HALT_SCAN_BAD)/unlisted/trace.log
 	@echo "halt_scan_shift_bad: the spare in service taken off its chain failed its chain, and the spares" \
 	    "left out of the report failed the spare rule, as they must"
+
+# Clock insertion delay and skew of the patched layout, with the new registers among the sinks
+.PHONY: halt_clock_check test_halt_clock_check
+
+halt_clock_check: $(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.spef $(HALT_SCAN_REPORT) scripts/clock_check.tcl
+	CHECK_DEF=$(HALT_FINAL_DIR)/vxu.def CHECK_SPEF=$(HALT_FINAL_DIR)/vxu.spef LAYOUT_SDC=$(LAYOUT_SDC) \
+	    CHECK_IN_SERVICE=$(HALT_SCAN_REPORT) CHECK_REPORT=$(HALT_FINAL_DIR)/clock_check.rpt \
+	    openroad -no_init -threads 4 -exit scripts/clock_check.tcl
+
+# The same check on the patched layout with a spare in service taken off the clock, and without the
+# list of spares in service
+test_halt_clock_check: $(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.spef $(HALT_SCAN_REPORT) scripts/clock_check.tcl
+	python3 tests/test_clock_check.py $(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.spef $(LAYOUT_SDC) \
+	    $(HALT_CHECKS_DIR)/clock_check --in-service $(HALT_SCAN_REPORT)

@@ -21,12 +21,29 @@ read_spef $::env(CHECK_SPEF)
 # Spare cells
 # A spare flop has its clock pin on a tie cell and stays off the tree. Every input of a spare is held
 # by a tie cell and every output is open, and the tie cells feed spares only. Only instances named
-# spare_ take this rule, and one that breaks it fails the check.
+# spare_ take this rule, and one that breaks it fails the check. A metal-only change names the spares
+# that it put in service in its chain report (CHECK_IN_SERVICE), and those count as ordinary cells.
 set block [ord::get_db_block]
+array set in_service {}
+if {[info exists ::env(CHECK_IN_SERVICE)]} {
+    set stream [open $::env(CHECK_IN_SERVICE)]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^in_service (\S+)$} $line -> name]} {
+            if {[$block findInst $name] eq "NULL"} {
+                error "clock_check: $name, in service in $::env(CHECK_IN_SERVICE), is not in the layout"
+            }
+            set in_service($name) 1
+        }
+    }
+    close $stream
+}
+proc spare {name} {
+    return [expr {[string match spare_* $name] && ![info exists ::in_service($name)]}]
+}
 set spare_faults {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name]} continue
+    if {![spare $name]} continue
     set tie [string match TIE* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -60,7 +77,7 @@ set flops {}
 set srams 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
+    if {[spare [$inst getName]]} {
         continue
     } elseif {[string match SDF* $master]} {
         lappend flops [$inst getName]
@@ -71,7 +88,7 @@ foreach inst [$block getInsts] {
 set ring_flops 0
 foreach cell [all_registers -clock ring_clk -edge_triggered -cells] {
     set name [[sta::sta_to_db_inst $cell] getName]
-    if {[string match spare_* $name]} {
+    if {[spare $name]} {
         lappend spare_faults "$name is clocked by ring_clk"
         continue
     }
@@ -82,7 +99,7 @@ set pins {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set name [[sta::sta_to_db_inst $cell] getName]
-    if {[string match spare_* $name]} {
+    if {[spare $name]} {
         lappend spare_faults "$name is clocked by clk"
     } elseif {![string match ICG* [get_property $cell ref_name]]} {
         lappend pins $pin
@@ -128,7 +145,7 @@ set skew [expr {$insertion - [lindex $earliest 0]}]
 set summary [list \
     "pins [llength $pins] of $expected expected, $missing without a clock arrival" \
     "spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]],\
-        [llength $spare_faults] breaking their rule" \
+        [array size in_service] of them in service, [llength $spare_faults] breaking their rule" \
     [format "insertion_ps %.1f at %s (limit %s)" $insertion [lindex $latest 1] $insertion_limit] \
     [format "earliest_ps %.1f at %s" {*}$earliest] \
     [format "skew_ps %.1f (limit %s)" $skew $skew_limit]]

@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import os
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -48,6 +49,17 @@ def spare_drives_net(text):
     return damaged, expected.removeprefix("spare ")
 
 
+def service_off_clock(text, in_service):
+    """Take the clock pin of the first spare flop that a metal-only change put in service off its net."""
+    head, header, entries, tail = split_nets(text)
+    _, spares = scan_flops(text)
+    flop = next((name for name in spares if name in in_service), None)
+    if flop is None:
+        return text, ""
+    move_connection(entries, flop, "CLK", None)
+    return join_nets(head, header, entries, tail), f"on neither clk nor ring_clk ({flop})"
+
+
 CASES = [
     ("flop tied like a spare", flop_tied_like_spare),
     ("flop off the clock", flop_off_clock),
@@ -56,9 +68,12 @@ CASES = [
 ]
 
 
-def run(design, spef, sdc, report):
+def run(design, spef, sdc, report, in_service=None):
     environment = dict(os.environ, CHECK_DEF=str(design), CHECK_SPEF=str(spef), LAYOUT_SDC=sdc,
                        CHECK_REPORT=str(report))
+    environment.pop("CHECK_IN_SERVICE", None)
+    if in_service is not None:
+        environment["CHECK_IN_SERVICE"] = str(in_service)
     result = subprocess.run(["openroad", "-no_init", "-threads", "1", "-exit", CHECK], env=environment, capture_output=True,
                             text=True)
     lines = [line for line in (result.stdout + result.stderr).splitlines() if "clock_check" in line]
@@ -71,14 +86,23 @@ def main():
     parser.add_argument("spef", type=pathlib.Path, help="its parasitics")
     parser.add_argument("sdc")
     parser.add_argument("work", type=pathlib.Path)
+    parser.add_argument("--in-service", type=pathlib.Path,
+                        help="the chain report of a metal-only change, which names the spares in service")
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
     text = args.design.read_text()
     failures = 0
 
     # Damaged copies
-    jobs = [("routed design", args.design, 0, "clock_check: PASS")]
-    for name, damage in CASES:
+    # After a metal-only change the spares in service must be listed, and one of them off the clock
+    # fails like any other flop.
+    cases = list(CASES)
+    jobs = [("routed design", args.design, 0, "clock_check: PASS", args.in_service)]
+    if args.in_service:
+        in_service = set(re.findall(r"^in_service (\S+)$", args.in_service.read_text(), re.M))
+        cases.append(("spare in service off the clock", lambda text: service_off_clock(text, in_service)))
+        jobs.append(("spares in service not listed", args.design, 1, "spare cells break their rule", None))
+    for name, damage in cases:
         damaged, expected_text = damage(text)
         if damaged == text or not expected_text:
             print(f"{name}: the damage found nothing to change")
@@ -86,12 +110,13 @@ def main():
             continue
         path = args.work / (name.replace(" ", "_") + ".def")
         path.write_text(damaged)
-        jobs.append((name, path, 1, expected_text))
+        jobs.append((name, path, 1, expected_text, args.in_service))
 
     # Four checks at a time, each on one thread
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
-        results = pool.map(lambda job: run(job[1], args.spef, args.sdc, args.work / (job[1].stem + ".rpt")), jobs)
-        for (name, _, expected_code, expected_text), (code, output) in zip(jobs, results):
+        results = pool.map(lambda job: run(job[1], args.spef, args.sdc, args.work / (job[0].replace(" ", "_") + ".rpt"),
+                                           job[4]), jobs)
+        for (name, _, expected_code, expected_text, _), (code, output) in zip(jobs, results):
             seen = expected_text in output
             print(f"{name}: exit {code}, expected {expected_code}, {'found' if seen else 'missing'} '{expected_text}'")
             if code != expected_code or not seen:
