@@ -31,6 +31,8 @@ set taps {
     start_ready        remap5555/Y
     start_ready_n      rebuffer5348/Y
     stop_illegal       _46413_/Y
+    step_is_end        _46892_/Y
+    step_is_end_n      _46893_/Y
     step_busy_n        {u_bank_sched.busy$_DFFE_PP_/QN}
     write_counting_n   {u_sequencer.write_counting$_DFFE_PP_/QN}
     last_write         _48970_/Y
@@ -55,6 +57,7 @@ set gates {
     spare_58_nand0 {A start_ready B halt_hold_n}                                     halt_may_start_n
     spare_58_nor1  {A halt_hold_n B halt_steps_pending}                              halt_stop_ready
     spare_58_aoi0  {A1 head_valid A2 halt_stop_ready B stop_illegal}                 halt_keep_running
+    spare_49_nand0 {A step_is_end B halt_hold_n}                                     halt_prefetch_open
     spare_59_aoi0  {A1 overflow A2 halt_stale_step_n B halt_overflow_recorded}       halt_run_overflow_drop
     spare_59_nor1  {A running_n B halt_run_overflow_drop}                            halt_run_overflow_next
     spare_54_nor0  {A write_stage_last B last_write}                                 halt_tail_open
@@ -74,6 +77,9 @@ set flops {
 # An instruction starts only while the halt allows it, so every load of start_ready and its inverse
 # that leads to start takes the gated copy. The prefetch request (_46941_) keeps running alone, as
 # in the RTL. The running register's stop term takes the overflow stop beside the illegal one.
+# A step word whose END bit is also set counts as ready and would start at once, which kills its own
+# prefetch, so synthesis left that bit in the bitmap port's prefetch read. While the halt holds the
+# start, the read may go on, as the RTL has it.
 set moves {
     _46912_/B      start_ready   halt_may_start
     _46964_/B      start_ready   halt_may_start
@@ -87,6 +93,7 @@ set moves {
     _75250_/A2     start_ready_n halt_may_start_n
     _75328_/B      start_ready_n halt_may_start_n
     _76145_/A3     stop_illegal_n halt_keep_running
+    _46942_/B      step_is_end_n  halt_prefetch_open
 }
 
 proc iterm_of {pin} {
