@@ -33,8 +33,16 @@ gatesyn ref --top "$top" "${libs[@]}" "${parameters[@]}" \
     -f "$file_list"
 
 # Netlist copy without the scan outputs
+# The stages of a synthesis guide the search. A netlist that no synthesis of this RTL made, such as
+# a layout patched by hand, goes without them (stages "none"), since another synthesis's stages
+# lead the search astray.
 python3 scripts/drop_ports.py scan_out < "$netlist" > "$work/in/netlist.v"
-cp -r "$stages" "$work/in/stages"
+hints="['in/stages']"
+if [ "$stages" = none ]; then
+    hints="[]"
+else
+    cp -r "$stages" "$work/in/stages"
+fi
 
 # RTL x is a free choice of the design, so the netlist may take any value there.
 golden_x=free
@@ -56,7 +64,7 @@ coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+hints: $hints
 threads: $threads
 budget_wall_s: $wall_s
 report_json: 'report.json'
