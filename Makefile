@@ -145,7 +145,8 @@ HANDOFF_DIR := build/handoff
 HANDOFF_FILES := $(FINAL_DIR)/vxu.gds $(VIEWS_DIR)/vxu.lef $(VIEWS_DIR)/vxu.v \
     $(foreach corner,ss tt ff,$(VIEWS_DIR)/vxu_$(corner).lib $(VIEWS_DIR)/vxu_$(corner).spef \
         $(VIEWS_DIR)/vxu_$(corner).ocv.rpt) \
-    $(VIEWS_DIR)/vxu_func.sdc $(VIEWS_DIR)/vxu_shift.sdc $(VIEWS_DIR)/vxu_pins.csv $(PIN_MAP)
+    $(VIEWS_DIR)/vxu_func.sdc $(VIEWS_DIR)/vxu_shift.sdc $(VIEWS_DIR)/vxu_pins.csv $(PIN_MAP) \
+    doc/spares.rst doc/spares.csv
 
 .PHONY: pin_map check_pin_map test_pin_map check_lef_pins test_check_lef_pins handoff
 
@@ -164,7 +165,7 @@ check_lef_pins: $(VIEWS_DIR)/vxu.lef
 test_check_lef_pins: $(VIEWS_DIR)/vxu.lef
 	python3 tests/test_check_floorplan.py --lef $<
 
-handoff: views gds pin_map check_lef_pins
+handoff: views gds pin_map check_lef_pins check_spare_table
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
@@ -177,8 +178,8 @@ handoff: views gds pin_map check_lef_pins
 
 # Timing of the hand-off set alone
 # Each mode at each corner in a session of its own that reads the netlist, the SPEF and the SDC of
-# the hand-off folder and the kit's Liberty, and nothing of the sign-off installation. It reports the
-# worst setup and hold slack and fails on a port without a budget.
+# the hand-off folder and the kit's LEF and Liberty, and nothing of the sign-off installation. It
+# reports the worst setup and hold slack and fails on a port without a budget.
 HANDOFF_TIMING_DIR := build/handoff_timing
 HANDOFF_TIMING_THREADS := 4
 HANDOFF_MODES := func shift

@@ -373,6 +373,21 @@ chain"). The block times its own shift paths with +11.7 ps of hold at FF
 +12.1 ps of hold at FF at the worst port, and the scan links from one stage
 into the next hold +185.4 ps at FF ("Release 1.0").
 
+Spare cells
+-----------
+
+From release 1.1 the block carries 744 spare cells in 62 islands for a
+metal-only change: 58 on a 15.5 um grid over the standard-cell area and four
+beside the sequencer, the ring crossing and the CONFIG registers ("Neston-VXU
+spare cells", ``doc/spares.rst``, with every instance and its place in
+``doc/spares.csv``). Each island holds two SDFHx1 scan flops, two INVx2, two
+NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1 and a BUFx4, with every
+input on one of two TIELOx1 cells and every output open. Every spare instance
+and net starts with ``spare_``. The spare flops are on no scan chain and no
+clock, so they add nothing to the scan patterns or the clock tree. A patch
+that uses a spare flop joins its clock pin to a leaf of the ``clk`` tree and
+its scan pins to a chain.
+
 What the views leave out
 ------------------------
 
@@ -402,10 +417,14 @@ macro's arcs and not its checks.
 * ``make handoff_timing`` times the hand-off set alone (its netlist, SPEF
   and SDC, with the kit's Liberty), each mode at each corner, and fails on
   a port without a budget. In "Release 1.0.1" its worst setup at SS and
-  worst hold at FF lie within 1 ps of sign-off's in both modes. Port paths
-  read more pessimistic there than in sign-off's report (31.9 ps at
-  ``m_axis_tdata[41]``, SS), and they bind setup at TT and FF in ``func``;
-  the run record gives the figures.
+  worst hold at FF lie within 1 ps of sign-off's in both modes. Our timer
+  reads the output budgets tighter than sign-off's report does (64.9 against
+  96.8 ps at ``m_axis_tdata[41]``, ``func``, SS), so they set the worst
+  setup at TT and FF in ``func``; the run record gives every figure.
+* In the shift mode ``scan_en`` holds every clock gate's SE at 1. With the
+  kit's Liberty, OpenSTA then passes no clock edge through the gate, and the
+  registers behind it go untimed in that mode. A chip team that times the
+  shift mode with OpenSTA alone should check that its session clocks them.
 * The kit gives the SRAMs no layout, so the GDS holds them as empty cells
   ("First routed layout of the full netlist"). The grid's via pads on their
   M4 supply bars (0.408 x 0.096 um) then stand alone in the GDS, and a DRC
@@ -496,3 +515,8 @@ of it is committed.
        bits of a bus folded into rows of even pitch. ``make pin_map``
        regenerates it, and ``make check_pin_map`` fails when the committed
        copy differs from the views
+   * - ``spares.rst``, ``spares.csv``
+     - the spare islands and every spare instance with its master and place
+       ("Neston-VXU spare cells"). ``make spare_table`` regenerates them, and
+       ``make check_spare_table`` fails when the committed copies differ from
+       the final layout

@@ -20,9 +20,10 @@ read_spef $::env(CHECK_SPEF)
 
 # Spare cells
 # A spare flop has its clock pin on a tie cell and stays off the tree. Every input of a spare is held
-# by a tie cell and every output is open, and the tie cells feed spares only. Only instances named
-# spare_ take this rule, and one that breaks it fails the check. A metal-only change names the spares
-# that it put in service in its chain report (CHECK_IN_SERVICE), and those count as ordinary cells.
+# by a tie cell and every output is open, and the tie cells feed spares only. Only instances with the
+# spare prefix take this rule, and one that breaks it fails the check. A metal-only change names the
+# spares that it put in service in its chain report (CHECK_IN_SERVICE), and those count as ordinary
+# cells.
 set block [ord::get_db_block]
 array set in_service {}
 if {[info exists ::env(CHECK_IN_SERVICE)]} {
@@ -38,7 +39,7 @@ if {[info exists ::env(CHECK_IN_SERVICE)]} {
     close $stream
 }
 proc spare {name} {
-    return [expr {[string match spare_* $name] && ![info exists ::in_service($name)]}]
+    return [expr {[string match ${::spare_prefix}* $name] && ![info exists ::in_service($name)]}]
 }
 set spare_faults {}
 foreach inst [$block getInsts] {
@@ -51,9 +52,12 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$tie && $net ne "NULL"} {
             foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+                if {[$load isInputSignal] && ![string match ${spare_prefix}* [[$load getInst] getName]]} {
                     lappend spare_faults "$pin feeds [[$load getInst] getName], which is no spare"
                 }
+            }
+            if {[llength [$net getBTerms]]} {
+                lappend spare_faults "$pin reaches a port"
             }
         } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
             lappend spare_faults "$pin drives net [$net getName] instead of being left open"
@@ -144,7 +148,7 @@ set insertion [lindex $latest 0]
 set skew [expr {$insertion - [lindex $earliest 0]}]
 set summary [list \
     "pins [llength $pins] of $expected expected, $missing without a clock arrival" \
-    "spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]],\
+    "spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${spare_prefix}*]],\
         [array size in_service] of them in service, [llength $spare_faults] breaking their rule" \
     [format "insertion_ps %.1f at %s (limit %s)" $insertion [lindex $latest 1] $insertion_limit] \
     [format "earliest_ps %.1f at %s" {*}$earliest] \
