@@ -66,13 +66,15 @@ $(SYNTH_DIR)/vxu.v $(SYNTH_DIR)/vxu.sdc &: $(SYNTH_DIR)/inputs.sha256
 # Chain synthesis
 # The stages are hardened, so synthesis keeps them as black boxes.
 CHAIN_DIR := build/vxu_chain/synth
-CHAIN_SOURCES := $(VXU_FILES) rtl/vxu_chain.sv
+CHAIN_FILE_LIST := $(VXU_FILES)
+CHAIN_TOP_FILE := rtl/vxu_chain.sv
+CHAIN_SOURCES := $(CHAIN_FILE_LIST) $(CHAIN_TOP_FILE)
 CHAIN_RUN = $(call synthesize,vxu_chain,'$(CHAIN_SOURCES)',constraints/vxu_chain_func.sdc,$(CHAIN_DIR),blackbox=vxu)
 
 synth_chain: $(CHAIN_DIR)/vxu_chain.v $(CHAIN_DIR)/vxu_chain.sdc
 
 $(CHAIN_DIR)/inputs.sha256: FORCE
-	@$(STAMP) $@ --list $(VXU_FILES) rtl/vxu_chain.sv constraints/vxu_chain_func.sdc tools/synth.tcl $(PLATFORM_FILES) \
+	@$(STAMP) $@ --list $(CHAIN_FILE_LIST) $(CHAIN_TOP_FILE) constraints/vxu_chain_func.sdc tools/synth.tcl $(PLATFORM_FILES) \
 	    --text "$(SYNTH_VERSION)" --text "$(CHAIN_RUN)"
 
 $(CHAIN_DIR)/vxu_chain.v $(CHAIN_DIR)/vxu_chain.sdc &: $(CHAIN_DIR)/inputs.sha256
@@ -127,6 +129,9 @@ include tests/checks.mk
 
 # Halt on overflow, a patch on copies of the RTL and testbench
 include eco/halt.mk
+
+# Views and chain of the patched block
+include eco/halt_chain.mk
 
 # Checks
 .PHONY: bench ci
