@@ -1,0 +1,79 @@
+# The chain of release 1.2: two patched stages under the chip's grid. Its floorplan and grid follow
+# from the stage's outline and pins, which the patch keeps, so its bumps are those of the base's chain
+# (make halt_chain compares them).
+include = ["signoff/vxu_halt_chain.limits.toml", "signoff/vxu_chain_bumps.toml"]
+design = "designs/vxu_halt_chain.json"
+
+[files]
+synth = "build/vxu_halt_chain/synth/vxu_chain.v"
+def = "build/vxu_halt_chain/final/vxu_chain.def"
+gds = "build/vxu_halt_chain/final/vxu_chain.gds"
+
+# The chain's own cells, wires and grid are release 1.1's. Only the stages' GDS changes.
+[frozen]
+start = "build/vxu_chain/final/vxu_chain.def"
+keep = ["placement", "base_layers", "pins", "outline"]
+reason = "the patch of release 1.2 keeps the stage's outline and pins, so the chain around the two stages stays as in release 1.1"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vxu_chain_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vxu_chain_shift.sdc"]
+
+# hardened stage, the patched block, judged by the whole run of vxu_halt
+[[macro]]
+name = "vxu"
+lef = "build/vxu_halt/views/vxu.lef"
+gds = "build/vxu_halt/final/vxu.gds"
+lib = { slow = "build/vxu_halt/views/vxu_ss.lib", typical = "build/vxu_halt/views/vxu_tt.lib", fast = "build/vxu_halt/views/vxu_ff.lib" }
+report = "build/signoff/vxu_halt/report.json"
+
+# memories inside the stage
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# activity from the chain's workload run
+[power]
+workload = "test=workload"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# scan ports in functional mode, where scan_en holds them out of every path
+# but the first flop's scan input; given the stream budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
