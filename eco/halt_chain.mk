@@ -17,7 +17,7 @@ HALT_CHAIN_MAKE = $(MAKE) --no-print-directory \
 # both would rebuild the same views.
 .PHONY: halt_views halt_synth_chain halt_chain halt_flat_timing test_halt_flat_timing halt_chain_port_budgets \
     test_halt_chain_port_budgets halt_ir_share halt_check_lef test_halt_check_lef halt_check_lef_pins \
-    halt_check_sram_pads test_halt_check_sram_pads
+    halt_check_chain test_halt_check_chain halt_check_sram_pads test_halt_check_sram_pads
 
 halt_views:
 	$(HALT_CHAIN_MAKE) views
@@ -30,6 +30,33 @@ halt_synth_chain: $(HALT_DIR)/rtl.applied
 halt_chain: $(HALT_DIR)/rtl.applied
 	$(HALT_CHAIN_MAKE) chain
 	cmp $(HALT_CHAIN_DIR)/layout/reports/power_sources.toml signoff/vxu_chain_bumps.toml
+
+# The chain around the stages is that of release 1.1: its netlists, DEF and parasitics must equal
+# the base chain's byte for byte. Only its GDS differs, by the stages'.
+HALT_CHAIN_FILES := synth/vxu_chain.v final/vxu_chain.v final/vxu_chain.def final/vxu_chain.spef
+
+# $(call same_files,BASE_DIR,PATCHED_DIR)
+same_files = for file in $(HALT_CHAIN_FILES); do \
+        cmp $(1)/$$file $(2)/$$file || { echo "halt_check_chain: FAIL, $(2)/$$file differs"; exit 1; }; \
+    done; echo "halt_check_chain: PASS, $(words $(HALT_CHAIN_FILES)) files equal the base chain's"
+
+halt_check_chain: halt_chain
+	$(MAKE) --no-print-directory chain
+	$(call same_files,build/vxu_chain,$(HALT_CHAIN_DIR))
+
+# The same comparison with one placement of the patched chain's DEF moved by a site
+HALT_CHAIN_BAD := $(HALT_CHECKS_DIR)/chain_bad
+
+test_halt_check_chain: halt_chain
+	rm -rf $(HALT_CHAIN_BAD)
+	mkdir -p $(HALT_CHAIN_BAD)/synth $(HALT_CHAIN_BAD)/final
+	cp $(HALT_CHAIN_DIR)/synth/vxu_chain.v $(HALT_CHAIN_BAD)/synth/
+	cp $(HALT_CHAIN_DIR)/final/vxu_chain.v $(HALT_CHAIN_DIR)/final/vxu_chain.spef $(HALT_CHAIN_BAD)/final/
+	perl -pe 'if (!$$done && s/(\+ PLACED \( )(\d+)/$$1 . ($$2 + 54)/e) { $$done = 1 }' \
+	    $(HALT_CHAIN_DIR)/final/vxu_chain.def > $(HALT_CHAIN_BAD)/final/vxu_chain.def
+	! cmp -s $(HALT_CHAIN_DIR)/final/vxu_chain.def $(HALT_CHAIN_BAD)/final/vxu_chain.def
+	! ( $(call same_files,$(HALT_CHAIN_DIR),$(HALT_CHAIN_BAD)) )
+	@echo "test_halt_check_chain: a chain with one cell moved fails, as it must"
 
 halt_flat_timing: $(HALT_DIR)/rtl.applied
 	$(HALT_CHAIN_MAKE) flat_timing

@@ -1,6 +1,8 @@
 # The chain of release 1.2: two patched stages under the chip's grid. Its floorplan and grid follow
 # from the stage's outline and pins, which the patch keeps, so its bumps are those of the base's chain
-# (make halt_chain compares them).
+# (make halt_chain compares them). There is no [frozen] table: the chain's DEF equals that of release
+# 1.1 byte for byte, which make halt_check_chain checks, and sign-off stops on a start that equals
+# the final layout.
 include = ["signoff/vxu_halt_chain.limits.toml", "signoff/vxu_chain_bumps.toml"]
 design = "designs/vxu_halt_chain.json"
 
@@ -8,24 +10,6 @@ design = "designs/vxu_halt_chain.json"
 synth = "build/vxu_halt_chain/synth/vxu_chain.v"
 def = "build/vxu_halt_chain/final/vxu_chain.def"
 gds = "build/vxu_halt_chain/final/vxu_chain.gds"
-
-# The chain's own cells, wires and grid are release 1.1's. Only the stages' GDS changes.
-[frozen]
-start = "build/vxu_chain/final/vxu_chain.def"
-keep = ["placement", "base_layers", "pins", "outline"]
-reason = "the patch of release 1.2 keeps the stage's outline and pins, so the chain around the two stages stays as in release 1.1"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
 
 # modes
 [[mode]]
