@@ -27,6 +27,9 @@ step() {
 step lanes2_simulation tests/run_bench.sh --only vxu_lanes2_tb:lanes2
 step signoff_vxu_function signoff run signoff/vxu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_vxu_function
 step signoff_chain_function signoff run signoff/vxu_chain.toml --only lock,design,bench -j 4 --out build/signoff/ci_chain_function
+step halt_patch make halt_rtl
+step signoff_halt_function signoff run signoff/vxu_halt.toml --only lock,design,bench -j 4 --out build/signoff/ci_halt_function
+step signoff_halt_chain_function signoff run signoff/vxu_halt_chain.toml --only lock,design,bench -j 4 --out build/signoff/ci_halt_chain_function
 
 # Placement and its checks
 step synthesis make synth
