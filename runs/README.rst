@@ -208,3 +208,12 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0 edges short of tracks
      - 0 judged at the block; M4.W.3 only at the chain (12,494, a pending row)
      - 18,391
+   * - `halt_chain <halt_chain.rst>`_, ``vxu_halt_chain`` on the patched block of release 1.2
+     - 37c2da2
+     - patched views, chain to GDS, flat timing in both modes, flat port budgets, partial sign-off of the chain
+     - +82.5 (SS, flat port budgets)
+     - 0 (flat)
+     - +16.4 (FF, flat port budgets)
+     - not reported
+     - M4.W.3 only (12,494, a pending row)
+     - 78,382 (die)
