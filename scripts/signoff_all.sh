@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full rebuild of both levels, sign-off of each, and the project's own checks
+# Full rebuild of every level, sign-off of each, and the project's own checks
 
 set -u
 cd "$(dirname "$0")/.."
@@ -22,15 +22,21 @@ step() {
   fi
 }
 
-# Layout of both levels and the hand-off views
+# Layout of every level and the hand-off views
+# Release 1.2 patches copies of the RTL and the routed database of release 1.1, and its chain takes
+# the patched block's views.
 step block_layout make route gds views
 step chain_layout make chain
+step halt_layout make halt_rtl halt_synth halt_gds
+step halt_chain_layout make halt_views halt_chain
 
 # Sign-off, one whole run at a time, the block first
-# SIGNOFF_ARGS passes options such as --record or --release to both runs.
+# SIGNOFF_ARGS passes options such as --record or --release to every run.
 read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 step signoff_vxu signoff run signoff/vxu.toml "${signoff_args[@]}"
 step signoff_vxu_chain signoff run signoff/vxu_chain.toml "${signoff_args[@]}"
+step signoff_vxu_halt signoff run signoff/vxu_halt.toml "${signoff_args[@]}"
+step signoff_vxu_halt_chain signoff run signoff/vxu_halt_chain.toml "${signoff_args[@]}"
 
 # Targets that the sign-off command does not measure
 step floorplan_targets make check_floorplan
@@ -60,6 +66,30 @@ step chain_port_budgets_fails make test_chain_port_budgets
 step ir_share make ir_share
 step handoff_timing make handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu/report.json
 step handoff_timing_fails make test_handoff_timing
+
+# The same targets for release 1.2
+halt_checks=build/checks/halt
+step halt_patch_fails make test_apply_patch
+step halt_size make halt_size
+step halt_size_fails make test_cone_diff
+step halt_lef make halt_check_lef
+step halt_lef_fails make test_halt_check_lef
+step halt_lef_pins make halt_check_lef_pins
+step halt_chain_unchanged make halt_check_chain
+step halt_chain_check_fails make test_halt_check_chain
+step halt_clock_insertion_skew make halt_clock_check
+step halt_clock_check_fails make test_halt_clock_check
+step halt_sram_pads make halt_check_sram_pads
+step halt_sram_pads_fails make test_halt_check_sram_pads
+step halt_reset_unknowns_rtl make xcheck VXU_FILES=build/vxu_halt/rtl/vxu.f CHECKS_DIR=$halt_checks
+step halt_reset_unknowns_netlist make xcheck_netlist XCHECK_NETLIST=build/vxu_halt/final/vxu.v CHECKS_DIR=$halt_checks
+step halt_scan_shift make halt_scan_shift
+step halt_scan_shift_fails make halt_scan_shift_bad
+step halt_flat_timing make halt_flat_timing
+step halt_flat_timing_fails make test_halt_flat_timing
+step halt_chain_port_budgets make halt_chain_port_budgets
+step halt_chain_port_budgets_fails make test_halt_chain_port_budgets
+step halt_ir_share make halt_ir_share
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
