@@ -126,10 +126,11 @@ $(HALT_FINAL_DIR)/vxu.gds: $(HALT_FINAL_DIR)/gds.sha256
 	tail -n 1 $(HALT_LAYOUT_DIR)/logs/gds.log
 
 # Equivalence of the patched layout's netlist with the patched RTL
-# The netlist is the base's with the spares wired in, so the hints come from the base's synthesis.
+# No synthesis of the patched RTL made this netlist, so the check runs without a synthesis's stages.
+# With the base's stages it gave no answer in 12 minutes, and without them it proves in under one.
 HALT_LAYOUT_EQUIV_DIR := $(HALT_DIR)/layout_equivalence
 HALT_LAYOUT_EQUIV_THREADS := 4
-HALT_LAYOUT_EQUIV_RUN = $(call prove_equal,vxu,$(HALT_FILES),$(HALT_FINAL_DIR)/vxu.v,$(SYNTH_DIR)/stages,$(HALT_LAYOUT_EQUIV_DIR),$(VXU_PARAMETERS))
+HALT_LAYOUT_EQUIV_RUN = $(call prove_equal,vxu,$(HALT_FILES),$(HALT_FINAL_DIR)/vxu.v,none,$(HALT_LAYOUT_EQUIV_DIR),$(VXU_PARAMETERS))
 
 .PHONY: halt_layout_equivalence
 
@@ -137,7 +138,7 @@ halt_layout_equivalence: $(HALT_LAYOUT_EQUIV_DIR)/passed
 
 $(HALT_LAYOUT_EQUIV_DIR)/inputs.sha256 $(HALT_LAYOUT_EQUIV_DIR)/passed: EQUIV_THREADS := $(HALT_LAYOUT_EQUIV_THREADS)
 
-$(HALT_LAYOUT_EQUIV_DIR)/inputs.sha256: $(HALT_FINAL_DIR)/vxu.v $(SYNTH_DIR)/vxu.v $(HALT_DIR)/rtl.applied FORCE
+$(HALT_LAYOUT_EQUIV_DIR)/inputs.sha256: $(HALT_FINAL_DIR)/vxu.v $(HALT_DIR)/rtl.applied FORCE
 	@$(STAMP) $@ --list $(HALT_FILES) $(HALT_FINAL_DIR)/vxu.v tools/equiv.sh scripts/drop_ports.py $(SS_LIBS) $(SRAM_LIBS) \
 	    --text "$(EQUIV_VERSION)" --text "$(SYNTH_VERSION)" --text "$(HALT_LAYOUT_EQUIV_RUN)"
 
@@ -191,3 +192,20 @@ halt_clock_check: $(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.spef $(HALT_SC
 test_halt_clock_check: $(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.spef $(HALT_SCAN_REPORT) scripts/clock_check.tcl
 	python3 tests/test_clock_check.py $(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.spef $(LAYOUT_SDC) \
 	    $(HALT_CHECKS_DIR)/clock_check --in-service $(HALT_SCAN_REPORT)
+
+# The same proof on a copy whose bitmap prefetch term keeps the base's wiring, the fault that the first
+# sign-off run of the patch found. It must not pass.
+HALT_LAYOUT_EQUIV_BAD := $(HALT_DIR)/layout_equivalence_bad
+
+.PHONY: test_halt_layout_equivalence
+
+test_halt_layout_equivalence: EQUIV_THREADS := $(HALT_LAYOUT_EQUIV_THREADS)
+test_halt_layout_equivalence: $(HALT_FINAL_DIR)/vxu.v $(HALT_DIR)/rtl.applied
+	mkdir -p $(HALT_LAYOUT_EQUIV_BAD)
+	perl -0pe 's/( _46942_ \([^;]*?\.B\()halt_prefetch_open\)/$${1}_13601_)/' $(HALT_FINAL_DIR)/vxu.v \
+	    > $(HALT_LAYOUT_EQUIV_BAD)/vxu.v
+	! cmp -s $(HALT_FINAL_DIR)/vxu.v $(HALT_LAYOUT_EQUIV_BAD)/vxu.v
+	! $(call prove_equal,vxu,$(HALT_FILES),$(HALT_LAYOUT_EQUIV_BAD)/vxu.v,none,$(HALT_LAYOUT_EQUIV_BAD)/work,$(VXU_PARAMETERS)) \
+	    > $(HALT_LAYOUT_EQUIV_BAD)/prove.log 2>&1
+	tail -n 1 $(HALT_LAYOUT_EQUIV_BAD)/prove.log
+	@echo "test_halt_layout_equivalence: the copy with the base's prefetch wiring was not proved, as it must not be"
