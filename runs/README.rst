@@ -199,3 +199,12 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0 edges short of tracks
      - 0 judged at the block; M4.W.3 only at the chain (12,494, a pending row)
      - 18,391
+   * - `halt_eco <halt_eco.rst>`_, release 1.2 on the spare cells of release 1.1
+     - 7fdad68
+     - metal-only patch to GDS, sign-off of ``vxu_halt`` with frozen, equiv, rtl, structure, slack, clocks, routing, lvs, placement, bench and goals
+     - +65.4 (SS, sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - not reported
+     - not run; router 0
+     - 34,488 (die)

@@ -78,7 +78,7 @@ Also open, each with its reason in the run records:
 | `tb/`, `tests/` | the self-checking benches, their cases, and the project's own checks |
 | `constraints/` | timing constraints by level and mode |
 | `flow/` | the layout stages of both levels, one script each |
-| `eco/` | the halt-on-overflow change of release 1.2, as patches on the RTL and testbench that make applies to copies |
+| `eco/` | the halt-on-overflow change of release 1.2, as patches on the RTL and testbench that make applies to copies, and the notes of its metal-only layout patch (`flow/halt_eco.tcl`) |
 | `scripts/` | checks and helpers that belong to no single tool |
 | `tools/` | everything that is specific to the synthesis, layout, simulation and equivalence tools, with their versions and the step each runs |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
@@ -106,5 +106,6 @@ changes.
 | `make flat_timing`, `make chain_port_budgets` | the chain timed through the views against flat timing, and its port budgets timed flat |
 | `make check_sram_pads`, `make check_lef_pins`, `make check_pin_map` | the SRAM pad check, the pin rules on the LEF, and the pin map document against the views |
 | `make halt_rtl`, `make halt_synth`, `make halt_equivalence`, `make halt_size` | the patched copies of the halt-on-overflow change, their synthesis and equivalence check, and the change's size against the base netlist (`eco/README.rst`) |
+| `make halt_layout`, `make halt_gds`, `make halt_layout_equivalence` | the metal-only layout patch of the change on the spare cells of the routed base, its GDS, and the proof of its netlist against the patched RTL |
 
 The test command is `make ci`.
