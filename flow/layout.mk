@@ -134,6 +134,13 @@ clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl
 	CHECK_DEF=$(FINAL_DIR)/vxu.def CHECK_SPEF=$(FINAL_DIR)/vxu.spef LAYOUT_SDC=$(LAYOUT_SDC) \
 	    CHECK_REPORT=$(FINAL_DIR)/clock_check.rpt openroad -no_init -exit scripts/clock_check.tcl
 
+# The same check on copies of the routed DEF with an ordinary flop tied like a spare, an ordinary flop
+# off the clock, a spare flop driving a net from its output and a spare flop on the clock
+.PHONY: test_clock_check
+
+test_clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl
+	python3 tests/test_clock_check.py $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef $(LAYOUT_SDC) build/checks/clock_check
+
 # Spare cells
 # The tables of the islands and their instances are regenerated into doc/, where they are committed,
 # and their check fails when the committed copies differ from the final layout.
@@ -163,13 +170,6 @@ test_spare_table: $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
 	if python3 scripts/spare_table.py $(SPARE_BAD)/lost.def $(SPARE_ISLANDS) --rst $(SPARE_BAD)/lost.rst \
 	    --csv $(SPARE_BAD)/lost.csv; then echo "test_spare_table: a layout without spare_00_nand1 passed"; exit 1; fi
 	echo "test_spare_table: a moved spare and a lost one both fail, as they must"
-
-# The same check on copies of the routed DEF with an ordinary flop tied like a spare, an ordinary flop
-# off the clock, a spare flop driving a net from its output and a spare flop on the clock
-.PHONY: test_clock_check
-
-test_clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl
-	python3 tests/test_clock_check.py $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef $(LAYOUT_SDC) build/checks/clock_check
 
 # Pictures of the routed layout
 pictures: $(FINAL_DIR)/routed.png $(FINAL_DIR)/clock_tree.png $(FINAL_DIR)/spares.png

@@ -11,11 +11,11 @@ set micron [$block getDbUnitsPerMicron]
 # Spare cells
 # A spare waits for a metal-only change, so every input of it is held by a tie cell and every output
 # is left open, and its tie cells feed nothing but spares. Its flops then sit on no clock and are
-# never stitched. Only instances named spare_ may take this rule, and each one must keep all of it.
+# never stitched. Only instances with the spare prefix take this rule, and each one must keep all of it.
 set spare_faults {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name]} continue
+    if {![string match ${spare_prefix}* $name]} continue
     set tie [string match TIE* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$tie && $net ne "NULL"} {
             foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+                if {[$load isInputSignal] && ![string match ${spare_prefix}* [[$load getInst] getName]]} {
                     lappend spare_faults "$pin feeds [[$load getInst] getName], which is no spare"
                 }
             }

@@ -19,7 +19,6 @@ SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
 SUPPLY_LAYER = "M7"
 SOUTH_PORTS = ("clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "scan_in[", "scan_out[")
 ORIENTATIONS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
-SPARE_PREFIX = "spare_"
 TIE_CELLS = ("TIEHI", "TIELO")
 METAL = re.compile(r"M\d+|Pad")
 
@@ -33,7 +32,7 @@ SETTING_NAMES = (
     "utilization_tolerance", "aspect_target", "aspect_tolerance", "minimum_channel", "macro_halo",
     "south_band", "south_pin_pitch", "scan_chains", "ring_chain", "buffer_allowance",
     "clock_tree_allowance", "signal_layers", "stream_layers", "south_layer", "scan_enable",
-    "macro_row", "macro_queries",
+    "macro_row", "macro_queries", "spare_prefix",
 )
 
 # The settings are Tcl, so tclsh reads them and prints each one as its list of elements, one a line
@@ -75,7 +74,7 @@ def read_settings(path):
             elements.append(element)
         values[words[1]] = elements
     settings = {name: float(values[name][0]) for name in SETTING_NAMES[:17]}
-    for name in ("signal_layers", "south_layer", "scan_enable"):
+    for name in ("signal_layers", "south_layer", "scan_enable", "spare_prefix"):
         settings[name] = values[name][0]
     settings["stream_layers"] = values["stream_layers"]
     row = values["macro_row"]
@@ -741,14 +740,15 @@ class Check:
         every output is left without a net, and the tie cells feed spares only. A spare flop is
         therefore on no clock and no chain, which scan() holds it to."""
         components = self.design["components"]
-        spares = sorted(name for name in components if name.startswith(SPARE_PREFIX))
+        prefix = self.settings["spare_prefix"]
+        spares = sorted(name for name in components if name.startswith(prefix))
         for name in spares:
             master = components[name]["master"]
             if master.startswith(TIE_CELLS):
                 for pin in self.signal_pins(name, "OUTPUT"):
                     net = self.net_of.get((name, pin))
                     for instance, load in self.loads.get(net, []):
-                        if not instance.startswith(SPARE_PREFIX):
+                        if not instance.startswith(prefix):
                             self.miss(f"tie cell {name} feeds {instance}/{load}, which is no spare")
                 continue
             for pin in self.signal_pins(name, "INPUT"):
@@ -771,7 +771,7 @@ class Check:
         ring = int(s["ring_chain"])
         flops = {name for name, component in self.design["components"].items()
                  if component["master"].startswith("SDF")}
-        spare_flops = {name for name in flops if name.startswith(SPARE_PREFIX)}
+        spare_flops = {name for name in flops if name.startswith(s["spare_prefix"])}
         flops -= spare_flops
         others = [name for name, component in self.design["components"].items()
                   if re.match(r"(DFF|DHL|DLL)", component["master"])]
