@@ -562,6 +562,8 @@ The layout is that of commit 7fdad68, on the database of release 1.1 as
      - frozen, equiv, rtl, structure, slack, clocks, routing and lvs pass. ``cells_added``, ``cells_moved``, ``cells_removed`` and ``cells_resized`` are 0, ``nets_rerouted`` 59. In rtl, 734 of 33,183 points in the lanes' multiply and combine registers rest on random cycles, as the note says. Goals: the three of the change pass, and the five of the locked limits have no figure in this selection (see the next row)
    * - ``signoff run signoff/vxu_halt.toml --only frozen,placement,bench,goals -j 4 --out build/signoff/halt_eco_goals``
      - frozen, placement, bench and goals pass: all eight goals, ``cells_added``, ``cells_moved`` and ``cells_removed`` at 0 and those of the locked limits (step 64, shared-pair step 128, pass-through 3 and issue to write 8 cycles, die 34,488 um2); the bench runs on the patched RTL with ``bench_halt_mode_step_cycles`` 72
+   * - ``signoff run signoff/vxu_halt.toml --only electrical,antenna,crossings -j 4 --out build/signoff/halt_eco_extra``
+     - electrical and crossings pass; antenna is not applicable, since the kit has no antenna rules
    * - the same selection at the layout of commit 015ba9e, without ``spare_49_nand0`` (``build/signoff/halt_eco_try``)
      - equiv and rtl failed on 275 registers of the bitmap port (``u_bitmap.sram_*``, ``prefetch_*_sent``, ``tag_access``, the ingress and egress words that wait for the port), the fault described above; the rest passed
    * - ``make halt_layout_equivalence``
@@ -632,6 +634,9 @@ Open
 * The Liberty views, the level ``vxu_halt_chain`` and its sign-off have not
   been built from the patched block.
 * Sign-off ran only the selections above, not a whole run.
+* ``make check_floorplan`` reads the placed DEF of the base, which the patch
+  does not change, and was not run on the patched DEF. It knows no spares in
+  service, and on a final DEF it counts the fill into the utilization.
 * The taps and the pins that move are named by their net and instance names
   in the 1.1 database, which come from its synthesis and repair. A rebuild of
   release 1.1 that renamed them would stop the stage, which checks each one.

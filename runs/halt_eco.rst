@@ -89,4 +89,5 @@ Not run
 
 DRC of the patched GDS and the seeded draws over the windows with changed
 wires, the Liberty views and ``vxu_halt_chain``, and a whole sign-off run of
-``vxu_halt``.
+``vxu_halt``. Electrical and crossings passed in a selection of their own, and
+antenna is not applicable on this kit.
