@@ -22,8 +22,7 @@ read_spef $::env(CHECK_SPEF)
 # A spare flop has its clock pin on a tie cell and stays off the tree. Every input of a spare is held
 # by a tie cell and every output is open, and the tie cells feed spares only. Only instances with the
 # spare prefix take this rule, and one that breaks it fails the check. A metal-only change names the
-# spares that it put in service in its chain report (CHECK_IN_SERVICE), and those count as ordinary
-# cells.
+# spares that it put in service in its chain report (CHECK_IN_SERVICE), and those count as ordinary cells.
 set block [ord::get_db_block]
 array set in_service {}
 if {[info exists ::env(CHECK_IN_SERVICE)]} {
