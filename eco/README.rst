@@ -12,7 +12,10 @@ and make applies them to copies in ``build/vxu_halt``:
   the verification side.
 
 The patched design has its own sign-off level, ``vxu_halt``, with the limits
-of ``vxu`` (``signoff/vxu_halt.toml`` and ``designs/vxu_halt.json``).
+of ``vxu`` (``signoff/vxu_halt.toml`` and ``designs/vxu_halt.json``). Its
+chain of two stages is the level ``vxu_halt_chain``, with the limits of
+``vxu_chain``, built by the base's rules for views and chain from
+``eco/halt_chain.mk`` (run record "Chain of release 1.2").
 
 The change
 ----------
@@ -631,8 +634,10 @@ Open
   windows that hold changed wires, which the release asks for. The 59
   rerouted nets lie around the sequencer, the crossing, the bank scheduler and
   the egress words.
-* The Liberty views, the level ``vxu_halt_chain`` and its sign-off have not
-  been built from the patched block.
+* The Liberty views and the chain ``vxu_halt_chain`` are built from the
+  patched block, but the chain's sign-off ran only the selection in the run
+  record "Chain of release 1.2", and its check of levels needs a whole run of
+  ``vxu_halt``.
 * Sign-off ran only the selections above, not a whole run.
 * ``make check_floorplan`` reads the placed DEF of the base, which the patch
   does not change, and was not run on the patched DEF. It knows no spares in
