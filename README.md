@@ -105,12 +105,13 @@ changes.
 | `make synth` | synthesis of `vxu` |
 | `make place`, `make route`, `make gds`, `make views` | the block's layout to detailed placement, to the routed database, its GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin map) |
 | `make chain` | the two-instance level `vxu_chain` to GDS |
-| `make signoff` | every level from the sources to GDS, `signoff run` on each, and the project's own checks of the targets that sign-off does not measure (`SIGNOFF_ARGS=--record` passes options to both runs) |
+| `make signoff` | every level from the sources to GDS, `signoff run` on each, and the project's own checks of the targets that sign-off does not measure (`SIGNOFF_ARGS=--record` passes options to every run) |
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode and the pin map, with a manifest of sizes and checksums |
 | `make handoff_timing` | the hand-off set timed alone, with the kit's Liberty: worst setup and hold of each mode at each corner, failing on a port without a budget (`HANDOFF_SIGNOFF=build/signoff/vxu/report.json` also compares setup at SS and hold at FF with sign-off's, within 1 ps) |
 | `make flat_timing`, `make chain_port_budgets` | the chain timed through the views against flat timing, and its port budgets timed flat |
 | `make check_sram_pads`, `make check_lef_pins`, `make check_pin_map` | the SRAM pad check, the pin rules on the LEF, and the pin map document against the views |
 | `make halt_rtl`, `make halt_synth`, `make halt_equivalence`, `make halt_size` | the patched copies of the halt-on-overflow change, their synthesis and equivalence check, and the change's size against the base netlist (`eco/README.rst`) |
 | `make halt_layout`, `make halt_gds`, `make halt_layout_equivalence` | the metal-only layout patch of the change on the spare cells of the routed base, its GDS, and the proof of its netlist against the patched RTL |
+| `make halt_views`, `make halt_chain`, `make halt_flat_timing`, `make halt_chain_port_budgets`, `make halt_check_lef`, `make halt_check_chain` | the views of the patched block, its chain `vxu_halt_chain` to GDS, their flat timing and budgets, and the checks that the patched LEF and the chain keep release 1.1's pins, outline and layout (run record "Chain of release 1.2") |
 
 The test command is `make ci`.
