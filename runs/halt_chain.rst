@@ -106,8 +106,8 @@ item between the chain timed through the views and timed flat:
      - 5.10 ps
 
 ``make test_halt_flat_timing`` failed as it must with the plain FF view,
-which leaves the OCV out (151 items over 10 ps, up to 11.82 ps at
-``edge:_0218_``).
+which leaves the OCV out (151 items over 10 ps, up to 12.71 ps at
+``edge:_0194_``).
 
 ``make halt_chain_port_budgets`` passed at SS, TT and FF in both modes, 1,748
 checks in ``func`` and 1,828 in ``shift`` at each corner, all timed:
