@@ -6,12 +6,19 @@ cd "$(dirname "$0")/.."
 
 use_simulator=0
 halt=0
-for option in "$@"; do
-  case "$option" in
+only=
+while [ $# -gt 0 ]; do
+  case "$1" in
     --simulator) use_simulator=1 ;;
     --halt) halt=1 ;;
-    *) echo "unknown option $option" >&2; exit 2 ;;
+    --only)
+      # TOP:TEST[,TOP:TEST...], runs named by their bench top and their +test
+      if [ $# -lt 2 ]; then echo "--only needs TOP:TEST" >&2; exit 2; fi
+      only=$2
+      shift ;;
+    *) echo "unknown option $1" >&2; exit 2 ;;
   esac
+  shift
 done
 
 build=build/bench
@@ -77,6 +84,32 @@ if [ $halt -eq 1 ]; then
   fi
 fi
 mkdir -p "$logs"
+
+# Selection of runs by --only; a name that matches no run fails
+if [ -n "$only" ]; then
+  selected=()
+  IFS=',' read -r -a wanted <<< "$only"
+  for item in "${wanted[@]}"; do
+    found=0
+    for run in "${runs[@]}"; do
+      read -r top plusargs <<< "$run"
+      if [ "$top:${plusargs%% *}" = "${item%%:*}:+test=${item#*:}" ]; then
+        selected+=("$run")
+        found=1
+      fi
+    done
+    if [ $found -eq 0 ]; then
+      echo "FAIL  --only $item names no run"
+      exit 1
+    fi
+  done
+  runs=("${selected[@]}")
+  tops=()
+  for run in "${runs[@]}"; do
+    read -r top plusargs <<< "$run"
+    case " ${tops[*]} " in *" $top "*) ;; *) tops+=("$top") ;; esac
+  done
+fi
 
 if ! python3 model/make_cases.py > "$logs/cases.log" 2>&1; then
   echo "FAIL  cases (see $logs/cases.log)"
