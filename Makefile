@@ -147,11 +147,20 @@ ci:
 # with its sizes and checksums. The pin map document is regenerated into doc/, where it is committed.
 PIN_MAP := doc/pin_map.rst
 HANDOFF_DIR := build/handoff
-HANDOFF_FILES := $(FINAL_DIR)/vxu.gds $(VIEWS_DIR)/vxu.lef $(VIEWS_DIR)/vxu.v \
-    $(foreach corner,ss tt ff,$(VIEWS_DIR)/vxu_$(corner).lib $(VIEWS_DIR)/vxu_$(corner).spef \
-        $(VIEWS_DIR)/vxu_$(corner).ocv.rpt) \
-    $(VIEWS_DIR)/vxu_func.sdc $(VIEWS_DIR)/vxu_shift.sdc $(VIEWS_DIR)/vxu_pins.csv $(PIN_MAP) \
-    doc/spares.rst doc/spares.csv
+# $(call handoff_files,FINAL_DIR,VIEWS_DIR)
+handoff_files = $(1)/vxu.gds $(2)/vxu.lef $(2)/vxu.v \
+    $(foreach corner,ss tt ff,$(2)/vxu_$(corner).lib $(2)/vxu_$(corner).spef $(2)/vxu_$(corner).ocv.rpt) \
+    $(2)/vxu_func.sdc $(2)/vxu_shift.sdc $(2)/vxu_pins.csv $(PIN_MAP) doc/spares.rst doc/spares.csv
+HANDOFF_FILES := $(call handoff_files,$(FINAL_DIR),$(VIEWS_DIR))
+
+# $(call write_handoff,HANDOFF_DIR,FILES,DATABASE): copy the files and write their manifest
+write_handoff = rm -rf $(1) && mkdir -p $(1) && cp $(2) $(1)/ && \
+    { echo "commit $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ' with local changes')"; \
+    echo "database $$(sha256sum < $(3) | cut -d ' ' -f 1) $(3)"; \
+    echo "size_bytes sha256 file"; \
+    ( cd $(1) && for file in $(notdir $(2)); do \
+        echo "$$(stat -c %s $$file) $$(sha256sum < $$file | cut -d ' ' -f 1) $$file"; done ); } > $(1)/MANIFEST.txt && \
+    cat $(1)/MANIFEST.txt
 
 .PHONY: pin_map check_pin_map test_pin_map check_lef_pins test_check_lef_pins handoff
 
@@ -171,15 +180,7 @@ test_check_lef_pins: $(VIEWS_DIR)/vxu.lef
 	python3 tests/test_check_floorplan.py --lef $<
 
 handoff: views gds pin_map check_lef_pins check_spare_table
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
-	{ echo "commit $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ' with local changes')"; \
-	    echo "database $$(sha256sum < $(FINAL_DIR)/vxu.odb | cut -d ' ' -f 1) $(FINAL_DIR)/vxu.odb"; \
-	    echo "size_bytes sha256 file"; \
-	    cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
-	        echo "$$(stat -c %s $$file) $$(sha256sum < $$file | cut -d ' ' -f 1) $$file"; done; } > $(HANDOFF_DIR)/MANIFEST.txt
-	cat $(HANDOFF_DIR)/MANIFEST.txt
+	$(call write_handoff,$(HANDOFF_DIR),$(HANDOFF_FILES),$(FINAL_DIR)/vxu.odb)
 
 # Timing of the hand-off set alone
 # Each mode at each corner in a session of its own that reads the netlist, the SPEF and the SDC of

@@ -97,3 +97,30 @@ halt_check_sram_pads: $(HALT_FINAL_DIR)/vxu.gds
 test_halt_check_sram_pads: $(HALT_FINAL_DIR)/vxu.gds
 	$(PYTHON_EXE) tests/test_check_sram_pads.py $(HALT_FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)/vxu.def \
 	    $(HALT_CHECKS_DIR)/sram_pads $(SRAM_LEFS)
+
+# Hand-off set of the patched block
+# The same files as the base's set, from the patched layout and its views. The pin map and the spare
+# tables are those of release 1.1, since the patch keeps the pins and moves no cell; the LEF check
+# and the spare table's check hold the patched views and layout to them.
+HALT_HANDOFF_DIR := build/handoff_halt
+HALT_HANDOFF_FILES = $(call handoff_files,$(HALT_FINAL_DIR),$(HALT_VIEWS_DIR))
+.PHONY: halt_handoff
+
+halt_handoff: halt_views halt_check_lef
+	cmp $(VIEWS_DIR)/vxu_pins.csv $(HALT_VIEWS_DIR)/vxu_pins.csv
+	python3 scripts/spare_table.py $(HALT_FINAL_DIR)/vxu.def $(SPARE_ISLANDS) --rst $(HALT_DIR)/spares.rst \
+	    --csv $(HALT_DIR)/spares.csv
+	diff <(tail -n +2 doc/spares.rst) <(tail -n +2 $(HALT_DIR)/spares.rst)
+	diff <(tail -n +2 doc/spares.csv) <(tail -n +2 $(HALT_DIR)/spares.csv)
+	$(call write_handoff,$(HALT_HANDOFF_DIR),$(HALT_HANDOFF_FILES),$(HALT_FINAL_DIR)/vxu.odb)
+
+# The patched block's hand-off set timed alone, as make handoff_timing times the base's
+HALT_HANDOFF_TIMING_DIR := build/handoff_timing_halt
+.PHONY: halt_handoff_timing
+
+halt_handoff_timing: halt_handoff
+	rm -rf $(HALT_HANDOFF_TIMING_DIR)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+	    $(call handoff_session,$(HALT_HANDOFF_DIR),$(mode),$(corner),$(HALT_HANDOFF_TIMING_DIR)/$(mode)_$(corner).tsv) &&)) true
+	python3 scripts/handoff_timing.py $(HALT_HANDOFF_TIMING_DIR) --report $(HALT_HANDOFF_TIMING_DIR)/summary.rpt \
+	    $(if $(HALT_HANDOFF_SIGNOFF),--signoff $(HALT_HANDOFF_SIGNOFF))

@@ -90,6 +90,7 @@ step halt_flat_timing_fails make test_halt_flat_timing
 step halt_chain_port_budgets make halt_chain_port_budgets
 step halt_chain_port_budgets_fails make test_halt_chain_port_budgets
 step halt_ir_share make halt_ir_share
+step halt_handoff_timing make halt_handoff_timing
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
