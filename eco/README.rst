@@ -418,6 +418,12 @@ Building and checking
      - the scan shift check of the patched netlist in the new chain order, and on a copy with a spare in service off its chain and a report without the spares in service, which must fail
    * - ``make halt_clock_check``, ``make test_halt_clock_check``
      - insertion delay and skew of ``clk`` with the new registers among the sinks, and the same check with a spare in service off the clock and without the list of spares in service, which must fail
+   * - ``make halt_changed_windows``
+     - lists the DRC windows (the 25 x 15 grid of the sign-off draws) that hold a wire or via of a net whose wiring differs from the base, with those nets (``scripts/changed_windows.py``)
+   * - ``make halt_drc_cover``
+     - names the seeded DRC draw (``build/signoff/halt_drc_seedN``) that covered each of those windows, and the windows that none covered
+   * - ``make test_changed_windows``, ``make test_drc_window_cover``
+     - both scripts on small DEFs and window files made for the test, and on bad inputs, which they must refuse
 
 Each step is redone only when the content of its inputs changes.
 

@@ -125,6 +125,33 @@ $(HALT_FINAL_DIR)/vxu.gds: $(HALT_FINAL_DIR)/gds.sha256
 	    || { tail -n 20 $(HALT_LAYOUT_DIR)/logs/gds.log; exit 1; }
 	tail -n 1 $(HALT_LAYOUT_DIR)/logs/gds.log
 
+# DRC windows that hold changed wiring
+# The windows of the sign-off draws' grid that hold a wire or via of a net that the patch added or
+# rerouted, with those nets, and the seeded drc draws (halt_drc_seedN) that covered each of them.
+HALT_DRC_DIR := $(HALT_DIR)/drc
+HALT_CHANGED_WINDOWS := $(HALT_DRC_DIR)/changed_windows.txt
+HALT_DRC_DRAWS ?= $(patsubst %/drc,%,$(sort $(wildcard build/signoff/halt_drc_seed*/drc)))
+
+.PHONY: halt_changed_windows halt_drc_cover test_changed_windows test_drc_window_cover
+
+halt_changed_windows: $(HALT_CHANGED_WINDOWS)
+
+$(HALT_CHANGED_WINDOWS): $(FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.def scripts/changed_windows.py scripts/drc_grid.py \
+    $(TECH_LEF)
+	mkdir -p $(HALT_DRC_DIR)
+	python3 scripts/changed_windows.py $(FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.def --lef $(TECH_LEF) --output $@
+
+halt_drc_cover: $(HALT_CHANGED_WINDOWS)
+	@test -n "$(HALT_DRC_DRAWS)" || { echo "halt_drc_cover: no drc draw in build/signoff/halt_drc_seed*"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_window_cover.py $(HALT_DRC_DRAWS) --windows $(HALT_CHANGED_WINDOWS) --list
+
+# Both scripts on small made-up inputs, and on bad ones
+test_changed_windows:
+	python3 tests/test_changed_windows.py
+
+test_drc_window_cover:
+	$(PYTHON_EXE) tests/test_drc_window_cover.py
+
 # Equivalence of the patched layout's netlist with the patched RTL
 # No synthesis of the patched RTL made this netlist, so the check runs without a synthesis's stages.
 # With the base's stages it gave no answer in 12 minutes, and without them it proves in under one.

@@ -8,8 +8,10 @@ import sys
 
 import klayout.db as db
 
+import drc_grid
 
-def window_index(path, columns, rows, width, height):
+
+def window_index(path, grid):
     """Grid cell of one window, from the centre of its small shapes."""
     layout = db.Layout()
     layout.read(path)
@@ -25,30 +27,70 @@ def window_index(path, columns, rows, width, height):
                 box += part
     if box.empty():
         sys.exit(f"drc_window_cover: {path} holds no small shapes")
-    column = int((box.left + box.right) / 2 // (width / columns))
-    row = int((box.bottom + box.top) / 2 // (height / rows))
-    return column, row
+    try:
+        return grid.window_of((box.left + box.right) / 2, (box.bottom + box.top) / 2)
+    except ValueError as error:
+        sys.exit(f"drc_window_cover: {path}: {error}")
+
+
+def read_targets(path):
+    """Windows named on the 'window' lines of a list that scripts/changed_windows.py wrote."""
+    targets = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"drc_window_cover: {error}")
+    for line in lines:
+        words = line.split()
+        if words and words[0] == "window":
+            try:
+                targets[drc_grid.parse_name(words[1])] = words[6:]
+            except (IndexError, ValueError):
+                sys.exit(f"drc_window_cover: {path}: unreadable line '{line}'")
+    if not targets:
+        sys.exit(f"drc_window_cover: {path} names no window")
+    return targets
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off --out folders that ran drc")
-    parser.add_argument("--die", nargs=2, type=float, default=[241.92, 142.56], metavar=("WIDTH", "HEIGHT"))
-    parser.add_argument("--grid", nargs=2, type=int, default=[25, 15], metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--die", nargs=2, type=float, default=list(drc_grid.DIE_UM), metavar=("WIDTH", "HEIGHT"))
+    drc_grid.add_grid_argument(parser)
+    parser.add_argument("--list", action="store_true", help="print the windows of each draw")
+    parser.add_argument("--windows", metavar="LIST",
+                        help="windows to be checked, from scripts/changed_windows.py: name the draw that covered each")
     args = parser.parse_args()
+    grid = drc_grid.WindowGrid(0.0, 0.0, *args.die, *args.grid)
+    targets = read_targets(args.windows) if args.windows else {}
 
     covered = set()
+    first_cover = {}
     for run in args.runs:
         paths = sorted(glob.glob(f"{run}/drc/window*.gds"), key=lambda p: int(re.findall(r"(\d+)\.gds$", p)[0]))
         if not paths:
             sys.exit(f"drc_window_cover: {run} holds no windows")
-        cells = {window_index(path, *args.grid, *args.die) for path in paths}
+        cells = {window_index(path, grid) for path in paths}
         if len(cells) != len(paths):
             sys.exit(f"drc_window_cover: {run}: {len(paths)} windows fall on {len(cells)} grid cells")
         covered |= cells
         print(f"{run}: {len(cells)} windows, {len(covered)} covered so far")
+        if args.list:
+            print(f"{run} windows: {' '.join(drc_grid.name(cell) for cell in sorted(cells))}")
+        if targets:
+            hits = sorted(cell for cell in cells if cell in targets)
+            for cell in hits:
+                first_cover.setdefault(cell, run)
+            print(f"{run} listed windows: {len(hits)} of {len(targets)}: {' '.join(drc_grid.name(cell) for cell in hits)}")
     total = args.grid[0] * args.grid[1]
     print(f"drc_window_cover: {len(covered)} of {total} windows covered ({100.0 * len(covered) / total:.1f}%)")
+
+    if targets:
+        for cell in sorted(targets):
+            print(f"listed {drc_grid.name(cell)} {first_cover.get(cell, 'unchecked')} {' '.join(targets[cell])}")
+        unchecked = sorted(set(targets) - covered)
+        print(f"drc_window_cover: {len(targets) - len(unchecked)} of {len(targets)} listed windows covered,"
+              f" unchecked: {' '.join(drc_grid.name(cell) for cell in unchecked) or 'none'}")
 
 
 if __name__ == "__main__":

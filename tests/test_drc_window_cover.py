@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+"""scripts/drc_window_cover.py on small window files of two made-up draws, with the windows that
+scripts/changed_windows.py lists for the small DEFs, and on inputs that it must refuse."""
+
+import pathlib
+import shutil
+import subprocess
+import sys
+
+import klayout.db as db
+
+SCRIPT = "scripts/drc_window_cover.py"
+CASES = pathlib.Path("tests/cases/changed_windows")
+WORK = pathlib.Path("build/tests/drc_window_cover")
+GRID = ["--die", "20", "10", "--grid", "4", "2"]
+
+failures = []
+
+
+def write_window(path, centre):
+    """A window file as a draw leaves it: small shapes around the window's centre, a strap through the
+    whole die and the die's outline."""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("vxu")
+    x, y = centre
+    for dx, dy in ((-1.2, -0.8), (0.9, 1.1), (0.3, -1.0)):
+        top.shapes(layout.layer(20, 0)).insert(db.DBox(x + dx - 0.2, y + dy - 0.01, x + dx + 0.2, y + dy + 0.01))
+    top.shapes(layout.layer(20, 0)).insert(db.DBox(x - 1.2 - 0.2, y - 1.1, x - 1.2 + 0.2, y - 1.0))
+    top.shapes(layout.layer(70, 0)).insert(db.DBox(x - 0.02, 0, x + 0.02, 10))
+    top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 20, 10))
+    path.parent.mkdir(parents=True, exist_ok=True)
+    layout.write(str(path))
+
+
+def draw(name, centres):
+    folder = WORK / name
+    for index, centre in enumerate(centres):
+        write_window(folder / "drc" / f"window{index}.gds", centre)
+    return folder
+
+
+def run(*arguments):
+    return subprocess.run([sys.executable, SCRIPT, *map(str, arguments), *GRID], capture_output=True, text=True)
+
+
+def must_fail(label, result, message):
+    if result.returncode == 0 or message not in result.stdout + result.stderr:
+        failures.append(f"{label}: exit {result.returncode}, expected a failure with '{message}'\n"
+                        f"{result.stdout}{result.stderr}")
+
+
+def main():
+    shutil.rmtree(WORK, ignore_errors=True)
+    WORK.mkdir(parents=True)
+    listing = WORK / "changed_windows.txt"
+    made = subprocess.run([sys.executable, "scripts/changed_windows.py", CASES / "base.def", CASES / "patched.def",
+                           "--lef", CASES / "tech.lef", "--grid", "4", "2", "--output", listing],
+                          capture_output=True, text=True)
+    if made.returncode:
+        sys.exit(f"test_drc_window_cover: the window list of the small DEFs was not made\n{made.stderr}")
+
+    # Windows 0,1 and 1,0 in the first draw, 1,0 and 3,1 in the second
+    first = draw("first", [(2.5, 7.5), (7.5, 2.5), (12.5, 7.5)])
+    second = draw("second", [(7.4, 2.6), (17.5, 7.5)])
+    good = run(first, second, "--windows", listing, "--list")
+    expected = [
+        f"{first} windows: 0,1 1,0 2,1",
+        f"{second} windows: 1,0 3,1",
+        f"listed 0,1 {first} moved",
+        f"listed 1,0 {first} added wide",
+        "listed 1,1 unchecked moved wide",
+        "listed 2,0 unchecked added",
+        f"listed 3,1 {second} wide",
+        "drc_window_cover: 3 of 5 listed windows covered, unchecked: 1,1 2,0",
+        "drc_window_cover: 4 of 8 windows covered (50.0%)",
+    ]
+    missing = [line for line in expected if line not in good.stdout.splitlines()]
+    if good.returncode or missing:
+        failures.append(f"two draws: exit {good.returncode}, missing {missing}\n{good.stdout}{good.stderr}")
+
+    # Bad inputs
+    empty = WORK / "empty"
+    (empty / "drc").mkdir(parents=True)
+    must_fail("draw without windows", run(first, empty), "holds no windows")
+    must_fail("two windows on one cell", run(draw("twice", [(2.5, 7.5), (2.7, 7.3)])), "fall on 1 grid cells")
+    must_fail("window off the die", run(draw("off", [(25.0, 7.5)])), "lies off the grid")
+    unnamed = WORK / "unnamed.txt"
+    unnamed.write_text("changed_windows: nothing\n")
+    must_fail("list without windows", run(first, "--windows", unnamed), "names no window")
+    broken = WORK / "broken.txt"
+    broken.write_text("window 1;1 5.000 0.000 10.000 5.000 added\n")
+    must_fail("unreadable window line", run(first, "--windows", broken), "unreadable line")
+    must_fail("missing list", run(first, "--windows", WORK / "absent.txt"), "No such file")
+
+    if failures:
+        print("\n".join(f"test_drc_window_cover: FAIL {failure}" for failure in failures))
+        sys.exit(1)
+    print("test_drc_window_cover: the two draws cover the expected windows, and every bad input fails, as it must")
+
+
+if __name__ == "__main__":
+    main()
