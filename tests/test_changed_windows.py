@@ -12,16 +12,19 @@ WORK = pathlib.Path("build/tests/changed_windows")
 EXPECTED = [
     "changed_windows: 4 nets differ in wiring: 1 new, 1 gone, 2 rerouted; 1 more written otherwise with the same shapes",
     # The wire of 'moved' crosses from window 0,1 into 1,1. The wide rule of 'wide' takes it over the
-    # row line at 5 um, which the default width would not reach. The via of 'added' reaches over the
-    # column line at 10 um, which its wire does not.
+    # row line at 5 um, which the default width would not reach. The vias of 'added' reach over the
+    # column lines at 5 and 10 um, which its wire does not. The second path of 'moved' goes on in M1
+    # after its via and stays in window 2,0, where the wider M2 would reach 3,0.
+    "window 0,0 0.000 0.000 5.000 5.000 added",
     "window 0,1 0.000 5.000 5.000 10.000 moved",
     "window 1,0 5.000 0.000 10.000 5.000 added wide",
     "window 1,1 5.000 5.000 10.000 10.000 moved wide",
-    "window 2,0 10.000 0.000 15.000 5.000 added",
+    "window 2,0 10.000 0.000 15.000 5.000 added moved",
     "window 3,1 15.000 5.000 20.000 10.000 wide",
     "old 3,1 wide",
     "lost 2,1 gone",
-    "changed_windows: 5 windows hold wiring of changed nets (1 of them only wiring as it was), 1 more only lost wiring",
+    "lost 3,0 moved",
+    "changed_windows: 6 windows hold wiring of changed nets (1 of them only wiring as it was), 2 more only lost wiring",
 ]
 
 failures = []

@@ -67,12 +67,13 @@ def main():
     expected = [
         f"{first} windows: 0,1 1,0 2,1",
         f"{second} windows: 1,0 3,1",
+        "listed 0,0 unchecked added",
         f"listed 0,1 {first} moved",
         f"listed 1,0 {first} added wide",
         "listed 1,1 unchecked moved wide",
-        "listed 2,0 unchecked added",
+        "listed 2,0 unchecked added moved",
         f"listed 3,1 {second} wide",
-        "drc_window_cover: 3 of 5 listed windows covered, unchecked: 1,1 2,0",
+        "drc_window_cover: 3 of 6 listed windows covered, unchecked: 0,0 1,1 2,0",
         "drc_window_cover: 4 of 8 windows covered (50.0%)",
     ]
     missing = [line for line in expected if line not in good.stdout.splitlines()]

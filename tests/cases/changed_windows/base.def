@@ -24,7 +24,8 @@ NETS 5 ;
     - kept ( PIN a ) + USE SIGNAL
       + ROUTED M2 ( 1000 1000 ) ( 3000 1000 ) ;
     - moved + USE SIGNAL
-      + ROUTED M2 ( 1000 8000 ) ( 3000 8000 ) ;
+      + ROUTED M2 ( 1000 8000 ) ( 3000 8000 )
+      NEW M1 ( 17000 1000 ) ( 17000 2000 ) ;
     - gone + USE SIGNAL
       + ROUTED M1 ( 12000 8000 ) ( 12000 9000 ) ;
     - reordered + USE SIGNAL

@@ -24,10 +24,12 @@ NETS 5 ;
     - kept ( PIN a ) + USE SIGNAL
       + ROUTED M2 ( 1000 1000 ) ( 3000 1000 ) ;
     - moved + USE SIGNAL
-      + ROUTED M2 ( 4000 7000 ) ( 6000 7000 ) VIA12 ( * 7400 ) ;
+      + ROUTED M2 ( 4000 7000 ) ( 6000 7000 ) VIA12 ( * 7400 )
+      NEW M2 ( 14000 3000 0 ) ( 14990 3000 0 ) VIA12 ( * 3500 ) ;
     - added ( PIN b ) + USE SIGNAL
       + ROUTED M1 ( 9980 2000 ) ( 9980 3000 )
-      NEW M1 ( 9980 2000 ) VIA12_wide ;
+      NEW M1 ( 9980 2000 ) VIA12_wide
+      NEW M1 ( 5030 1000 ) VIA12_wide ;
     - reordered + USE SIGNAL
       + ROUTED M1 ( 16000 3000 ) ( 16000 2000 )
       NEW M2 ( 18000 2000 ) ( 16000 2000 ) ;

@@ -27,7 +27,7 @@ LAYER M2
   TYPE ROUTING ;
   DIRECTION HORIZONTAL ;
   PITCH 0.036 ;
-  WIDTH 0.018 ;
+  WIDTH 0.036 ;
   SPACINGTABLE
     PARALLELRUNLENGTH 0.0
     WIDTH 0.0 0.018
@@ -40,7 +40,7 @@ VIA VIA12 DEFAULT
   LAYER V1 ;
     RECT -0.009 -0.009 0.009 0.009 ;
   LAYER M2 ;
-    RECT -0.013 -0.009 0.013 0.009 ;
+    RECT -0.009 -0.013 0.009 0.013 ;
 END VIA12
 
 END LIBRARY
