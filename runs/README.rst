@@ -199,6 +199,33 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0 edges short of tracks
      - 0 judged at the block; M4.W.3 only at the chain (12,494, a pending row)
      - 18,391
+   * - `release_1_0_1 <release_1_0_1.rst>`_, release 1.0.1 from a clean clone: hand-off SDCs that stand alone, views from OpenROAD's extraction
+     - ae16b48
+     - both levels to GDS, whole sign-off of each with ``--record`` and with ``--release``, own checks, hand-off timing; ``vxu`` SIGNOFF PASS, ``vxu_chain`` SIGNOFF OPEN (FAIL under the release bars)
+     - +50.8 (SS, sign-off); hand-off set alone +50.3
+     - 0
+     - +11.7 (FF, sign-off); hand-off set alone +12.0
+     - 0 edges short of tracks
+     - 0 judged at the block; M4.W.3 only at the chain (12,494, a pending row)
+     - 18,391
+   * - `spare_cells <spare_cells.rst>`_, spare stage with the spare rules of the checks
+     - 6f005e1
+     - routed and ECO, sign-off without the bench (separate LVS and DRC runs), own checks, views and chain
+     - +65.4 (SS, sign-off)
+     - 0
+     - +11.3 (FF, sign-off)
+     - 0 edges short of tracks
+     - 0 judged in the default draw
+     - 18,392
+   * - `release_1_1 <release_1_1.rst>`_, release 1.1 from a clean clone: spare cells
+     - 15886f8
+     - both levels to GDS, whole sign-off of each with ``--record`` and with ``--release``, own checks, hand-off timing; ``vxu`` SIGNOFF PASS, ``vxu_chain`` SIGNOFF OPEN
+     - +65.4 (SS, sign-off); hand-off set alone +64.9
+     - 0
+     - +11.3 (FF, sign-off); hand-off set alone +11.4
+     - 0 edges short of tracks
+     - 0 judged at the block; M4.W.3 only at the chain (12,494, a pending row)
+     - 18,392
    * - `halt_eco <halt_eco.rst>`_, release 1.2 on the spare cells of release 1.1
      - 7fdad68
      - metal-only patch to GDS, sign-off of ``vxu_halt`` with frozen, equiv, rtl, structure, slack, clocks, routing, lvs, placement, bench and goals
@@ -208,3 +235,12 @@ standard cells and the eight SRAM macros (10,344 um2).
      - not reported
      - not run; router 0
      - 34,488 (die)
+   * - `halt_chain <halt_chain.rst>`_, ``vxu_halt_chain`` on the patched block of release 1.2
+     - 37c2da2
+     - patched views, chain to GDS, flat timing in both modes, flat port budgets, partial sign-off of the chain
+     - +82.5 (SS, flat port budgets)
+     - 0 (flat)
+     - +16.4 (FF, flat port budgets)
+     - not reported
+     - M4.W.3 only (12,494, a pending row)
+     - 78,382 (die)
