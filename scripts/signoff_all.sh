@@ -90,6 +90,9 @@ step halt_flat_timing_fails make test_halt_flat_timing
 step halt_chain_port_budgets make halt_chain_port_budgets
 step halt_chain_port_budgets_fails make test_halt_chain_port_budgets
 step halt_ir_share make halt_ir_share
+step halt_changed_windows make halt_changed_windows
+step halt_changed_windows_fails make test_changed_windows
+step drc_window_cover_fails make test_drc_window_cover
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
