@@ -636,10 +636,11 @@ Open
 
 * ``stale_step`` relies on the spacing of crossing writes, which an assertion
   checks only in the runs that the bench makes. No proof covers it.
-* DRC of the patched GDS has not been run, nor the seeded draws over the
-  windows that hold changed wires, which the release asks for. The 59
-  rerouted nets lie around the sequencer, the crossing, the bank scheduler and
-  the egress words.
+* The 59 rerouted nets lie in 21 DRC windows (``make halt_changed_windows``).
+  Six draws of ``drc``, the default and seeds 1 to 5, judged no marker and
+  covered 16 of them. Windows 14,6, 14,9, 16,7, 16,8 and 16,10 were in no
+  draw, and only the router's check covers them (run record "DRC of the halt
+  patch in the windows with changed wiring").
 * The Liberty views and the chain ``vxu_halt_chain`` are built from the
   patched block, but the chain's sign-off ran only the selection in the run
   record "Chain of release 1.2", and its check of levels needs a whole run of

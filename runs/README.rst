@@ -244,3 +244,12 @@ standard cells and the eight SRAM macros (10,344 um2).
      - not reported
      - M4.W.3 only (12,494, a pending row)
      - 78,382 (die)
+   * - `halt_drc_windows <halt_drc_windows.rst>`_, release 1.2, DRC draws over the windows with changed wiring
+     - 7fdad68 (layout), ff7409a (window list)
+     - six ``drc`` draws of ``vxu_halt``, default and seeds 1 to 5
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - 0 judged in 6 draws (189 of 375 windows); 16 of the 21 windows with changed wiring checked, 5 not
+     - 34,488 (die)

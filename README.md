@@ -71,6 +71,7 @@ the release run at 15886f8 unless its row names another run.
 Also open, each with its reason in the run records:
 
 - The DRC deck has covered 187 of the block's 375 windows, over six draws on the layout of release 1.0, and 75 in the default draw of release 1.1: 188 windows of the block have not been checked by any draw. It covered 167 of the chain's 832 in the release run.
+- The metal-only patch of release 1.2 changed wiring in 21 windows of the block. Six draws on the patched block judged no marker and covered 16 of them, and five (14,6, 14,9, 16,7, 16,8 and 16,10) have not been checked by any draw ("DRC of the halt patch in the windows with changed wiring").
 - SRAM timing and power come from typical-only views and stated powers, so power and drop are estimates.
 - One mutant of the block and five of the chain (three of the main draw and two of the control draw) survive where no port can show them; `tb/README.rst` gives the reason for each.
 
@@ -115,6 +116,7 @@ changes.
 | `make check_sram_pads`, `make check_lef_pins`, `make check_pin_map` | the SRAM pad check, the pin rules on the LEF, and the pin map document against the views |
 | `make halt_rtl`, `make halt_synth`, `make halt_equivalence`, `make halt_size` | the patched copies of the halt-on-overflow change, their synthesis and equivalence check, and the change's size against the base netlist (`eco/README.rst`) |
 | `make halt_layout`, `make halt_gds`, `make halt_layout_equivalence` | the metal-only layout patch of the change on the spare cells of the routed base, its GDS, and the proof of its netlist against the patched RTL |
+| `make halt_changed_windows`, `make halt_drc_cover` | the DRC windows that hold the patch's changed wiring, with their nets, and the seeded `drc` draws that covered each (run record "DRC of the halt patch in the windows with changed wiring") |
 | `make halt_views`, `make halt_chain`, `make halt_flat_timing`, `make halt_chain_port_budgets`, `make halt_check_lef`, `make halt_check_chain` | the views of the patched block, its chain `vxu_halt_chain` to GDS, their flat timing and budgets, and the checks that the patched LEF and the chain keep release 1.1's pins, outline and layout (run record "Chain of release 1.2") |
 
 The test command is `make ci`.
