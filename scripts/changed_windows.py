@@ -35,7 +35,7 @@ def lef_tokens(text):
 
 def read_lef(paths, units):
     """Default width of each routing layer and the shapes of each fixed via, in DEF units."""
-    widths, vias, cuts = {}, {}, set()
+    widths, vias = {}, {}
     for path in paths:
         words = lef_tokens(read_text(path))
         position = 0
@@ -50,7 +50,7 @@ def read_lef(paths, units):
                     raise InputError(f"{path}: {word} {name} has no END")
                 body = words[position + 2:end]
                 if word == "LAYER":
-                    read_lef_layer(name, body, units, widths, cuts)
+                    read_lef_layer(name, body, units, widths)
                 elif word == "VIA":
                     vias[name] = read_lef_via(path, name, body, units)
                 position = end + 2
@@ -67,7 +67,7 @@ def read_lef(paths, units):
                 position += 1
     if not widths:
         raise InputError(f"no routing layer in {' '.join(paths)}")
-    return widths, vias, cuts
+    return widths, vias
 
 
 def statements(body):
@@ -83,15 +83,13 @@ def statements(body):
         yield statement
 
 
-def read_lef_layer(name, body, units, widths, cuts):
+def read_lef_layer(name, body, units, widths):
     kind = None
     for statement in statements(body):
         if statement[:1] == ["TYPE"]:
             kind = statement[1]
         elif kind == "ROUTING" and statement[0] == "WIDTH" and len(statement) == 2 and name not in widths:
             widths[name] = round(float(statement[1]) * units)
-    if kind == "CUT":
-        cuts.add(name)
 
 
 def read_lef_via(path, name, body, units):
@@ -436,7 +434,7 @@ def main():
                                  if base.special.get(name) != patched.special.get(name))
         if changed_special:
             raise InputError(f"special nets differ, whose wiring this script does not place: {' '.join(changed_special)}")
-        widths, lef_vias, cuts = read_lef(args.lef, base.units)
+        widths, lef_vias = read_lef(args.lef, base.units)
         base_shapes, patched_shapes = Shapes(widths, lef_vias, base), Shapes(widths, lef_vias, patched)
 
         # A net's words can differ with the same shapes, as when a path is written in another order,
