@@ -421,6 +421,12 @@ Building and checking
      - the scan shift check of the patched netlist in the new chain order, and on a copy with a spare in service off its chain and a report without the spares in service, which must fail
    * - ``make halt_clock_check``, ``make test_halt_clock_check``
      - insertion delay and skew of ``clk`` with the new registers among the sinks, and the same check with a spare in service off the clock and without the list of spares in service, which must fail
+   * - ``make halt_changed_windows``
+     - lists the DRC windows (the 25 x 15 grid of the sign-off draws) that hold a wire or via of a net whose wiring differs from the base, with those nets (``scripts/changed_windows.py``)
+   * - ``make halt_drc_cover``
+     - names the seeded DRC draw (``build/signoff/halt_drc_seedN``) that covered each of those windows, and the windows that none covered
+   * - ``make test_changed_windows``, ``make test_drc_window_cover``
+     - both scripts on small DEFs and window files made for the test, and on bad inputs, which they must refuse
 
 Each step is redone only when the content of its inputs changes.
 
@@ -630,10 +636,11 @@ Open
 
 * ``stale_step`` relies on the spacing of crossing writes, which an assertion
   checks only in the runs that the bench makes. No proof covers it.
-* DRC of the patched GDS has not been run, nor the seeded draws over the
-  windows that hold changed wires, which the release asks for. The 59
-  rerouted nets lie around the sequencer, the crossing, the bank scheduler and
-  the egress words.
+* The 59 rerouted nets lie in 21 DRC windows (``make halt_changed_windows``).
+  Six draws of ``drc``, the default and seeds 1 to 5, judged no marker and
+  covered 16 of them. Windows 14,6, 14,9, 16,7, 16,8 and 16,10 were in no
+  draw, and only the router's check covers them (run record "DRC of the halt
+  patch in the windows with changed wiring").
 * The Liberty views and the chain ``vxu_halt_chain`` are built from the
   patched block, but the chain's sign-off ran only the selection in the run
   record "Chain of release 1.2", and its check of levels needs a whole run of

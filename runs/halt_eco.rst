@@ -1,5 +1,5 @@
-Halt on overflow from the spare cells
-=====================================
+Halt on overflow
+================
 
 Release 1.2 adds halt on overflow as a metal-only patch on the routed
 database of release 1.1. The stage ``flow/halt_eco.tcl`` wires 20 spare gates
