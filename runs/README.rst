@@ -253,3 +253,12 @@ standard cells and the eight SRAM macros (10,344 um2).
      - not reported
      - 0 judged in 6 draws (189 of 375 windows); 16 of the 21 windows with changed wiring checked, 5 not
      - 34,488 (die)
+   * - `release_1_2_candidate <release_1_2_candidate.rst>`_, all four levels from a clean clone with the halt patch
+     - e543f45
+     - four levels to GDS, whole sign-off of each with ``--record``, own checks (56 steps), release bars on ``vxu_halt`` and ``vxu_halt_chain``; ``vxu`` and ``vxu_halt`` SIGNOFF PASS, the chains SIGNOFF OPEN
+     - +65.4 (SS, sign-off, both blocks)
+     - 0
+     - +9.0 (FF, ``vxu_halt``, a path of the patch); +11.3 (``vxu``)
+     - 0 edges short of tracks
+     - 0 judged at the blocks; M4.W.3 only at the chains (12,494 each, a pending row)
+     - 18,392

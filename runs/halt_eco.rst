@@ -84,10 +84,20 @@ Without hints the fixed layout is proved equal to the patched RTL in 46 s, and
 the copy with the base's prefetch wiring is not proved (exit 2 after 9
 minutes), so the target now runs without stages.
 
+Later runs
+----------
+
+The run record "DRC of the halt patch in the windows with changed wiring"
+lists the 21 windows of the block that hold the patch's changed wiring and
+the six draws that covered 16 of them with no judged marker; five stay
+unchecked. The run record "Chain of release 1.2" builds the patched views and
+``vxu_halt_chain``. The run record "Release 1.2 candidate" rebuilt all four
+levels from a clean clone at e543f45: ``vxu_halt`` gave SIGNOFF PASS (29
+checks, ``[frozen]`` and the goals among them) with +65.4 ps of setup at SS
+and +9.0 ps of hold at FF.
+
 Not run
 -------
 
-DRC of the patched GDS and the seeded draws over the windows with changed
-wires, the Liberty views and ``vxu_halt_chain``, and a whole sign-off run of
-``vxu_halt``. Electrical and crossings passed in a selection of their own, and
-antenna is not applicable on this kit.
+The DRC of five windows with changed wiring, and a release run of the four
+levels at the final commit.

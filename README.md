@@ -36,6 +36,29 @@ stands in for it and passes in `make signoff`:
 
 With its release bars (`--release`), where an open item fails, the block gives SIGNOFF PASS and the chain SIGNOFF FAIL on the same three checks.
 
+**Release 1.2, halt on overflow, is built but not released.** `CONTROL` bit 2
+stops a program at its first overflow (interface specification, section Halt
+on overflow). The RTL and testbench change is a patch in `eco/`, and the
+layout change a metal-only patch on the spare cells of release 1.1: 20 spare
+gates and 3 spare flops wired in, no cell added, moved or removed (run record
+"Halt on overflow"). A run of `make signoff` from a clean clone at commit
+e543f45 rebuilt all four levels: `vxu` and `vxu_halt` gave SIGNOFF PASS, and
+`vxu_chain` and `vxu_halt_chain` SIGNOFF OPEN on their 'tool:' rows only (run
+record "Release 1.2 candidate"). The release bars on the base levels at that commit, the DRC of
+five windows with changed wiring, a release run at the final commit and the
+tag `v1.2` are open.
+
+| Target, `vxu_halt` beside `vxu` | Limit | `vxu` (release 1.1) | `vxu_halt` (candidate run) |
+|---|---|---|---|
+| setup at SS, `func` and `shift` | at least +40 ps | +65.4, +466.5 ps | +65.4, +466.6 ps |
+| hold at FF, both modes | at least +8 ps | +11.3 ps | +9.0 ps, on the new scan link into `spare_54_flop0` (a path of the patch); +11.3 ps elsewhere |
+| cells added, moved, removed | 0 | | 0, 0, 0 (`[frozen]`: placement, base layers, pins, outline unchanged) |
+| equivalence with the patched RTL | proved | | `equiv` and `rtl` pass; `make halt_layout_equivalence` proves the layout netlist |
+| insertion and skew, every register and SRAM pin | 350, 80 ps | 263.6, 46.6 ps | 263.6, 46.6 ps with the three new sinks |
+| halt-mode step | stated: 72 cycles | | 72 |
+| coverage, mutants (patched RTL) | 90%; 85% and 70% | 99.7/99.6%; 100/95% | 99.7/99.6%; 100/95% |
+| views against flat timing of the chain | within 10 ps | 9.14 ps | 9.14 ps (`vxu_halt_chain`) |
+
 The RTL froze at commit 2d87956, with two later changes that the flat timing
 of the chain called for (run record "RTL freeze"). Every figure below is from
 the release run at 15886f8 unless its row names another run.
