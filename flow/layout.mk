@@ -4,7 +4,7 @@ LAYOUT_DIR := build/vxu/layout
 LAYOUT_THREADS := 8
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/vxu.v
 LAYOUT_SDC ?= constraints/vxu_func.sdc
-LAYOUT_COMMON := flow/settings.tcl flow/open_stage.tcl flow/constraints.tcl $(LAYOUT_SDC) \
+LAYOUT_COMMON := flow/settings.tcl flow/open_stage.tcl flow/constraints.tcl flow/spare_rule.tcl $(LAYOUT_SDC) \
     $(SS_LIBS) $(SRAM_LIBS) $(PLATFORM_DIR)/setRC.tcl $(PNR_OPTIONS)
 FINAL_DIR := build/vxu/final
 
@@ -130,7 +130,7 @@ test_check_sram_pads: $(FINAL_DIR)/vxu.gds
 	$(PYTHON_EXE) tests/test_check_sram_pads.py $(FINAL_DIR)/vxu.gds $(FINAL_DIR)/vxu.def build/checks/sram_pads \
 	    $(SRAM_LEFS)
 
-clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl
+clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl flow/spare_rule.tcl
 	CHECK_DEF=$(FINAL_DIR)/vxu.def CHECK_SPEF=$(FINAL_DIR)/vxu.spef LAYOUT_SDC=$(LAYOUT_SDC) \
 	    CHECK_REPORT=$(FINAL_DIR)/clock_check.rpt openroad -no_init -exit scripts/clock_check.tcl
 

@@ -12,38 +12,8 @@ set micron [$block getDbUnitsPerMicron]
 # A spare waits for a metal-only change, so every input of it is held by a tie cell and every output
 # is left open, and its tie cells feed nothing but spares. Its flops then sit on no clock and are
 # never stitched. Only instances with the spare prefix take this rule, and each one must keep all of it.
-set spare_faults {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match ${spare_prefix}* $name]} continue
-    set tie [string match TIE* [[$inst getMaster] getName]]
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set pin $name/[[$iterm getMTerm] getName]
-        set net [$iterm getNet]
-        if {$tie && $net ne "NULL"} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![string match ${spare_prefix}* [[$load getInst] getName]]} {
-                    lappend spare_faults "$pin feeds [[$load getInst] getName], which is no spare"
-                }
-            }
-            if {[llength [$net getBTerms]]} {
-                lappend spare_faults "$pin reaches a port"
-            }
-        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-            lappend spare_faults "$pin drives net [$net getName] instead of being left open"
-        } elseif {[$iterm isInputSignal]} {
-            if {$net eq "NULL"} {
-                lappend spare_faults "$pin is on no net, not on a tie cell"
-                continue
-            }
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-                lappend spare_faults "$pin is on net [$net getName], which no tie cell drives"
-            }
-        }
-    }
-}
+source flow/spare_rule.tcl
+set spare_faults [spare_rule_faults $block $spare_prefix]
 if {[llength $spare_faults]} {
     error "scan_stitch: spare cells break their rule: [join [lrange $spare_faults 0 19] {; }]"
 }

@@ -40,38 +40,8 @@ if {[info exists ::env(CHECK_IN_SERVICE)]} {
 proc spare {name} {
     return [expr {[string match ${::spare_prefix}* $name] && ![info exists ::in_service($name)]}]
 }
-set spare_faults {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![spare $name]} continue
-    set tie [string match TIE* [[$inst getMaster] getName]]
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set pin $name/[[$iterm getMTerm] getName]
-        set net [$iterm getNet]
-        if {$tie && $net ne "NULL"} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![string match ${spare_prefix}* [[$load getInst] getName]]} {
-                    lappend spare_faults "$pin feeds [[$load getInst] getName], which is no spare"
-                }
-            }
-            if {[llength [$net getBTerms]]} {
-                lappend spare_faults "$pin reaches a port"
-            }
-        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-            lappend spare_faults "$pin drives net [$net getName] instead of being left open"
-        } elseif {[$iterm isInputSignal]} {
-            if {$net eq "NULL"} {
-                lappend spare_faults "$pin is on no net, not on a tie cell"
-                continue
-            }
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-                lappend spare_faults "$pin is on net [$net getName], which no tie cell drives"
-            }
-        }
-    }
-}
+source flow/spare_rule.tcl
+set spare_faults [spare_rule_faults $block $spare_prefix [array names in_service]]
 
 # Clock pins
 # Every other scan flop and every SRAM on clk counts, the clock gates do not. A pin that the clock
