@@ -37,8 +37,13 @@ With the release bars:
 
 ::
 
-   RELEASE_HALT
-   RELEASE_HALT_CHAIN
+   SIGNOFF PASS vxu_halt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL vxu_halt_chain (not signed off): 27 passed; failed: drc, parasitics, slack;
+       not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars ``vxu_halt``'s record check compared its figures with
+the ones just written and passed (23 of 23 items), and the chain failed on
+the same three checks that are open without the bars.
 
 Both chains are open on their 'tool:' rows only: output setup -199.5 ps at
 ``m_axis_tdata[124]`` and input hold -233.8 ps, counted from the chain's

@@ -35,3 +35,40 @@ vxu_chain,setup_slack_ns,-0.199501
 vxu_chain,synth_cells,0
 vxu_chain,timed_endpoints,1784
 vxu_chain,wire_length_um,15308.9
+vxu_halt,bench_cycles,43380
+vxu_halt,bench_halt_mode_step_cycles,72
+vxu_halt,bench_issue_to_write_cycles,8
+vxu_halt,bench_passthrough_cycles,3
+vxu_halt,bench_shared_pair_step_cycles,128
+vxu_halt,bench_step_cycles,64
+vxu_halt,bench_workload_end_ns,35206
+vxu_halt,bench_workload_start_ns,12786
+vxu_halt,cell_area_um2,8048.26
+vxu_halt,core_area_um2,34488.1
+vxu_halt,die_area_um2,34488.1
+vxu_halt,excepted_endpoints,736
+vxu_halt,exceptions,10
+vxu_halt,hold_slack_ns,0.008963
+vxu_halt,max_delays_ns,0.9375
+vxu_halt,period_ns,0.9375
+vxu_halt,power_mw,86.0281
+vxu_halt,setup_slack_ns,0.065424
+vxu_halt,synth_cells,41947
+vxu_halt,timed_endpoints,45324
+vxu_halt,wire_length_um,490357
+vxu_halt_chain,bench_chain_passthrough_cycles,6
+vxu_halt_chain,bench_cycles,9931
+vxu_halt_chain,bench_shared_pair_step_cycles,128
+vxu_halt_chain,bench_step_cycles,64
+vxu_halt_chain,cell_area_um2,54.9812
+vxu_halt_chain,core_area_um2,78382.1
+vxu_halt_chain,die_area_um2,78382.1
+vxu_halt_chain,excepted_endpoints,0
+vxu_halt_chain,exceptions,2
+vxu_halt_chain,hold_slack_ns,-0.237613
+vxu_halt_chain,period_ns,0.9375
+vxu_halt_chain,power_mw,172.185
+vxu_halt_chain,setup_slack_ns,-0.199501
+vxu_halt_chain,synth_cells,0
+vxu_halt_chain,timed_endpoints,1784
+vxu_halt_chain,wire_length_um,15308.9
