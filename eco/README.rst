@@ -425,8 +425,10 @@ Building and checking
      - lists the DRC windows (the 25 x 15 grid of the sign-off draws) that hold a wire or via of a net whose wiring differs from the base, with those nets (``scripts/changed_windows.py``)
    * - ``make halt_drc_cover``
      - names the seeded DRC draw (``build/signoff/halt_drc_seedN``) that covered each of those windows, and the windows that none covered
-   * - ``make test_changed_windows``, ``make test_drc_window_cover``
-     - both scripts on small DEFs and window files made for the test, and on bad inputs, which they must refuse
+   * - ``make halt_gds_windows``
+     - XORs every layer of the patched GDS with the base's and fails on a difference outside the listed windows (``scripts/gds_diff_windows.py``)
+   * - ``make test_changed_windows``, ``make test_drc_window_cover``, ``make test_gds_diff_windows``
+     - the three scripts on small DEFs, window files and GDS files made for the test, and on bad inputs, which they must refuse
 
 Each step is redone only when the content of its inputs changes.
 

@@ -132,7 +132,8 @@ HALT_DRC_DIR := $(HALT_DIR)/drc
 HALT_CHANGED_WINDOWS := $(HALT_DRC_DIR)/changed_windows.txt
 HALT_DRC_DRAWS ?= $(patsubst %/drc,%,$(sort $(wildcard build/signoff/halt_drc_seed*/drc)))
 
-.PHONY: halt_changed_windows halt_drc_cover test_changed_windows test_drc_window_cover
+.PHONY: halt_changed_windows halt_drc_cover test_changed_windows test_drc_window_cover halt_gds_windows \
+    test_gds_diff_windows
 
 halt_changed_windows: $(HALT_CHANGED_WINDOWS)
 
@@ -145,12 +146,22 @@ halt_drc_cover: $(HALT_CHANGED_WINDOWS)
 	@test -n "$(HALT_DRC_DRAWS)" || { echo "halt_drc_cover: no drc draw in build/signoff/halt_drc_seed*"; exit 1; }
 	$(PYTHON_EXE) scripts/drc_window_cover.py $(HALT_DRC_DRAWS) --windows $(HALT_CHANGED_WINDOWS) --list
 
-# Both scripts on small made-up inputs, and on bad ones
+# The windows in which the patched GDS differs from release 1.1's, which must all be among the
+# listed ones: outside them the patched block is release 1.1's layout, shape for shape, and a DRC
+# draw of the patched block there checks release 1.1's layout too.
+halt_gds_windows: $(HALT_CHANGED_WINDOWS) $(FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)/vxu.gds
+	$(PYTHON_EXE) scripts/gds_diff_windows.py $(FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)/vxu.gds --windows $(HALT_CHANGED_WINDOWS) \
+	    | tee $(HALT_DRC_DIR)/gds_windows.txt
+
+# The scripts on small made-up inputs, and on bad ones
 test_changed_windows:
 	python3 tests/test_changed_windows.py
 
 test_drc_window_cover:
 	$(PYTHON_EXE) tests/test_drc_window_cover.py
+
+test_gds_diff_windows:
+	$(PYTHON_EXE) tests/test_gds_diff_windows.py
 
 # Equivalence of the patched layout's netlist with the patched RTL
 # No synthesis of the patched RTL made this netlist, so the check runs without a synthesis's stages.

@@ -94,6 +94,8 @@ step halt_handoff_timing make halt_handoff_timing
 step halt_changed_windows make halt_changed_windows
 step halt_changed_windows_fails make test_changed_windows
 step drc_window_cover_fails make test_drc_window_cover
+step halt_gds_windows make halt_gds_windows
+step halt_gds_windows_fails make test_gds_diff_windows
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

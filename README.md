@@ -140,7 +140,7 @@ changes.
 | `make halt_rtl`, `make halt_synth`, `make halt_equivalence`, `make halt_size` | the patched copies of the halt-on-overflow change, their synthesis and equivalence check, and the change's size against the base netlist (`eco/README.rst`) |
 | `make halt_layout`, `make halt_gds`, `make halt_layout_equivalence` | the metal-only layout patch of the change on the spare cells of the routed base, its GDS, and the proof of its netlist against the patched RTL |
 | `make halt_handoff`, `make halt_handoff_timing` | the hand-off set of the patched block in `build/handoff_halt`, held to release 1.1's pins and spare places, and its timing alone (run record "Release 1.2 candidate") |
-| `make halt_changed_windows`, `make halt_drc_cover` | the DRC windows that hold the patch's changed wiring, with their nets, and the seeded `drc` draws that covered each (run record "DRC of the halt patch in the windows with changed wiring") |
+| `make halt_changed_windows`, `make halt_drc_cover`, `make halt_gds_windows` | the DRC windows that hold the patch's changed wiring, with their nets, the seeded `drc` draws that covered each, and the check that the patched GDS differs from release 1.1's in those windows only (run record "DRC of the halt patch in the windows with changed wiring") |
 | `make halt_views`, `make halt_chain`, `make halt_flat_timing`, `make halt_chain_port_budgets`, `make halt_check_lef`, `make halt_check_chain` | the views of the patched block, its chain `vxu_halt_chain` to GDS, their flat timing and budgets, and the checks that the patched LEF and the chain keep release 1.1's pins, outline and layout (run record "Chain of release 1.2") |
 
 The test command is `make ci`.
