@@ -2,10 +2,10 @@
 """scripts/changed_windows.py on two small DEFs with known changes, and on inputs that it must refuse."""
 
 import pathlib
-import subprocess
 import sys
 
-SCRIPT = "scripts/changed_windows.py"
+from script_test import ScriptTest
+
 CASES = pathlib.Path("tests/cases/changed_windows")
 WORK = pathlib.Path("build/tests/changed_windows")
 
@@ -27,12 +27,12 @@ EXPECTED = [
     "changed_windows: 6 windows hold wiring of changed nets (1 of them only wiring as it was), 2 more only lost wiring",
 ]
 
-failures = []
+TEST = ScriptTest("test_changed_windows", "scripts/changed_windows.py", ["--grid", 4, 2])
+must_fail = TEST.must_fail
 
 
 def run(base, patched, lef=CASES / "tech.lef"):
-    command = [sys.executable, SCRIPT, str(base), str(patched), "--lef", str(lef), "--grid", "4", "2"]
-    return subprocess.run(command, capture_output=True, text=True)
+    return TEST.run(base, patched, "--lef", lef)
 
 
 def variant(name, source, old, new):
@@ -44,12 +44,6 @@ def variant(name, source, old, new):
     return path
 
 
-def must_fail(label, result, message):
-    if result.returncode == 0 or message not in result.stderr:
-        failures.append(f"{label}: exit {result.returncode}, expected a failure with '{message}'\n"
-                        f"{result.stdout}{result.stderr}")
-
-
 def main():
     WORK.mkdir(parents=True, exist_ok=True)
     base, patched = CASES / "base.def", CASES / "patched.def"
@@ -59,13 +53,13 @@ def main():
     missing = [line for line in EXPECTED if line not in lines]
     extra = [line for line in lines if line.split()[0] in ("window", "old", "lost") and line not in EXPECTED]
     if good.returncode or missing or extra:
-        failures.append(f"the two small DEFs: exit {good.returncode}, missing {missing}, extra {extra}\n"
+        TEST.fail(f"the two small DEFs: exit {good.returncode}, missing {missing}, extra {extra}\n"
                         f"{good.stdout}{good.stderr}")
 
     same = run(patched, patched)
     if same.returncode or any(line.startswith("window") for line in same.stdout.splitlines()) \
             or "0 nets differ" not in same.stdout:
-        failures.append(f"one DEF against itself: exit {same.returncode}\n{same.stdout}{same.stderr}")
+        TEST.fail(f"one DEF against itself: exit {same.returncode}\n{same.stdout}{same.stderr}")
 
     # Bad inputs
     must_fail("missing DEF", run(base, WORK / "absent.def"), "No such file")
@@ -93,10 +87,7 @@ def main():
     must_fail("unknown rule", run(base, variant("rule.def", "patched.def", "NONDEFAULTRULE WIDE", "NONDEFAULTRULE WIDER")),
               "no non-default rule WIDER")
 
-    if failures:
-        print("\n".join(f"test_changed_windows: FAIL {failure}" for failure in failures))
-        sys.exit(1)
-    print("test_changed_windows: the small DEFs give the expected windows, and every bad input fails, as it must")
+    TEST.finish("the small DEFs give the expected windows, and every bad input fails, as it must")
 
 
 if __name__ == "__main__":

@@ -9,12 +9,12 @@ import sys
 
 import klayout.db as db
 
-SCRIPT = "scripts/drc_window_cover.py"
+from script_test import ScriptTest
+
 CASES = pathlib.Path("tests/cases/changed_windows")
 WORK = pathlib.Path("build/tests/drc_window_cover")
-GRID = ["--die", "20", "10", "--grid", "4", "2"]
-
-failures = []
+TEST = ScriptTest("test_drc_window_cover", "scripts/drc_window_cover.py", ["--die", 20, 10, "--grid", 4, 2])
+run, must_fail = TEST.run, TEST.must_fail
 
 
 def write_window(path, centre):
@@ -38,16 +38,6 @@ def draw(name, centres):
     for index, centre in enumerate(centres):
         write_window(folder / "drc" / f"window{index}.gds", centre)
     return folder
-
-
-def run(*arguments):
-    return subprocess.run([sys.executable, SCRIPT, *map(str, arguments), *GRID], capture_output=True, text=True)
-
-
-def must_fail(label, result, message):
-    if result.returncode == 0 or message not in result.stdout + result.stderr:
-        failures.append(f"{label}: exit {result.returncode}, expected a failure with '{message}'\n"
-                        f"{result.stdout}{result.stderr}")
 
 
 def main():
@@ -78,7 +68,7 @@ def main():
     ]
     missing = [line for line in expected if line not in good.stdout.splitlines()]
     if good.returncode or missing:
-        failures.append(f"two draws: exit {good.returncode}, missing {missing}\n{good.stdout}{good.stderr}")
+        TEST.fail(f"two draws: exit {good.returncode}, missing {missing}\n{good.stdout}{good.stderr}")
 
     # Bad inputs
     empty = WORK / "empty"
@@ -94,10 +84,7 @@ def main():
     must_fail("unreadable window line", run(first, "--windows", broken), "unreadable line")
     must_fail("missing list", run(first, "--windows", WORK / "absent.txt"), "No such file")
 
-    if failures:
-        print("\n".join(f"test_drc_window_cover: FAIL {failure}" for failure in failures))
-        sys.exit(1)
-    print("test_drc_window_cover: the two draws cover the expected windows, and every bad input fails, as it must")
+    TEST.finish("the two draws cover the expected windows, and every bad input fails, as it must")
 
 
 if __name__ == "__main__":

@@ -3,16 +3,14 @@
 
 import pathlib
 import shutil
-import subprocess
-import sys
 
 import klayout.db as db
 
-SCRIPT = "scripts/gds_diff_windows.py"
-WORK = pathlib.Path("build/tests/gds_diff_windows")
-GRID = ["--die", "20", "10", "--grid", "4", "2"]
+from script_test import ScriptTest
 
-failures = []
+WORK = pathlib.Path("build/tests/gds_diff_windows")
+TEST = ScriptTest("test_gds_diff_windows", "scripts/gds_diff_windows.py", ["--die", 20, 10, "--grid", 4, 2])
+run, must_fail = TEST.run, TEST.must_fail
 
 
 def write_gds(name, wires, cell_at=(2.0, 2.0)):
@@ -40,16 +38,6 @@ def write_list(name, windows):
     return path
 
 
-def run(*arguments):
-    return subprocess.run([sys.executable, SCRIPT, *map(str, arguments), *GRID], capture_output=True, text=True)
-
-
-def must_fail(label, result, message):
-    if result.returncode == 0 or message not in result.stdout + result.stderr:
-        failures.append(f"{label}: exit {result.returncode}, expected a failure with '{message}'\n"
-                        f"{result.stdout}{result.stderr}")
-
-
 def main():
     shutil.rmtree(WORK, ignore_errors=True)
     WORK.mkdir(parents=True)
@@ -67,12 +55,12 @@ def main():
     good = run(base, moved, "--windows", write_list("one", [(1, 0)]))
     if good.returncode or "window 1,0 listed layers 20/0" not in good.stdout \
             or "every difference lies in 1 of the 1 listed windows" not in good.stdout:
-        failures.append(f"moved wire: exit {good.returncode}\n{good.stdout}{good.stderr}")
+        TEST.fail(f"moved wire: exit {good.returncode}\n{good.stdout}{good.stderr}")
     # A listed window without a difference is named and passes
     spare = run(base, moved, "--windows", write_list("two", [(1, 0), (0, 0)]))
     if spare.returncode or "listed windows without a difference: 0,0" not in spare.stdout \
             or "every difference lies in 1 of the 2 listed windows" not in spare.stdout:
-        failures.append(f"listed window without a difference: exit {spare.returncode}\n{spare.stdout}{spare.stderr}")
+        TEST.fail(f"listed window without a difference: exit {spare.returncode}\n{spare.stdout}{spare.stderr}")
 
     # Bad inputs
     must_fail("difference outside the list", run(base, extra, "--windows", WORK / "one.txt"),
@@ -88,10 +76,7 @@ def main():
     unnamed.write_text("changed_windows: nothing\n")
     must_fail("list without windows", run(base, moved, "--windows", unnamed), "names no window")
 
-    if failures:
-        print("\n".join(f"test_gds_diff_windows: FAIL {failure}" for failure in failures))
-        sys.exit(1)
-    print("test_gds_diff_windows: the moved wire is found in its window, and every bad input fails, as it must")
+    TEST.finish("the moved wire is found in its window, and every bad input fails, as it must")
 
 
 if __name__ == "__main__":
