@@ -413,6 +413,8 @@ Building and checking
      - feed the patch step and the size script bad inputs, which they must refuse
    * - ``make halt_layout``, ``make halt_gds``
      - the layout patch on the final database of the base (``make route``), and its GDS
+   * - ``make halt_picture``
+     - the picture of the patch, the rerouted nets and the spare cells in service, from the patched DEF and the patch stage's report (``flow/halt_picture.tcl``; ``runs/vxu_halt_patch.png``)
    * - ``make halt_layout_equivalence``
      - proves the patched layout's netlist equal to the patched RTL, without the stages of a synthesis
    * - ``make test_halt_layout_equivalence``

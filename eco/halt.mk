@@ -103,7 +103,7 @@ $(HALT_LAYOUT_DIR)/halt_eco.sha256: $(FINAL_DIR)/vxu.odb $(HALT_BASE_SCAN_REPORT
 	    --text "$(PNR) $(PNR_VERSION)"
 
 $(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.odb $(HALT_FINAL_DIR)/vxu.v $(HALT_FINAL_DIR)/vxu.spef \
-    $(HALT_SCAN_REPORT) &: $(HALT_LAYOUT_DIR)/halt_eco.sha256
+    $(HALT_SCAN_REPORT) $(HALT_LAYOUT_DIR)/reports/halt_eco.rpt &: $(HALT_LAYOUT_DIR)/halt_eco.sha256
 	mkdir -p $(HALT_LAYOUT_DIR)/logs
 	cp $(FINAL_DIR)/vxu.odb $(HALT_LAYOUT_DIR)/base.odb
 	LAYOUT_DIR=$(HALT_LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_TOOL_OPTIONS=$(PNR_OPTIONS) \
@@ -124,6 +124,17 @@ $(HALT_FINAL_DIR)/vxu.gds: $(HALT_FINAL_DIR)/gds.sha256
 	    $(foreach gds,$(CELL_GDS),--gds $(gds)) > $(HALT_LAYOUT_DIR)/logs/gds.log 2>&1 \
 	    || { tail -n 20 $(HALT_LAYOUT_DIR)/logs/gds.log; exit 1; }
 	tail -n 1 $(HALT_LAYOUT_DIR)/logs/gds.log
+
+# Picture of the patch: the rerouted nets and the spares in service, from the patch stage's report
+.PHONY: halt_picture
+halt_picture: $(HALT_FINAL_DIR)/patch.png
+
+$(HALT_FINAL_DIR)/patch.png: $(HALT_FINAL_DIR)/vxu.def $(HALT_LAYOUT_DIR)/reports/halt_eco.rpt flow/halt_picture.tcl
+	PICTURE_DEF=$(HALT_FINAL_DIR)/vxu.def PICTURE_REPORT=$(HALT_LAYOUT_DIR)/reports/halt_eco.rpt \
+	    PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init flow/halt_picture.tcl > $(HALT_LAYOUT_DIR)/logs/halt_picture.log 2>&1 \
+	    || { tail -n 20 $(HALT_LAYOUT_DIR)/logs/halt_picture.log; exit 1; }
+	test -s $@ || { echo "halt_picture: no picture written"; tail -n 20 $(HALT_LAYOUT_DIR)/logs/halt_picture.log; exit 1; }
 
 # DRC windows that hold changed wiring
 # The windows of the sign-off draws' grid that hold a wire or via of a net that the patch added or
