@@ -245,17 +245,26 @@ standard cells and the eight SRAM macros (10,344 um2).
      - M4.W.3 only (12,494, a pending row)
      - 78,382 (die)
    * - `halt_drc_windows <halt_drc_windows.rst>`_, release 1.2, DRC draws over the windows with changed wiring
-     - 7fdad68 (layout), ff7409a (window list)
-     - six ``drc`` draws of ``vxu_halt``, default and seeds 1 to 5
+     - 7fdad68 (layout), ff7409a (window list), 1699d06 (cover and XOR)
+     - twelve ``drc`` draws of ``vxu_halt``, default and seeds 1 to 9, 17 and 18 (seeds 6 to 18 on the build of 3f0d4ae); GDS XOR against release 1.1 at 1699d06
      - not timed
      - not timed
      - not timed
      - not reported
-     - 0 judged in 6 draws (189 of 375 windows); 16 of the 21 windows with changed wiring checked, 5 not
+     - 0 judged in 12 draws (232 of 375 windows); all 21 windows with changed wiring checked; the GDS differs from release 1.1's in 20 of them only
      - 34,488 (die)
    * - `release_1_2_candidate <release_1_2_candidate.rst>`_, all four levels from a clean clone with the halt patch
      - e543f45
      - four levels to GDS, whole sign-off of each with ``--record``, own checks (56 steps), release bars on ``vxu_halt`` and ``vxu_halt_chain``; ``vxu`` and ``vxu_halt`` SIGNOFF PASS, the chains SIGNOFF OPEN
+     - +65.4 (SS, sign-off, both blocks)
+     - 0
+     - +9.0 (FF, ``vxu_halt``, a path of the patch); +11.3 (``vxu``)
+     - 0 edges short of tracks
+     - 0 judged at the blocks; M4.W.3 only at the chains (12,494 each, a pending row)
+     - 18,392
+   * - `release_1_2 <release_1_2.rst>`_, release 1.2 from a clean clone, tag ``v1.2``
+     - 3f0d4ae
+     - four levels to GDS, whole sign-off of each with ``--record``, own checks (60 steps), release bars on all four levels, both hand-off sets; ``vxu`` and ``vxu_halt`` SIGNOFF PASS (and with the bars), the chains SIGNOFF OPEN on their 'tool:' rows (FAIL with the bars)
      - +65.4 (SS, sign-off, both blocks)
      - 0
      - +9.0 (FF, ``vxu_halt``, a path of the patch); +11.3 (``vxu``)

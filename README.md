@@ -14,14 +14,17 @@ integration notes are in `doc/`.
 
 ## Status
 
-Release 1.1 is commit 15886f8 (tag `v1.1`). From a clean clone at that
-commit, `make signoff` rebuilt both levels from the sources to GDS and ran
-the sign-off command on each (run record "Release 1.1"). It adds 744 spare
-cells in 62 islands for a metal-only change (run record "Spare cells",
-`doc/spares.rst`) to the block of release 1.0.1 (commit ae16b48, tag
-`v1.0.1`), whose hand-off SDCs stand alone and whose hand-off set times
-alone within a picosecond of sign-off (run record "Release 1.0.1"). Release
-1.0 is commit dd51193 (tag `v1.0`).
+Release 1.2 is commit 3f0d4ae (tag `v1.2`). From a clean clone at that
+commit, `make signoff` rebuilt all four levels from the sources to GDS, ran
+the sign-off command on each and ran the project's own checks, 60 of 60 steps
+(run record "Release 1.2"). It adds halt on overflow, `CONTROL` bit 2, as a
+metal-only change on the spare cells of release 1.1: the patched block
+`vxu_halt` and its chain `vxu_halt_chain` stand beside the unchanged block
+`vxu` and chain `vxu_chain`. Release 1.1 is commit 15886f8 (tag `v1.1`,
+run record "Release 1.1"): 744 spare cells in 62 islands for a metal-only
+change (run record "Spare cells", `doc/spares.rst`). Release 1.0.1 is commit
+ae16b48 (tag `v1.0.1`), whose hand-off SDCs stand alone, and release 1.0
+commit dd51193 (tag `v1.0`).
 
 **The block `vxu` is signed off: SIGNOFF PASS.** **The chain `vxu_chain` is
 not: SIGNOFF OPEN.** Every item that fails at the chain is a row of
@@ -36,32 +39,37 @@ stands in for it and passes in `make signoff`:
 
 With its release bars (`--release`), where an open item fails, the block gives SIGNOFF PASS and the chain SIGNOFF FAIL on the same three checks.
 
-**Release 1.2, halt on overflow, is built but not released.** `CONTROL` bit 2
-stops a program at its first overflow (interface specification, section Halt
-on overflow). The RTL and testbench change is a patch in `eco/`, and the
-layout change a metal-only patch on the spare cells of release 1.1: 20 spare
-gates and 3 spare flops wired in, no cell added, moved or removed (run record
-"Halt on overflow"). A run of `make signoff` from a clean clone at commit
-e543f45 rebuilt all four levels: `vxu` and `vxu_halt` gave SIGNOFF PASS, and
-`vxu_chain` and `vxu_halt_chain` SIGNOFF OPEN on their 'tool:' rows only (run
-record "Release 1.2 candidate"). The release bars on the base levels at that commit, the DRC of
-five windows with changed wiring, a release run at the final commit and the
-tag `v1.2` are open.
+**The patched block `vxu_halt` of release 1.2 is signed off: SIGNOFF PASS;
+its chain `vxu_halt_chain` is SIGNOFF OPEN on the same 'tool:' rows as
+`vxu_chain`.** `CONTROL` bit 2 stops a program at its first overflow
+(interface specification, section Halt on overflow). The RTL and testbench
+change is a patch in `eco/`, and the layout change a metal-only patch on the
+spare cells of release 1.1: 20 spare gates and 3 spare flops wired in, no
+cell added, moved or removed, and the GDS differs from release 1.1's only on
+V1 to M7 (run records "Halt on overflow", "Release 1.2"). With the release
+bars `vxu_halt` gives SIGNOFF PASS and `vxu_halt_chain` SIGNOFF FAIL on the
+same three checks as `vxu_chain`.
 
-| Target, `vxu_halt` beside `vxu` | Limit | `vxu` (release 1.1) | `vxu_halt` (candidate run) |
+![patch of release 1.2](runs/vxu_halt_patch.png)
+
+| Target, `vxu_halt` beside `vxu` | Limit | `vxu` | `vxu_halt` |
 |---|---|---|---|
 | setup at SS, `func` and `shift` | at least +40 ps | +65.4, +466.5 ps | +65.4, +466.6 ps |
 | hold at FF, both modes | at least +8 ps | +11.3 ps | +9.0 ps, on the new scan link into `spare_54_flop0` (a path of the patch); +11.3 ps elsewhere |
 | cells added, moved, removed | 0 | | 0, 0, 0 (`[frozen]`: placement, base layers, pins, outline unchanged) |
+| DRC of the windows with changed wiring | no judged marker | | 0 in twelve draws, which checked all 21 windows ("DRC of the halt patch in the windows with changed wiring") |
+| hand-off set timed alone against sign-off | within 1 ps | within 0.54 ps | within 0.08 ps, but setup at SS (`func`) 6.86 ps below sign-off's: a listed miss ("Release 1.2") |
 | equivalence with the patched RTL | proved | | `equiv` and `rtl` pass; `make halt_layout_equivalence` proves the layout netlist |
 | insertion and skew, every register and SRAM pin | 350, 80 ps | 263.6, 46.6 ps | 263.6, 46.6 ps with the three new sinks |
 | halt-mode step | stated: 72 cycles | | 72 |
 | coverage, mutants (patched RTL) | 90%; 85% and 70% | 99.7/99.6%; 100/95% | 99.7/99.6%; 100/95% |
 | views against flat timing of the chain | within 10 ps | 9.14 ps | 9.14 ps (`vxu_halt_chain`) |
 
-The RTL froze at commit 2d87956, with two later changes that the flat timing
-of the chain called for (run record "RTL freeze"). Every figure below is from
-the release run at 15886f8 unless its row names another run.
+Both columns are from the release run at 3f0d4ae (run record "Release
+1.2"). The RTL froze at commit 2d87956, with two later changes that the flat
+timing of the chain called for (run record "RTL freeze"). Every figure below
+is from the release run at 15886f8 unless its row names another run; the
+release run of 1.2 measured each of them again, to the last digit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,7 +89,7 @@ the release run at 15886f8 unless its row names another run.
 | issue to bank write | at most 9 cycles | 8 | same |
 | coverage of lines and branches, block and chain | 90% | 99.7% and 99.6%, 98.9% and 98.7% | same |
 | mutants caught, block and chain | 85% | 100%, 90% | same |
-| DRC of the block | no marker | 0 in the default draw (75 of 375 windows); on the layout of release 1.0, 0 in six draws (187 windows) | "Release 1.1", "Block DRC over six window draws" |
+| DRC of the block | no judged marker | 0 in the default draw (75 of 375 windows); 0 in twelve draws of the patched block (232 windows, 212 of them outside the patch's changes and so release 1.1's layout shape for shape) | "Release 1.2", "DRC of the halt patch in the windows with changed wiring" |
 | chain port budgets, timed flat from the mean register arrival | 465 ps, 2.0 ns | met: setup +96.2 ps at SS, hold +16.4 ps at FF | "Release 1.1" |
 | hold across the abutted edge at FF, timed flat | positive | +76.3 ps | same |
 | Liberty views against flat timing of the chain, both modes | within 10 ps | 9.14 ps at SS, 6.50 at TT, 5.11 at FF | same |
@@ -93,8 +101,8 @@ the release run at 15886f8 unless its row names another run.
 
 Also open, each with its reason in the run records:
 
-- The DRC deck has covered 187 of the block's 375 windows, over six draws on the layout of release 1.0, and 75 in the default draw of release 1.1: 188 windows of the block have not been checked by any draw. It covered 167 of the chain's 832 in the release run.
-- The metal-only patch of release 1.2 changed wiring in 21 windows of the block. Six draws on the patched block judged no marker and covered 16 of them, and five (14,6, 14,9, 16,7, 16,8 and 16,10) have not been checked by any draw ("DRC of the halt patch in the windows with changed wiring").
+- The DRC deck has checked 232 of the block's 375 windows over twelve draws on the patched block, none with a judged marker. Outside the 20 windows where the patched GDS differs, the patched block is release 1.1's layout shape for shape (`make halt_gds_windows`), so those draws checked release 1.1's layout there too. 143 windows of the block have not been checked by any draw on this layout; none holds wiring that the patch changed ("DRC of the halt patch in the windows with changed wiring"). The deck covered 167 of the chain's 832 windows in the release run.
+- The patched hand-off set, timed alone, reads setup at SS (`func`) 6.86 ps below sign-off, on the path through the spare NAND2 of island 49, where OpenROAD's timer reads sign-off's figure; `make halt_handoff_timing` with the sign-off comparison fails on it ("Release 1.2").
 - SRAM timing and power come from typical-only views and stated powers, so power and drop are estimates.
 - One mutant of the block and five of the chain (three of the main draw and two of the control draw) survive where no port can show them; `tb/README.rst` gives the reason for each.
 
@@ -138,8 +146,8 @@ changes.
 | `make flat_timing`, `make chain_port_budgets` | the chain timed through the views against flat timing, and its port budgets timed flat |
 | `make check_sram_pads`, `make check_lef_pins`, `make check_pin_map` | the SRAM pad check, the pin rules on the LEF, and the pin map document against the views |
 | `make halt_rtl`, `make halt_synth`, `make halt_equivalence`, `make halt_size` | the patched copies of the halt-on-overflow change, their synthesis and equivalence check, and the change's size against the base netlist (`eco/README.rst`) |
-| `make halt_layout`, `make halt_gds`, `make halt_layout_equivalence` | the metal-only layout patch of the change on the spare cells of the routed base, its GDS, and the proof of its netlist against the patched RTL |
-| `make halt_handoff`, `make halt_handoff_timing` | the hand-off set of the patched block in `build/handoff_halt`, held to release 1.1's pins and spare places, and its timing alone (run record "Release 1.2 candidate") |
+| `make halt_layout`, `make halt_gds`, `make halt_layout_equivalence`, `make halt_picture` | the metal-only layout patch of the change on the spare cells of the routed base, its GDS, the proof of its netlist against the patched RTL, and the picture of the patch |
+| `make halt_handoff`, `make halt_handoff_timing` | the hand-off set of the patched block in `build/handoff_halt`, held to release 1.1's pins and spare places, and its timing alone (run record "Release 1.2") |
 | `make halt_changed_windows`, `make halt_drc_cover`, `make halt_gds_windows` | the DRC windows that hold the patch's changed wiring, with their nets, the seeded `drc` draws that covered each, and the check that the patched GDS differs from release 1.1's in those windows only (run record "DRC of the halt patch in the windows with changed wiring") |
 | `make halt_views`, `make halt_chain`, `make halt_flat_timing`, `make halt_chain_port_budgets`, `make halt_check_lef`, `make halt_check_chain` | the views of the patched block, its chain `vxu_halt_chain` to GDS, their flat timing and budgets, and the checks that the patched LEF and the chain keep release 1.1's pins, outline and layout (run record "Chain of release 1.2") |
 
