@@ -521,3 +521,44 @@ of it is committed.
        ("Neston-VXU spare cells"). ``make spare_table`` regenerates them, and
        ``make check_spare_table`` fails when the committed copies differ from
        the final layout
+
+The patched block of release 1.2
+--------------------------------
+
+Release 1.2 adds halt on overflow, ``CONTROL`` bit 2 (interface
+specification, section Halt on overflow), as a metal-only change on the spare
+cells of release 1.1. ``make halt_handoff`` copies its hand-off set into
+``build/handoff_halt``, with the same files and manifest as the set above.
+
+* The LEF, the pin map and the spare tables equal release 1.1's (``make
+  halt_check_lef``, ``make halt_check_lef_pins``), so the patched block
+  drops into the same place of a chip without any change there.
+* The GDS differs from release 1.1's only in wires and vias, on V1 to M7,
+  in 20 windows of about 10 um around the sequencer and the ring crossing
+  (``make halt_gds_windows``). No cell is added, moved or removed, so the
+  masks of the base layers and M1 are those of release 1.1.
+* The netlist, the Liberty views, the SPEF and the SDCs are the patched
+  block's. Hold at FF is +9.0 ps on the new scan link into
+  ``spare_54_flop0`` and +11.3 ps elsewhere; setup at SS is +65.4 ps (run
+  record "Release 1.2").
+* 23 spare cells are in service and are no longer free for a later patch,
+  although the spare tables, which describe the islands as placed, still list
+  them: in island 49 ``spare_49_nand0``; in island 54 ``spare_54_nor0``,
+  ``spare_54_nand0``, ``spare_54_nand1``, ``spare_54_aoi0`` and
+  ``spare_54_flop0`` (the register ``u_sequencer.stale_step``); in island 58
+  ``spare_58_oai0``, ``spare_58_inv0``, ``spare_58_nor0``,
+  ``spare_58_nand0``, ``spare_58_nor1`` and ``spare_58_aoi0``; in island 59
+  ``spare_59_inv0``, ``spare_59_nor0``, ``spare_59_aoi0``, ``spare_59_nor1``
+  and ``spare_59_flop0`` (``u_sequencer.run_overflow``); in island 61
+  ``spare_61_nor0``, ``spare_61_nand0``, ``spare_61_oai0``, ``spare_61_aoi0``,
+  ``spare_61_nor1`` and ``spare_61_flop0``
+  (``u_ring.u_cdc.halt_on_overflow``). The patch stage's report
+  (``build/vxu_halt/layout/reports/halt_eco.rpt``) names them, and the three
+  flops' clock leaves and scan places. The other 721 spares are free.
+* The three flops sit in scan chains 3, 4 and 5, which are one flop longer
+  each than in release 1.1; the chain order is in
+  ``build/vxu_halt/layout/reports/scan_chains.rpt``.
+* Timed alone with the kit's Liberty, the patched set reads setup at SS
+  (``func``) 6.86 ps below sign-off, on the path through
+  ``spare_49_nand0``, where OpenROAD's timer reads sign-off's figure; every
+  other figure lies within 0.08 ps of sign-off (run record "Release 1.2").

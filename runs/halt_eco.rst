@@ -88,16 +88,11 @@ Later runs
 ----------
 
 The run record "DRC of the halt patch in the windows with changed wiring"
-lists the 21 windows of the block that hold the patch's changed wiring and
-the six draws that covered 16 of them with no judged marker; five stay
-unchecked. The run record "Chain of release 1.2" builds the patched views and
-``vxu_halt_chain``. The run record "Release 1.2 candidate" rebuilt all four
-levels from a clean clone at e543f45: ``vxu_halt`` gave SIGNOFF PASS (29
-checks, ``[frozen]`` and the goals among them) with +65.4 ps of setup at SS
-and +9.0 ps of hold at FF.
-
-Not run
--------
-
-The DRC of five windows with changed wiring, and a release run of the four
-levels at the final commit.
+lists the 21 windows of the block that hold the patch's changed wiring; the
+first six draws covered 16 of them, and six more draws the other five, all
+with no judged marker. The run record "Chain of release 1.2" builds the
+patched views and ``vxu_halt_chain``. The run record "Release 1.2 candidate"
+rebuilt all four levels from a clean clone at e543f45, and the run record
+"Release 1.2" at the release commit 3f0d4ae: ``vxu_halt`` gave SIGNOFF PASS
+(29 checks, ``[frozen]`` and the goals among them, and 30 with the release
+bars) with +65.4 ps of setup at SS and +9.0 ps of hold at FF.
