@@ -180,10 +180,10 @@ FF, all ports budgeted. Three of the four figures lie within 0.08 ps of
 sign-off. The ``func`` setup lies 6.86 ps below sign-off's +65.42, so the
 comparison against sign-off fails (it allows 1 ps), and the step exits
 non-zero. This is a listed miss of the release, not fixed: the worst path of
-our timer is ``u_bitmap.sram_address[2]`` through the spare NAND2 of island
+the layout tool's timer is ``u_bitmap.sram_address[2]`` through the spare NAND2 of island
 49, which OpenROAD's timer reads at +65.42 ps in the same session (run record
 "Release 1.2 candidate"), so the gap lies between the two timers on that path
-and our figure is the lower one. ``make signoff`` runs the patched set's
+and its figure is the lower one. ``make signoff`` runs the patched set's
 timing without the comparison.
 
 The patched set holds the patched GDS, LEF, netlist, Liberty views, SPEF,
