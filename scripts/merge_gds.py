@@ -80,7 +80,11 @@ def main():
         sys.exit(1)
 
     boxes = sorted(cell.name for cell in merged.each_cell() if cell.is_empty())
-    merged.write(args.out_file)
+    # Without timestamps the same layout gives the same bytes, so a GDS is named by its sha256.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    merged.write(args.out_file, save)
     print(f"merge_gds: {args.out_file}, {merged_top.child_instances()} cell and via instances, "
           f"{copied} pin shapes copied to metal, black boxes {' '.join(boxes)}")
 
