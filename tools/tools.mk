@@ -8,6 +8,9 @@ EQUIV := eqcheck
 # Options that only laypnr has, added to the layout stages' plain commands
 PNR_OPTIONS := tools/layout_options.tcl
 
+# The layout tool's timer with a gate's inputs timed one by one, as sign-off times them
+PNR_TIMER_ONE_BY_ONE := tools/timer_inputs_one_by_one.tcl
+
 SYNTH_THREADS := 8
 EQUIV_THREADS := 8
 EQUIV_WALL_S := 3600
