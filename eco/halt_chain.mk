@@ -124,3 +124,33 @@ halt_handoff_timing: halt_handoff
 	    $(call handoff_session,$(HALT_HANDOFF_DIR),$(mode),$(corner),$(HALT_HANDOFF_TIMING_DIR)/$(mode)_$(corner).tsv) &&)) true
 	python3 scripts/handoff_timing.py $(HALT_HANDOFF_TIMING_DIR) --report $(HALT_HANDOFF_TIMING_DIR)/summary.rpt \
 	    $(if $(HALT_HANDOFF_SIGNOFF),--signoff $(HALT_HANDOFF_SIGNOFF))
+
+# The worst func setup path at SS through the spare NAND2 of island 49, in OpenROAD's timer and in
+# the layout tool's, stage by stage. The layout tool's timer reads 6.86 ps less setup on it than
+# sign-off by default, and is held within 1 ps of sign-off with a gate's inputs timed one by one.
+HALT_HANDOFF_PATH_DIR := build/handoff_path_halt
+HALT_HANDOFF_PATH_PIN := spare_49_nand0/Y
+.PHONY: halt_handoff_path test_compare_paths
+
+# $(call path_session,TIMER,SETTINGS,NAME)
+path_session = mkdir -p $(HALT_HANDOFF_PATH_DIR)/$(3) && \
+    HANDOFF_DIR=$(HALT_HANDOFF_DIR) HANDOFF_MODE=func HANDOFF_CORNER=SS \
+    HANDOFF_TABLE=$(HALT_HANDOFF_PATH_DIR)/$(3)/func_SS.tsv HANDOFF_TIMER_SETTINGS=$(2) \
+    HANDOFF_PATH_THROUGH=$(HALT_HANDOFF_PATH_PIN) HANDOFF_PATH_REPORT=$(HALT_HANDOFF_PATH_DIR)/$(3).rpt \
+    $(1) -no_init -threads $(HANDOFF_TIMING_THREADS) -exit scripts/handoff_timing.tcl > $(HALT_HANDOFF_PATH_DIR)/$(3).log 2>&1 \
+    || { tail -n 20 $(HALT_HANDOFF_PATH_DIR)/$(3).log; exit 1; }
+
+halt_handoff_path: halt_handoff
+	rm -rf $(HALT_HANDOFF_PATH_DIR)
+	$(call path_session,openroad,,openroad)
+	$(call path_session,$(PNR),,layout)
+	$(call path_session,$(PNR),$(PNR_TIMER_ONE_BY_ONE),layout_one_by_one)
+	python3 scripts/compare_paths.py $(HALT_HANDOFF_PATH_DIR)/openroad.rpt $(HALT_HANDOFF_PATH_DIR)/layout.rpt \
+	    --names openroad layout --report $(HALT_HANDOFF_PATH_DIR)/layout.tsv
+	python3 scripts/compare_paths.py $(HALT_HANDOFF_PATH_DIR)/openroad.rpt $(HALT_HANDOFF_PATH_DIR)/layout_one_by_one.rpt \
+	    --names openroad layout_one_by_one --report $(HALT_HANDOFF_PATH_DIR)/layout_one_by_one.tsv --limit 1
+	python3 scripts/handoff_timing.py $(HALT_HANDOFF_PATH_DIR)/layout_one_by_one --modes func --corners SS \
+	    --report $(HALT_HANDOFF_PATH_DIR)/layout_one_by_one/summary.rpt --signoff $(HALT_BLOCK_REPORT)
+
+test_compare_paths:
+	python3 tests/test_compare_paths.py

@@ -43,5 +43,8 @@ step signoff_vxu_early signoff run signoff/vxu.toml --early build/vxu/layout/pla
 step chain_synthesis make synth_chain
 step signoff_chain_early signoff run signoff/vxu_chain.toml --early build/vxu_chain/synth/vxu_chain.v --out build/signoff/ci_chain_early
 
+# Scripts on made-up inputs
+step path_comparison_fails make test_compare_paths
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -23,6 +23,10 @@ read_verilog $dir/vxu.v
 link_design vxu
 read_spef $dir/vxu_$name.spef
 read_sdc $dir/vxu_$mode.sdc
+# A timer's own settings, for a comparison of two timers on the same set (make halt_handoff_path)
+if {[info exists ::env(HANDOFF_TIMER_SETTINGS)] && $::env(HANDOFF_TIMER_SETTINGS) ne ""} {
+    source $::env(HANDOFF_TIMER_SETTINGS)
+}
 foreach clock {clk ring_clk} {
     if {![get_property [get_clocks $clock] is_propagated]} {
         error "handoff_timing: the hand-off SDC leaves $clock ideal"
@@ -63,5 +67,14 @@ foreach item $unconstrained {
     puts $out "missing\t[join $item \t]"
 }
 close $out
+# The worst setup path through one pin, with slew, load and the delay of every wire and cell on it
+if {[info exists ::env(HANDOFF_PATH_THROUGH)] && $::env(HANDOFF_PATH_THROUGH) ne ""} {
+    set through [get_pins $::env(HANDOFF_PATH_THROUGH)]
+    if {![llength $through]} {
+        error "handoff_timing: no pin $::env(HANDOFF_PATH_THROUGH)"
+    }
+    report_checks -path_delay max -through $through -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 3 > $::env(HANDOFF_PATH_REPORT)
+}
 puts [format "handoff_timing: %s %s worst setup %.3f ps, worst hold %.3f ps, %d port budgets missing" \
     $mode $corner $setup $hold [llength $unconstrained]]

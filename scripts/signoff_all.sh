@@ -90,7 +90,9 @@ step halt_flat_timing_fails make test_halt_flat_timing
 step halt_chain_port_budgets make halt_chain_port_budgets
 step halt_chain_port_budgets_fails make test_halt_chain_port_budgets
 step halt_ir_share make halt_ir_share
-step halt_handoff_timing make halt_handoff_timing
+step halt_handoff_timing make halt_handoff_timing HALT_HANDOFF_SIGNOFF=build/signoff/vxu_halt/report.json
+step halt_handoff_path make halt_handoff_path
+step compare_paths_fails make test_compare_paths
 step halt_changed_windows make halt_changed_windows
 step halt_changed_windows_fails make test_changed_windows
 step drc_window_cover_fails make test_drc_window_cover
