@@ -223,6 +223,57 @@ neighbour's comes off the hold margin one for one, and the chip has no place
 to add a hold buffer, so the row's clock must hold its pins close together,
 as the chain does.
 
+SRAMs at the abutted edge
+-------------------------
+
+Bank 0 stands flush with the west edge and bank 1 with the east edge, both
+84 um tall and flush with the north edge ("First placement of the full
+netlist"). In a row, bank 1 of one instance therefore meets bank 0 of the
+next across the seam with no gap:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - West of the seam
+     - East of the seam
+   * - SRAM
+     - bank 1 of the west instance
+     - bank 0 of the east instance
+   * - orientation
+     - R0
+     - MY
+   * - x in its instance (um)
+     - 225.200 to 241.920
+     - 0.000 to 16.720
+   * - y (um)
+     - 58.560 to 142.560
+     - 58.560 to 142.560
+   * - pin edge
+     - west, facing its channel
+     - east, facing its channel
+
+The two banks meet on their sides without pins, over their whole height, and
+each is the mirror image of the other. In the kit's abstract the M4 supply
+bars stop 48 nm short of either side, so across the seam they end 96 nm
+apart. Inside the block, banks 2 and 4 and banks 5 and 3 meet in the same
+way, and the bitmap SRAM and the program store also touch on their sides
+without pins.
+
+The kit gives the SRAMs an abstract and no layout, so neither the block's nor
+the chain's DRC sees a real SRAM shape (the block's draws each SRAM as its
+LEF pins, and the chain's does not draw them), and the spacing between two
+SRAMs is checked at no level. The DRC of a 20 um stripe across the abutted edge
+("Views and chain on the first routed block") saw them as empty cells and
+says nothing about them. The chip team must confirm from the memory vendor's
+layout that the bank macro's own boundary (its outermost shapes, its well and
+implant extensions, and any keep-out that the vendor's abstract asks for)
+allows it to abut another instance of the same macro, mirrored as placed
+here, and that the bitmap SRAM and the program store may abut each other.
+If the banks may not abut, a halo is needed between them and the west and
+east edges, which this release does not have, and the pairs inside the block
+need a gap as well.
+
 Loading programs and reading status
 -----------------------------------
 
