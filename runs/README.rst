@@ -271,3 +271,38 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0 edges short of tracks
      - 0 judged at the blocks; M4.W.3 only at the chains (12,494 each, a pending row)
      - 18,392
+
+Releases
+--------
+
+Release 1.2 is commit 3f0d4ae (tag ``v1.2``). From a clean clone at that
+commit, ``make signoff`` rebuilt all four levels from the sources to GDS, ran
+the sign-off command on each and ran the project's own checks, 60 of 60 steps
+(run record "Release 1.2"). It adds halt on overflow, ``CONTROL`` bit 2, which
+stops a program at its first overflow (interface specification, section Halt
+on overflow). The change is metal-only, on the spare cells of release 1.1, so
+the patched block ``vxu_halt`` and its chain ``vxu_halt_chain`` stand beside
+the unchanged block ``vxu`` and chain ``vxu_chain``. The RTL and testbench
+change is a patch in ``eco/``. The layout patch wires in 20 spare gates and 3
+spare flops, adds, moves or removes no cell, and leaves a GDS that differs
+from release 1.1's only on V1 to M7 (run records "Halt on overflow" and
+"Release 1.2"). With the release bars ``vxu_halt`` gives SIGNOFF PASS and
+``vxu_halt_chain`` SIGNOFF FAIL on the same three checks as ``vxu_chain``.
+
+.. image:: vxu_halt_patch.png
+   :alt: patch of release 1.2
+
+The picture shows the patch, with the 59 rerouted nets in green and the 23
+spare cells in service in orange, over the cells around the sequencer and the
+ring crossing. ``make halt_picture`` draws it from the patched DEF, and the
+committed copy is reduced to 800 pixels across (run record "Release 1.2").
+
+Release 1.1 is commit 15886f8 (tag ``v1.1``, run record "Release 1.1"). It
+adds 744 spare cells in 62 islands for a metal-only change (run record "Spare
+cells", and "Neston-VXU spare cells" in ``doc/``).
+
+Release 1.0.1 is commit ae16b48 (tag ``v1.0.1``, run record "Release 1.0.1"),
+whose hand-off SDCs stand alone. Release 1.0 is commit dd51193 (tag ``v1.0``,
+run record "Release 1.0"). Its RTL froze at commit 2d87956 and took two
+later changes that the flat timing of the chain called for (run record "RTL
+freeze").

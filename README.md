@@ -7,104 +7,101 @@ stored in six local banks, is combined by four 64-bit lanes under a
 microprogram of up to 128 instructions, and leaves at the east edge with the
 columns that this stage passes on. The chip abuts 32 instances in rows of
 four, and a 16-bit register ring on its own clock loads the programs and reads
-status. The plan, the interface specification, the design review and the
-integration notes are in `doc/`.
+status. Two blocks ship. `vxu` is the block of release 1.1, and `vxu_halt` is
+the same layout with halt on overflow (`CONTROL` bit 2) added in release 1.2
+by a metal-only change on its spare cells. The plan, the interface
+specification, the design review and the integration notes are in `doc/`.
 
 ![routed vxu](runs/vxu_routed.png)
+
+## Targets and results
+
+| Target | Limit | `vxu` | `vxu_halt` | Run |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, `func` and `shift` | 937.5 ps, at least +40 ps from release 1.1 | +65.4, +466.5 ps | +65.4, +466.6 ps | "Release 1.2" |
+| hold at FF, both modes | at least +8 ps | +11.3 ps | +9.0 ps on the new scan link into `spare_54_flop0`, a path of the patch, and +11.3 ps elsewhere | "Release 1.2" |
+| stream port budgets at the block | 465 ps | met within the slack above | not recorded | "Release 1.1" |
+| die area | at most 34,500 um2 | 34,488 um2 (241.92 x 142.56 um) | as `vxu` | "Release 1.2" |
+| placed standard cells | about 50,000 | 52,766 (42,043 synthesized, 744 spare and 124 tie cells) | as `vxu` | "Release 1.2", split from "Release 1.1" |
+| utilization (cells, taps and macros over the core) | 53% | 53.7% | as `vxu` | "Release 1.2" |
+| aspect, west to east over south to north | 1.7 | 1.697 | as `vxu` (outline unchanged) | "Release 1.1", "Release 1.2" |
+| pins: twins at equal offsets and layers, clocks, resets and scan on the south edge, supplies on M7 | as planned | met on the database and the LEF (`make check_floorplan`, `make check_lef_pins`) | LEF and pin table equal to `vxu`'s (`make halt_check_lef`, `make halt_check_lef_pins`) | "Release 1.1", "Release 1.2" |
+| `clk` insertion delay and skew at every register and SRAM clock pin | 350 ps, 80 ps | 263.6, 46.6 ps | 263.6, 46.6 ps with the three new sinks | "Release 1.2" |
+| SLVT share | at most 35% | 4.9% (`make slvt_share`) | not recorded | "Release 1.1" |
+| static drop of the block, of the chain fed at the bumps, and the two together | 0.5%, 1.5%, 2% | 0.250% at 86.0 mW, 0.467% at 172.2 mW, 0.698% (estimates, SRAM power as stated) | 0.250%, 0.467%, 0.698% (estimates) | "Release 1.2" |
+| step over three pairs | 64 cycles | 64 | not recorded | "Release 1.1" |
+| step with two of its slots in one pair | 128 cycles | 128 | not recorded | "Release 1.1" |
+| pass-through, one stage and two | 3 and 6 cycles | 3 and 6 | not recorded | "Release 1.1" |
+| issue to bank write | at most 9 cycles | 8 | not recorded | "Release 1.1" |
+| halt-mode step | 72 cycles, as stated | `vxu_halt` only | 72 | "Release 1.2" |
+| cells added, moved, removed by the patch | 0 | `vxu_halt` only | 0, 0, 0 (`[frozen]`: placement, base layers, pins and outline unchanged) | "Release 1.2" |
+| layers that differ from release 1.1 | metal and via only | `vxu_halt` only | V1 to M7, in 20 of the 21 DRC windows with changed wiring | "Release 1.2" |
+| equivalence | proved | `equiv` and `rtl` pass | `equiv` and `rtl` pass against the patched RTL, and `make halt_layout_equivalence` proves the layout netlist | "Release 1.2" |
+| coverage of lines and branches, block | 90% | 99.7%, 99.6% | 99.7%, 99.6% on the patched RTL | "Release 1.2" |
+| mutants caught, block, main and control draws | 85%, 70% | 100%, 95% | 100%, 95% on the patched RTL | "Release 1.2" |
+| coverage and mutants, chain | 90%, 85% | 98.9% and 98.7%, 90% (`vxu_chain`) | not recorded | "Release 1.1" |
+| DRC of the block | no judged marker | 0 in the default draw (75 of 375 windows) | 0 in the default draw, and 0 in twelve draws that checked all 21 windows with changed wiring and 232 of the 375 | "Release 1.2", "DRC of the halt patch in the windows with changed wiring" |
+| chain port budgets timed flat from the mean register arrival, setup at SS and hold at FF | 465 ps, 2.0 ns | +96.2, +16.4 ps (`vxu_chain`) | +82.5, +16.4 ps (`vxu_halt_chain`) | "Release 1.2" |
+| hold across the abutted edge at FF, timed flat | positive | +76.3 ps | not recorded | "Release 1.1" |
+| Liberty views against flat timing of the chain at SS, TT and FF | within 10 ps | 9.14, 6.50, 5.11 ps (both modes in "Release 1.1") | 9.14, 6.50, 5.10 ps (`func`) | "Release 1.2" |
+| hand-off set timed alone against sign-off, setup at SS and hold at FF, both modes | within 1 ps | within 0.54 ps (`make handoff_timing`) | within 0.08 ps, except setup at SS in `func`, 6.86 ps below sign-off (a listed miss) | "Release 1.2" |
+| spare cells | about 750, 1.5% | 744 in 62 islands, 1.41% of the placed cells | the same 744, of which 23 are in service (20 gates, 3 flops) | "Release 1.1", "Spare cells", "Release 1.2" |
+| sign-off of the block | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | "Release 1.2" |
+| sign-off of the chain | SIGNOFF PASS | SIGNOFF OPEN (`vxu_chain`), every open item a 'tool:' row | SIGNOFF OPEN (`vxu_halt_chain`) on the same rows | "Release 1.2" |
+
+The Run column names the run record that gave each figure. Every "Release
+1.2" figure is from the release run at 3f0d4ae. Figures from "Release 1.1"
+are of `vxu`, from the release run at 15886f8, and the release run of 1.2
+measured each of them again, to the last digit. A cell that reads "not
+recorded" has no figure for that block in the records that its row names,
+and "as `vxu`" stands only where the record says that the figure is
+unchanged.
 
 ## Status
 
 Release 1.2 is commit 3f0d4ae (tag `v1.2`). From a clean clone at that
 commit, `make signoff` rebuilt all four levels from the sources to GDS, ran
 the sign-off command on each and ran the project's own checks, 60 of 60 steps
-(run record "Release 1.2"). It adds halt on overflow, `CONTROL` bit 2, as a
-metal-only change on the spare cells of release 1.1: the patched block
-`vxu_halt` and its chain `vxu_halt_chain` stand beside the unchanged block
-`vxu` and chain `vxu_chain`. Release 1.1 is commit 15886f8 (tag `v1.1`,
-run record "Release 1.1"): 744 spare cells in 62 islands for a metal-only
-change (run record "Spare cells", `doc/spares.rst`). Release 1.0.1 is commit
-ae16b48 (tag `v1.0.1`), whose hand-off SDCs stand alone, and release 1.0
-commit dd51193 (tag `v1.0`).
+(run record "Release 1.2"). **The blocks `vxu` and `vxu_halt` are signed off
+(SIGNOFF PASS). The chains `vxu_chain` and `vxu_halt_chain` are not (SIGNOFF
+OPEN)**, and every item open at them is a row of `signoff/pending` whose
+reason starts with 'tool:', four rows at each chain on three checks (slack,
+parasitics and DRC), listed below. With the release bars
+(`--release`) the blocks give SIGNOFF PASS and the chains SIGNOFF FAIL on the
+same three checks. Earlier releases and the picture of the patch are in
+`runs/README.rst`.
 
-**The block `vxu` is signed off: SIGNOFF PASS.** **The chain `vxu_chain` is
-not: SIGNOFF OPEN.** Every item that fails at the chain is a row of
-`signoff/pending` whose reason starts with 'tool:', with an own check that
-stands in for it and passes in `make signoff`:
+## Open items
 
-| Open at the chain | Why | Stand-in |
-|---|---|---|
-| output setup and input hold budgets | the chain is timed through the stages' Liberty views, so the command counts the budgets from the chain's clock port instead of the mean arrival at the stages' registers | `make chain_port_budgets`, every port, abutted net and scan link timed flat from the mean arrival |
-| parasitics of the 288 abutted nets | they join the stages' pins by abutment, with no wire for the chain's extraction | `make flat_timing` and `make chain_port_budgets` |
-| DRC rule M4.W.3 at the SRAMs | the command draws the black-box SRAMs at the block but not inside a hardened stage, so the grid's via pads on their supply bars stand alone | `make check_sram_pads` |
-
-With its release bars (`--release`), where an open item fails, the block gives SIGNOFF PASS and the chain SIGNOFF FAIL on the same three checks.
-
-**The patched block `vxu_halt` of release 1.2 is signed off: SIGNOFF PASS;
-its chain `vxu_halt_chain` is SIGNOFF OPEN on the same 'tool:' rows as
-`vxu_chain`.** `CONTROL` bit 2 stops a program at its first overflow
-(interface specification, section Halt on overflow). The RTL and testbench
-change is a patch in `eco/`, and the layout change a metal-only patch on the
-spare cells of release 1.1: 20 spare gates and 3 spare flops wired in, no
-cell added, moved or removed, and the GDS differs from release 1.1's only on
-V1 to M7 (run records "Halt on overflow", "Release 1.2"). With the release
-bars `vxu_halt` gives SIGNOFF PASS and `vxu_halt_chain` SIGNOFF FAIL on the
-same three checks as `vxu_chain`.
-
-![patch of release 1.2](runs/vxu_halt_patch.png)
-
-| Target, `vxu_halt` beside `vxu` | Limit | `vxu` | `vxu_halt` |
-|---|---|---|---|
-| setup at SS, `func` and `shift` | at least +40 ps | +65.4, +466.5 ps | +65.4, +466.6 ps |
-| hold at FF, both modes | at least +8 ps | +11.3 ps | +9.0 ps, on the new scan link into `spare_54_flop0` (a path of the patch); +11.3 ps elsewhere |
-| cells added, moved, removed | 0 | | 0, 0, 0 (`[frozen]`: placement, base layers, pins, outline unchanged) |
-| DRC of the windows with changed wiring | no judged marker | | 0 in twelve draws, which checked all 21 windows ("DRC of the halt patch in the windows with changed wiring") |
-| hand-off set timed alone against sign-off | within 1 ps | within 0.54 ps | within 0.08 ps, but setup at SS (`func`) 6.86 ps below sign-off's: a listed miss ("Release 1.2") |
-| equivalence with the patched RTL | proved | | `equiv` and `rtl` pass; `make halt_layout_equivalence` proves the layout netlist |
-| insertion and skew, every register and SRAM pin | 350, 80 ps | 263.6, 46.6 ps | 263.6, 46.6 ps with the three new sinks |
-| halt-mode step | stated: 72 cycles | | 72 |
-| coverage, mutants (patched RTL) | 90%; 85% and 70% | 99.7/99.6%; 100/95% | 99.7/99.6%; 100/95% |
-| views against flat timing of the chain | within 10 ps | 9.14 ps | 9.14 ps (`vxu_halt_chain`) |
-
-Both columns are from the release run at 3f0d4ae (run record "Release
-1.2"). The RTL froze at commit 2d87956, with two later changes that the flat
-timing of the chain called for (run record "RTL freeze"). Every figure below
-is from the release run at 15886f8 unless its row names another run; the
-release run of 1.2 measured each of them again, to the last digit.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| core clock, setup at SS and hold at FF, 5% OCV, both modes | 937.5 ps, and from release 1.1 at least +40 ps and +8 ps | setup +65.4 ps, hold +11.3 ps | "Release 1.1" |
-| stream port budgets at the block | 465 ps | met within the slack above | same |
-| die area | at most 34,500 um2 | 34,488 um2 (241.92 x 142.56 um) | same |
-| placed standard cells | about 50,000 | 52,766 (42,043 synthesized; 744 spare and 124 tie cells) | same |
-| utilization (cells, taps and macros over the core) | 53% | 53.7% | same |
-| aspect, west to east over south to north | 1.7 | 1.697 | same |
-| pins: twins at equal offsets and layers, clocks, resets and scan on the south edge, supplies on M7 | as planned | met on the database and the LEF (`make check_floorplan`, `make check_lef_pins`) | same |
-| `clk` insertion delay and skew at every register and SRAM clock pin | 350 ps, 80 ps | 263.6 ps, 46.6 ps (`make clock_check`) | same |
-| SLVT share | at most 35% | 4.9% (`make slvt_share`) | same |
-| static drop, block share | 0.5% | 0.250% of VDD at 86.0 mW (estimate: SRAM power as stated) | same |
-| step over three pairs | 64 cycles | 64 | same |
-| step with two of its slots in one pair | 128 cycles | 128 | same |
-| pass-through, one stage and two | 3 and 6 cycles | 3 and 6 | same |
-| issue to bank write | at most 9 cycles | 8 | same |
-| coverage of lines and branches, block and chain | 90% | 99.7% and 99.6%, 98.9% and 98.7% | same |
-| mutants caught, block and chain | 85% | 100%, 90% | same |
-| DRC of the block | no judged marker | 0 in the default draw (75 of 375 windows); 0 in twelve draws of the patched block (232 windows, 212 of them outside the patch's changes and so release 1.1's layout shape for shape) | "Release 1.2", "DRC of the halt patch in the windows with changed wiring" |
-| chain port budgets, timed flat from the mean register arrival | 465 ps, 2.0 ns | met: setup +96.2 ps at SS, hold +16.4 ps at FF | "Release 1.1" |
-| hold across the abutted edge at FF, timed flat | positive | +76.3 ps | same |
-| Liberty views against flat timing of the chain, both modes | within 10 ps | 9.14 ps at SS, 6.50 at TT, 5.11 at FF | same |
-| hand-off set timed alone against sign-off, setup at SS and hold at FF, both modes | within 1 ps | within 0.54 ps (`make handoff_timing`) | same |
-| static drop of the chain, fed at the bumps | 1.5% | 0.467% at 172.2 mW (estimate) | same |
-| spare cells | about 750, 1.5% | 744 in 62 islands, 1.41% of the placed cells | same, "Spare cells" |
-| `vxu` sign-off | SIGNOFF PASS | SIGNOFF PASS | same |
-| `vxu_chain` sign-off | SIGNOFF PASS | SIGNOFF OPEN, every open item a 'tool:' row | same |
-
-Also open, each with its reason in the run records:
-
-- The DRC deck has checked 232 of the block's 375 windows over twelve draws on the patched block, none with a judged marker. Outside the 20 windows where the patched GDS differs, the patched block is release 1.1's layout shape for shape (`make halt_gds_windows`), so those draws checked release 1.1's layout there too. 143 windows of the block have not been checked by any draw on this layout; none holds wiring that the patch changed ("DRC of the halt patch in the windows with changed wiring"). The deck covered 167 of the chain's 832 windows in the release run.
-- The patched hand-off set, timed alone, reads setup at SS (`func`) 6.86 ps below sign-off, on the path through the spare NAND2 of island 49, where OpenROAD's timer reads sign-off's figure; `make halt_handoff_timing` with the sign-off comparison fails on it ("Release 1.2").
-- SRAM timing and power come from typical-only views and stated powers, so power and drop are estimates.
-- One mutant of the block and five of the chain (three of the main draw and two of the control draw) survive where no port can show them; `tb/README.rst` gives the reason for each.
+- Output setup and input hold budgets at the chains. The command times the
+  chain through the stages' Liberty views and counts the budgets from the
+  chain's clock port instead of the mean arrival at the stages' registers.
+  `make chain_port_budgets` times every port, abutted net and scan link flat
+  from the mean arrival instead, and passes.
+- Parasitics of the 288 abutted nets at the chains. They join the stages'
+  pins by abutment, with no wire for the chain's extraction. `make
+  flat_timing` and `make chain_port_budgets` stand in.
+- DRC rule M4.W.3 at the SRAMs of the chains. The command draws the black-box
+  SRAMs at the block but not inside a hardened stage, so the grid's via pads
+  on their supply bars stand alone. `make check_sram_pads` stands in.
+  At `vxu_halt_chain` the `halt_` forms of these three stand-ins run.
+- DRC cover. Twelve draws on the patched block checked 232 of the block's 375
+  windows with no judged marker. Outside the 20 windows where the patched GDS
+  differs, the patched block is release 1.1's layout shape for shape (`make
+  halt_gds_windows`), so in the other 212 the draws checked release 1.1's
+  layout too. 143 windows have been checked by no draw on this layout, and
+  none of them holds wiring that the patch changed ("DRC of the halt patch
+  in the windows with changed wiring"). The deck covered 167 of the chain's
+  832 windows in the release run.
+- The patched hand-off set, timed alone, reads setup at SS (`func`) 6.86 ps
+  below sign-off on the path through the spare NAND2 of island 49, where
+  OpenROAD's timer reads sign-off's figure. `make halt_handoff_timing` with
+  the sign-off comparison fails on it (run record "Release 1.2").
+- SRAM timing and power come from typical-only views and stated powers, so
+  power and drop are estimates.
+- One mutant of the block and five of the chain (three of the main draw and
+  two of the control draw) survive where no port can show them.
+  `tb/README.rst` gives the reason for each.
 
 ## Repository
 
