@@ -11,26 +11,42 @@ import klayout.db as db
 import drc_grid
 
 
+# Vias of the upper grid and routing (V4, V5 and V6 in the kit's layer map)
+WINDOW_LAYERS = (45, 55, 65)
+# How far a window file reaches past its window, at most
+WINDOW_MARGIN_UM = 1.2
+
+
 def window_index(path, grid):
-    """Grid cell of one window, from the centre of its small shapes."""
+    """Grid cell of one window, from the extent of its small shapes on the upper via layers.
+
+    A file holds whole cells and wires that touch the window, and a cell that lies elsewhere can come
+    with them, so the lower layers can pull the extent of all shapes off the window. The upper vias
+    sit on the grid and the routing across the whole window and end at its margin.
+    """
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     box = db.DBox()
     for layer in layout.layer_indexes():
-        if layout.get_info(layer).layer == 235:
+        if layout.get_info(layer).layer not in WINDOW_LAYERS:
             continue
         for shape in top.begin_shapes_rec(layer):
             part = shape.shape().dbbox().transformed(shape.dtrans())
-            # Straps and rails that touch the window reach far beyond it, so only small shapes count.
             if part.width() < 1 and part.height() < 1:
                 box += part
     if box.empty():
-        sys.exit(f"drc_window_cover: {path} holds no small shapes")
+        sys.exit(f"drc_window_cover: {path} holds no small shapes on layers {' '.join(map(str, WINDOW_LAYERS))}")
     try:
-        return grid.window_of((box.left + box.right) / 2, (box.bottom + box.top) / 2)
+        window = grid.window_of((box.left + box.right) / 2, (box.bottom + box.top) / 2)
     except ValueError as error:
         sys.exit(f"drc_window_cover: {path}: {error}")
+    left, bottom, right, top_edge = grid.box(window)
+    if (box.left < left - WINDOW_MARGIN_UM or box.right > right + WINDOW_MARGIN_UM
+            or box.bottom < bottom - WINDOW_MARGIN_UM or box.top > top_edge + WINDOW_MARGIN_UM):
+        sys.exit(f"drc_window_cover: {path}: its vias reach from ({box.left:.3f} {box.bottom:.3f}) to "
+                 f"({box.right:.3f} {box.top:.3f}), beyond window {drc_grid.name(window)} and its margin")
+    return window
 
 
 def read_targets(path):

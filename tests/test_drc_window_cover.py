@@ -17,9 +17,9 @@ TEST = ScriptTest("test_drc_window_cover", "scripts/drc_window_cover.py", ["--di
 run, must_fail = TEST.run, TEST.must_fail
 
 
-def write_window(path, centre):
-    """A window file as a draw leaves it: small shapes around the window's centre, a strap through the
-    whole die and the die's outline."""
+def write_window(path, centre, stray=None):
+    """A window file as a draw leaves it: wires and vias across the 5 um window, a strap through the
+    whole die, the die's outline, and perhaps the shapes of one cell that lies elsewhere."""
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("vxu")
@@ -27,16 +27,22 @@ def write_window(path, centre):
     for dx, dy in ((-1.2, -0.8), (0.9, 1.1), (0.3, -1.0)):
         top.shapes(layout.layer(20, 0)).insert(db.DBox(x + dx - 0.2, y + dy - 0.01, x + dx + 0.2, y + dy + 0.01))
     top.shapes(layout.layer(20, 0)).insert(db.DBox(x - 1.2 - 0.2, y - 1.1, x - 1.2 + 0.2, y - 1.0))
+    for dx, dy in ((-2.9, -2.9), (2.9, 2.9), (-2.0, 1.5), (1.0, -2.4)):
+        top.shapes(layout.layer(45, 0)).insert(db.DBox(x + dx - 0.03, y + dy - 0.03, x + dx + 0.03, y + dy + 0.03))
     top.shapes(layout.layer(70, 0)).insert(db.DBox(x - 0.02, 0, x + 0.02, 10))
     top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 20, 10))
+    if stray:
+        for index in range(12):
+            top.shapes(layout.layer(2, 0)).insert(db.DBox(stray[0], stray[1] + 0.02 * index,
+                                                          stray[0] + 0.1, stray[1] + 0.02 * index + 0.01))
     path.parent.mkdir(parents=True, exist_ok=True)
     layout.write(str(path))
 
 
-def draw(name, centres):
+def draw(name, centres, stray=None):
     folder = WORK / name
     for index, centre in enumerate(centres):
-        write_window(folder / "drc" / f"window{index}.gds", centre)
+        write_window(folder / "drc" / f"window{index}.gds", centre, stray)
     return folder
 
 
@@ -52,7 +58,8 @@ def main():
 
     # Windows 0,1 and 1,0 in the first draw, 1,0 and 3,1 in the second
     first = draw("first", [(2.5, 7.5), (7.5, 2.5), (12.5, 7.5)])
-    second = draw("second", [(7.4, 2.6), (17.5, 7.5)])
+    # A cell of window 0,1 comes with each window of the second draw, as with windows inside an SRAM
+    second = draw("second", [(7.4, 2.6), (17.5, 7.5)], stray=(1.0, 8.0))
     good = run(first, second, "--windows", listing, "--list")
     expected = [
         f"{first} windows: 0,1 1,0 2,1",
@@ -76,6 +83,20 @@ def main():
     must_fail("draw without windows", run(first, empty), "holds no windows")
     must_fail("two windows on one cell", run(draw("twice", [(2.5, 7.5), (2.7, 7.3)])), "fall on 1 grid cells")
     must_fail("window off the die", run(draw("off", [(25.0, 7.5)])), "lies off the grid")
+    bare = WORK / "bare" / "drc" / "window0.gds"
+    write_window(bare, (2.5, 7.5))
+    layout = db.Layout()
+    layout.read(str(bare))
+    layout.clear_layer(layout.find_layer(45, 0))
+    layout.write(str(bare))
+    must_fail("window without upper vias", run(bare.parent.parent), "holds no small shapes on layers")
+    wide = WORK / "wide" / "drc" / "window0.gds"
+    write_window(wide, (2.5, 7.5))
+    layout = db.Layout()
+    layout.read(str(wide))
+    layout.top_cell().shapes(layout.layer(45, 0)).insert(db.DBox(9.0, 9.0, 9.05, 9.05))
+    layout.write(str(wide))
+    must_fail("vias beyond one window", run(wide.parent.parent), "beyond window")
     unnamed = WORK / "unnamed.txt"
     unnamed.write_text("changed_windows: nothing\n")
     must_fail("list without windows", run(first, "--windows", unnamed), "names no window")
