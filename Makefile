@@ -9,6 +9,9 @@ all: synth
 
 include tools/tools.mk
 
+# Python with the layout database module; the machine's environment names it
+PYTHON_EXE ?= python3
+
 # Platform
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

@@ -144,7 +144,7 @@ HALT_CHANGED_WINDOWS := $(HALT_DRC_DIR)/changed_windows.txt
 HALT_DRC_DRAWS ?= $(patsubst %/drc,%,$(sort $(wildcard build/signoff/halt_drc_seed*/drc)))
 
 .PHONY: halt_changed_windows halt_drc_cover test_changed_windows test_drc_window_cover halt_gds_windows \
-    test_gds_diff_windows
+    test_gds_diff_windows drc_cover test_drc_cover
 
 halt_changed_windows: $(HALT_CHANGED_WINDOWS)
 
@@ -164,7 +164,34 @@ halt_gds_windows: $(HALT_CHANGED_WINDOWS) $(FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)
 	$(PYTHON_EXE) scripts/gds_diff_windows.py $(FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)/vxu.gds --windows $(HALT_CHANGED_WINDOWS) \
 	    | tee $(HALT_DRC_DIR)/gds_windows.txt
 
+# DRC over every window
+# Full seeded draws of drc, each in build/signoff/cover_LEVEL_sSEED, checked on the final GDS of
+# each level; make signoff does not run them. The tables name the draw that checked each window of
+# the blocks and each chain window within one window of the abutted edge, and count a window of the
+# second level of a pair where its GDS equals the first one's over that window and its neighbours.
+# runs/drc_cover/seeds_*.txt list the windows of every seed read.
+COVER_DIR := build/drc_cover
+COVER_COMMIT ?= $(shell git rev-parse --short HEAD)
+cover_draws = $(patsubst %/report.json,%,$(sort $(wildcard build/signoff/cover_$(1)_s*/report.json)))
+CHAIN_SEAM_UM := 259.2
+
+drc_cover: $(FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)/vxu.gds
+	mkdir -p $(COVER_DIR)
+	$(PYTHON_EXE) scripts/drc_cover.py --level vxu_halt --draws $(call cover_draws,vxu_halt) \
+	    --gds $(HALT_FINAL_DIR)/vxu.gds --other vxu --other-draws $(call cover_draws,vxu) --other-gds $(FINAL_DIR)/vxu.gds \
+	    --commit $(COVER_COMMIT) --sram-lef $(SRAM_LEFS) --seeds-read $(wildcard runs/drc_cover/seeds_vxu*.txt) \
+	    --threads 4 --table $(COVER_DIR)/blocks.csv --report $(COVER_DIR)/blocks.txt
+	$(PYTHON_EXE) scripts/drc_cover.py --level vxu_halt_chain --draws $(call cover_draws,vxu_halt_chain) \
+	    --gds $(HALT_CHAIN_DIR)/final/vxu_chain.gds --other vxu_chain --other-draws $(call cover_draws,vxu_chain) \
+	    --other-gds $(CHAIN_FINAL_DIR)/vxu_chain.gds --die 518.4 151.2 --grid 52 16 --seam $(CHAIN_SEAM_UM) \
+	    --allowed-rule M4.W.3 --commit $(COVER_COMMIT) --sram-lef $(SRAM_LEFS) \
+	    --seeds-read $(wildcard runs/drc_cover/seeds_vxu*chain.txt) --threads 4 \
+	    --table $(COVER_DIR)/chains.csv --report $(COVER_DIR)/chains.txt
+
 # The scripts on small made-up inputs, and on bad ones
+test_drc_cover:
+	$(PYTHON_EXE) tests/test_drc_cover.py
+
 test_changed_windows:
 	python3 tests/test_changed_windows.py
 

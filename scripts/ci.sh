@@ -45,6 +45,8 @@ step signoff_chain_early signoff run signoff/vxu_chain.toml --early build/vxu_ch
 
 # Scripts on made-up inputs
 step path_comparison_fails make test_compare_paths
+step window_cover_fails make test_drc_window_cover
+step drc_cover_fails make test_drc_cover
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

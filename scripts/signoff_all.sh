@@ -96,6 +96,7 @@ step compare_paths_fails make test_compare_paths
 step halt_changed_windows make halt_changed_windows
 step halt_changed_windows_fails make test_changed_windows
 step drc_window_cover_fails make test_drc_window_cover
+step drc_cover_fails make test_drc_cover
 step halt_gds_windows make halt_gds_windows
 step halt_gds_windows_fails make test_gds_diff_windows
 
