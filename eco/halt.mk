@@ -144,7 +144,7 @@ HALT_CHANGED_WINDOWS := $(HALT_DRC_DIR)/changed_windows.txt
 HALT_DRC_DRAWS ?= $(patsubst %/drc,%,$(sort $(wildcard build/signoff/halt_drc_seed*/drc)))
 
 .PHONY: halt_changed_windows halt_drc_cover test_changed_windows test_drc_window_cover halt_gds_windows \
-    test_gds_diff_windows drc_cover test_drc_cover
+    test_gds_diff_windows drc_cover drc_cover_blocks drc_cover_chains test_drc_cover
 
 halt_changed_windows: $(HALT_CHANGED_WINDOWS)
 
@@ -175,12 +175,17 @@ COVER_COMMIT ?= $(shell git rev-parse --short HEAD)
 cover_draws = $(patsubst %/report.json,%,$(sort $(wildcard build/signoff/cover_$(1)_s*/report.json)))
 CHAIN_SEAM_UM := 259.2
 
-drc_cover: $(FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)/vxu.gds
+drc_cover: drc_cover_blocks drc_cover_chains
+
+drc_cover_blocks: $(FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)/vxu.gds
 	mkdir -p $(COVER_DIR)
 	$(PYTHON_EXE) scripts/drc_cover.py --level vxu_halt --draws $(call cover_draws,vxu_halt) \
 	    --gds $(HALT_FINAL_DIR)/vxu.gds --other vxu --other-draws $(call cover_draws,vxu) --other-gds $(FINAL_DIR)/vxu.gds \
 	    --commit $(COVER_COMMIT) --sram-lef $(SRAM_LEFS) --seeds-read $(wildcard runs/drc_cover/seeds_vxu*.txt) \
 	    --threads 4 --table $(COVER_DIR)/blocks.csv --report $(COVER_DIR)/blocks.txt
+
+drc_cover_chains:
+	mkdir -p $(COVER_DIR)
 	$(PYTHON_EXE) scripts/drc_cover.py --level vxu_halt_chain --draws $(call cover_draws,vxu_halt_chain) \
 	    --gds $(HALT_CHAIN_DIR)/final/vxu_chain.gds --other vxu_chain --other-draws $(call cover_draws,vxu_chain) \
 	    --other-gds $(CHAIN_FINAL_DIR)/vxu_chain.gds --die 518.4 151.2 --grid 52 16 --seam $(CHAIN_SEAM_UM) \
