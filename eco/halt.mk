@@ -181,7 +181,7 @@ drc_cover_blocks: $(FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)/vxu.gds
 	mkdir -p $(COVER_DIR)
 	$(PYTHON_EXE) scripts/drc_cover.py --level vxu_halt --draws $(call cover_draws,vxu_halt) \
 	    --gds $(HALT_FINAL_DIR)/vxu.gds --other vxu --other-draws $(call cover_draws,vxu) --other-gds $(FINAL_DIR)/vxu.gds \
-	    --commit $(COVER_COMMIT) --sram-lef $(SRAM_LEFS) --seeds-read $(wildcard runs/drc_cover/seeds_vxu*.txt) \
+	    --commit $(COVER_COMMIT) --sram-lef $(SRAM_LEFS) --seeds-read runs/drc_cover/seeds_vxu.txt runs/drc_cover/seeds_vxu_halt.txt \
 	    --threads 4 --table $(COVER_DIR)/blocks.csv --report $(COVER_DIR)/blocks.txt
 
 drc_cover_chains:
@@ -190,7 +190,7 @@ drc_cover_chains:
 	    --gds $(HALT_CHAIN_DIR)/final/vxu_chain.gds --other vxu_chain --other-draws $(call cover_draws,vxu_chain) \
 	    --other-gds $(CHAIN_FINAL_DIR)/vxu_chain.gds --die 518.4 151.2 --grid 52 16 --seam $(CHAIN_SEAM_UM) \
 	    --allowed-rule M4.W.3 --commit $(COVER_COMMIT) --sram-lef $(SRAM_LEFS) \
-	    --seeds-read $(wildcard runs/drc_cover/seeds_vxu*chain.txt) --threads 4 \
+	    --seeds-read runs/drc_cover/seeds_vxu_halt_chain.txt --threads 4 \
 	    --table $(COVER_DIR)/chains.csv --report $(COVER_DIR)/chains.txt
 
 # The scripts on small made-up inputs, and on bad ones
