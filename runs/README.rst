@@ -271,6 +271,24 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0 edges short of tracks
      - 0 judged at the blocks; M4.W.3 only at the chains (12,494 each, a pending row)
      - 18,392
+   * - `halt_handoff_path <halt_handoff_path.rst>`_, the patched hand-off set's worst path in two timers
+     - 21d8c46
+     - ``make halt_handoff_path`` on the hand-off set of the build of 3f0d4ae: OpenROAD's timer, the layout tool's timer, and the layout tool's timer with a gate's inputs timed one by one
+     - +58.56 (SS, layout tool's timer); +65.33 (inputs one by one); +65.42 (OpenROAD's timer and sign-off)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 34,488 (die)
+   * - `drc_cover <drc_cover.rst>`_, DRC over every window
+     - 7ddcf99 (layout), 33c69fd (tables)
+     - 65 full seeded ``drc`` draws: 53 of ``vxu_halt``, 7 of ``vxu``, 5 of ``vxu_halt_chain``; 400 seeds of ``vxu_halt`` and 39 of the chain read
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - 0 judged; all 375 windows of both blocks checked; 53 of the chains' 64 seam windows, M4.W.3 only, every marker inside an SRAM
+     - 34,488 (die)
 
 Releases
 --------

@@ -40,11 +40,11 @@ specification, the design review and the integration notes are in `doc/`.
 | coverage of lines and branches, block | 90% | 99.7%, 99.6% | 99.7%, 99.6% on the patched RTL | "Release 1.2" |
 | mutants caught, block, main and control draws | 85%, 70% | 100%, 95% | 100%, 95% on the patched RTL | "Release 1.2" |
 | coverage and mutants, chain | 90%, 85% | 98.9% and 98.7%, 90% (`vxu_chain`) | not recorded | "Release 1.1" |
-| DRC of the block | no judged marker | 0 in the default draw (75 of 375 windows) | 0 in the default draw, and 0 in twelve draws that checked all 21 windows with changed wiring and 232 of the 375 | "Release 1.2", "DRC of the halt patch in the windows with changed wiring" |
+| DRC of the block | no judged marker | 0 in the default draw; 7 seeded draws check 198 windows with 0 judged, and the other 177 count from the draws of `vxu_halt`, where both GDS agree | 0 in 53 seeded draws that check all 375 windows | "Release 1.2", "DRC over every window" |
 | chain port budgets timed flat from the mean register arrival, setup at SS and hold at FF | 465 ps, 2.0 ns | +96.2, +16.4 ps (`vxu_chain`) | +82.5, +16.4 ps (`vxu_halt_chain`) | "Release 1.2" |
 | hold across the abutted edge at FF, timed flat | positive | +76.3 ps | not recorded | "Release 1.1" |
 | Liberty views against flat timing of the chain at SS, TT and FF | within 10 ps | 9.14, 6.50, 5.11 ps (both modes in "Release 1.1") | 9.14, 6.50, 5.10 ps (`func`) | "Release 1.2" |
-| hand-off set timed alone against sign-off, setup at SS and hold at FF, both modes | within 1 ps | within 0.54 ps (`make handoff_timing`) | within 0.08 ps, except setup at SS in `func`, 6.86 ps below sign-off (a listed miss) | "Release 1.2" |
+| hand-off set timed alone against sign-off, setup at SS and hold at FF, both modes | within 1 ps | within 0.54 ps (`make handoff_timing`) | within 0.08 ps, except setup at SS in `func`, 6.86 ps below sign-off (a listed miss, from the layout tool's timer taking two inputs of one gate as switching together) | "Release 1.2", "Hand-off timing of the patched block in two timers" |
 | spare cells | about 750, 1.5% | 744 in 62 islands, 1.41% of the placed cells | the same 744, of which 23 are in service (20 gates, 3 flops) | "Release 1.1", "Spare cells", "Release 1.2" |
 | sign-off of the block | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | "Release 1.2" |
 | sign-off of the chain | SIGNOFF PASS | SIGNOFF OPEN (`vxu_chain`), every open item a 'tool:' row | SIGNOFF OPEN (`vxu_halt_chain`) on the same rows | "Release 1.2" |
@@ -68,7 +68,11 @@ OPEN)**, and every item open at them is a row of `signoff/pending` whose
 reason starts with 'tool:', four rows at each chain on three checks (slack,
 parasitics and DRC), listed below. With the release bars
 (`--release`) the blocks give SIGNOFF PASS and the chains SIGNOFF FAIL on the
-same three checks. Earlier releases and the picture of the patch are in
+same three checks. Since release 1.2, full DRC draws on the same layouts
+have checked every one of the 375 windows of `vxu_halt` and of `vxu`, and 53
+of the 64 windows along the chains' abutted edge, with no judged marker (run
+record "DRC over every window"); release 1.2.1 is cut once the other 11 are
+checked. Earlier releases and the picture of the patch are in
 `runs/README.rst`.
 
 ## Open items
@@ -85,18 +89,20 @@ same three checks. Earlier releases and the picture of the patch are in
   SRAMs at the block but not inside a hardened stage, so the grid's via pads
   on their supply bars stand alone. `make check_sram_pads` stands in.
   At `vxu_halt_chain` the `halt_` forms of these three stand-ins run.
-- DRC cover. Twelve draws on the patched block checked 232 of the block's 375
-  windows with no judged marker. Outside the 20 windows where the patched GDS
-  differs, the patched block is release 1.1's layout shape for shape (`make
-  halt_gds_windows`), so in the other 212 the draws checked release 1.1's
-  layout too. 143 windows have been checked by no draw on this layout, and
-  none of them holds wiring that the patch changed ("DRC of the halt patch
-  in the windows with changed wiring"). The deck covered 167 of the chain's
-  832 windows in the release run.
-- The patched hand-off set, timed alone, reads setup at SS (`func`) 6.86 ps
-  below sign-off on the path through the spare NAND2 of island 49, where
-  OpenROAD's timer reads sign-off's figure. `make halt_handoff_timing` with
-  the sign-off comparison fails on it (run record "Release 1.2").
+- DRC cover at the chains. Of the 64 windows within one window of the
+  abutted edge, 53 are checked by five full draws of `vxu_halt_chain` and
+  counted at `vxu_chain` by GDS comparison; six more chain draws cover the
+  other 11. Both blocks are checked in all 375 windows ("DRC over every
+  window"). The SRAMs of neighbouring instances meet across the edge as
+  black boxes, so no DRC here sees their spacing (integration notes, "SRAMs
+  at the abutted edge").
+- The patched hand-off set, timed alone in the layout tool's timer, reads
+  setup at SS (`func`) 6.86 ps below sign-off. That timer takes two inputs
+  of one gate on one net (`_50235_`, A1 and B1) as switching together, and
+  sign-off takes them one by one; timed so, it reads 0.09 ps below sign-off
+  (run record "Hand-off timing of the patched block in two timers"). `make
+  halt_handoff_timing` with the sign-off comparison fails on it in `make
+  signoff`.
 - SRAM timing and power come from typical-only views and stated powers, so
   power and drop are estimates.
 - One mutant of the block and five of the chain (three of the main draw and
