@@ -139,22 +139,17 @@ def main():
     if good.returncode or missing:
         TEST.fail(f"good pair: exit {good.returncode}, missing {missing}\n{good.stdout}{good.stderr}\n{text}")
 
-    # A moved SRAM alone disqualifies the windows around it, so only 0,0 and 0,1 are counted
-    sram = run("--level", "blk_new", "--draws", first, second, "--gds", new, "--other", "blk_old",
-               "--other-gds", moved, *common)
-    if sram.returncode or "  differs in 2,0 on SRAM outline" not in sram.stdout.splitlines() \
-            or "drc_cover: blk_old: 0 of 8 windows checked by 0 full draws, 2 counted by comparison, 6 unchecked" \
-            not in sram.stdout.splitlines():
-        TEST.fail(f"moved SRAM: exit {sram.returncode}\n{sram.stdout}{sram.stderr}")
-
-    # A wire just below the die's edge differs in the edge window 0,0
+    # A moved SRAM alone disqualifies the windows around it, and so does a wire just below the die's
+    # edge in the edge window 0,0; either way only two windows are counted
     below = write_gds("below", wires + [(1.0, -0.2, 2.0, -0.1)])
-    edge = run("--level", "blk_new", "--draws", first, second, "--gds", new, "--other", "blk_old",
-               "--other-gds", below, *common)
-    if edge.returncode or "  differs in 0,0 on 20/0" not in edge.stdout.splitlines() \
-            or "drc_cover: blk_old: 0 of 8 windows checked by 0 full draws, 2 counted by comparison, 6 unchecked" \
-            not in edge.stdout.splitlines():
-        TEST.fail(f"wire below the die: exit {edge.returncode}\n{edge.stdout}{edge.stderr}")
+    for label, other_gds, differs in (("moved SRAM", moved, "  differs in 2,0 on SRAM outline"),
+                                      ("wire below the die", below, "  differs in 0,0 on 20/0")):
+        result = run("--level", "blk_new", "--draws", first, second, "--gds", new, "--other", "blk_old",
+                     "--other-gds", other_gds, *common)
+        lines = result.stdout.splitlines()
+        if result.returncode or differs not in lines or "drc_cover: blk_old: 0 of 8 windows checked by 0 full " \
+                "draws, 2 counted by comparison, 6 unchecked" not in lines:
+            TEST.fail(f"{label}: exit {result.returncode}\n{result.stdout}{result.stderr}")
 
     # Only the columns around the seam count, and a stray marker beyond them is not judged
     stray = make_draw("stray_s3", "blk_new", new, [(0, 0), (3, 1)], ["M4.W.3"], [("M4.W.3", 18.0, 8.0, 18.1, 8.1)])
