@@ -460,6 +460,12 @@ two to six side by side on 15 cores, with the thread count written below::
      - pass
      - none
    * - ``vxu_halt_chain``
+     - 0
+     - 6
+     - 1181
+     - open
+     - rule/M4.W.3
+   * - ``vxu_halt_chain``
      - 1
      - 3
      - 3649
@@ -505,13 +511,13 @@ writes ``runs/drc_cover/blocks.csv`` and ``runs/drc_cover/chains.csv`` (one
 row per window, with the seeds of the draws that checked it, the GDS sha256
 and the commit of the layout) and the reports ``blocks.txt`` and
 ``chains.txt`` beside them. These four files are generated; the copies in
-``runs/drc_cover`` were made by ``make drc_cover COVER_COMMIT=7ddcf99`` at
-33c69fd, from the draws listed above::
+``runs/drc_cover`` were made by ``make drc_cover COVER_COMMIT=7ddcf99``,
+the blocks at 33c69fd and the chains at d741a13, from the draws listed above::
 
    drc_cover: vxu_halt: 375 of 375 windows checked by 53 full draws, 0 counted by comparison, 0 unchecked
    drc_cover: vxu: 198 of 375 windows checked by 7 full draws, 177 counted by comparison, 0 unchecked
-   drc_cover: vxu_halt_chain: 53 of 64 windows checked by 5 full draws, 0 counted by comparison, 11 unchecked
-   drc_cover: vxu_chain: 0 of 64 windows checked by 0 full draws, 53 counted by comparison, 11 unchecked
+   drc_cover: vxu_halt_chain: 57 of 64 windows checked by 6 full draws, 0 counted by comparison, 7 unchecked
+   drc_cover: vxu_chain: 0 of 64 windows checked by 0 full draws, 57 counted by comparison, 7 unchecked
 
 ``vxu`` and ``vxu_halt`` differ in 20 windows (columns 13 to 16, rows 5 to
 11), as ``make halt_gds_windows`` found for release 1.2. The 48 windows that
@@ -523,27 +529,26 @@ The seam windows of ``vxu_chain`` count the same way from the draws of
 ``vxu_halt_chain``: the two chains differ only inside the stages' patched
 regions, far from the abutted edge.
 
-Eleven seam windows of each chain are not checked yet: 24,9, 24,12, 24,13,
-24,14, 26,2, 26,3, 26,10, 26,11, 27,0, 27,13 and 27,14. Each was drawn by 2
-to 10 of the 39 chain seeds read, and six more chain draws (seeds 0, 4, 8, 12,
-22 and 26, picked the same way) cover all of them. A chain draw takes about
-an hour at two or three threads; the draw of seed 0 stopped when the disk
-filled and was not counted. Until they have run, the chains' cover is
-incomplete and release 1.2.1 is not cut.
+Seven seam windows of each chain are not checked yet: 24,9, 24,13, 24,14,
+26,2, 26,3, 26,10 and 27,13. Each was drawn by 2 to 6 of the 39 chain seeds
+read, and five more chain draws (seeds 4, 8, 12, 22 and 26, picked the same
+way) cover all of them. A chain draw takes 20 to 60 minutes at two to six
+threads. Until they have run, the chains' cover is incomplete and release
+1.2.1 is not cut.
 
 Machine time
 ------------
 
-The 65 full draws took 64.6 thread-hours in all: 53 of ``vxu_halt`` (47.5,
-about 20 minutes each at two or three threads), 7 of ``vxu`` (5.9) and 5 of
-``vxu_halt_chain`` (11.2, about 50 minutes each). Reading the seeds took 20.6
+The 66 full draws took 66.6 thread-hours in all: 53 of ``vxu_halt`` (47.5,
+about 20 minutes each at two or three threads), 7 of ``vxu`` (5.9) and 6 of
+``vxu_halt_chain`` (13.2, about 50 minutes each at two or three threads, and
+20 minutes for seed 0 at six on a quiet machine). Reading the seeds took 20.6
 thread-hours: 550 reads of ``vxu_halt`` (400 seeds and 150 read again), 2 of
-``vxu`` and 44 of ``vxu_halt_chain``. The draws ran from 18:45 to 23:31 on
+``vxu`` and 44 of ``vxu_halt_chain``. The draws ran from 18:45 to 23:56 on
 one machine of 15 cores, two to seven side by side, with the seeds read
 beside them. At 22:37 the disk filled with the draws' window files. The draws
 then running or starting (six of ``vxu_halt`` and one of ``vxu_halt_chain``)
-stopped with an error and are not counted; the six of ``vxu_halt`` were run
-again in full.
+stopped with an error and are not counted; all seven were run again in full.
 
 What was not run
 ----------------
