@@ -281,13 +281,13 @@ standard cells and the eight SRAM macros (10,344 um2).
      - not run
      - 34,488 (die)
    * - `drc_cover <drc_cover.rst>`_, DRC over every window
-     - 7ddcf99 (layout), 33c69fd and d741a13 (tables)
-     - 66 full seeded ``drc`` draws: 53 of ``vxu_halt``, 7 of ``vxu``, 6 of ``vxu_halt_chain``; 400 seeds of ``vxu_halt`` and 39 of the chain read
+     - 7ddcf99 (layout), 33c69fd and 1ba9050 (tables)
+     - 71 full seeded ``drc`` draws: 53 of ``vxu_halt``, 7 of ``vxu``, 11 of ``vxu_halt_chain``; 400 seeds of ``vxu_halt`` and 39 of the chain read
      - not timed
      - not timed
      - not timed
      - not reported
-     - 0 judged; all 375 windows of both blocks checked; 57 of the chains' 64 seam windows, M4.W.3 only, every marker inside an SRAM
+     - 0 judged; all 375 windows of both blocks checked; all 64 of the chains' seam windows, M4.W.3 only, every marker inside an SRAM
      - 34,488 (die)
 
 Releases

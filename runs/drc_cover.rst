@@ -495,6 +495,36 @@ two to six side by side on 15 cores, with the thread count written below::
      - 2553
      - open
      - rule/M4.W.3
+   * - ``vxu_halt_chain``
+     - 4
+     - 2
+     - 2826
+     - open
+     - rule/M4.W.3
+   * - ``vxu_halt_chain``
+     - 8
+     - 2
+     - 2916
+     - open
+     - rule/M4.W.3
+   * - ``vxu_halt_chain``
+     - 12
+     - 2
+     - 2882
+     - open
+     - rule/M4.W.3
+   * - ``vxu_halt_chain``
+     - 22
+     - 2
+     - 2875
+     - open
+     - rule/M4.W.3
+   * - ``vxu_halt_chain``
+     - 26
+     - 2
+     - 2768
+     - open
+     - rule/M4.W.3
 
 Every block draw passed its three items (no wire, via or pin of the database
 missing from the GDS, no cell that differs, and the deck with no judged
@@ -512,12 +542,12 @@ row per window, with the seeds of the draws that checked it, the GDS sha256
 and the commit of the layout) and the reports ``blocks.txt`` and
 ``chains.txt`` beside them. These four files are generated; the copies in
 ``runs/drc_cover`` were made by ``make drc_cover COVER_COMMIT=7ddcf99``,
-the blocks at 33c69fd and the chains at d741a13, from the draws listed above::
+the blocks at 33c69fd and the chains at 1ba9050, from the draws listed above::
 
    drc_cover: vxu_halt: 375 of 375 windows checked by 53 full draws, 0 counted by comparison, 0 unchecked
    drc_cover: vxu: 198 of 375 windows checked by 7 full draws, 177 counted by comparison, 0 unchecked
-   drc_cover: vxu_halt_chain: 57 of 64 windows checked by 6 full draws, 0 counted by comparison, 7 unchecked
-   drc_cover: vxu_chain: 0 of 64 windows checked by 0 full draws, 57 counted by comparison, 7 unchecked
+   drc_cover: vxu_halt_chain: 64 of 64 windows checked by 11 full draws, 0 counted by comparison, 0 unchecked
+   drc_cover: vxu_chain: 0 of 64 windows checked by 0 full draws, 64 counted by comparison, 0 unchecked
 
 ``vxu`` and ``vxu_halt`` differ in 20 windows (columns 13 to 16, rows 5 to
 11), as ``make halt_gds_windows`` found for release 1.2. The 48 windows that
@@ -529,20 +559,20 @@ The seam windows of ``vxu_chain`` count the same way from the draws of
 ``vxu_halt_chain``: the two chains differ only inside the stages' patched
 regions, far from the abutted edge.
 
-Seven seam windows of each chain are not checked yet: 24,9, 24,13, 24,14,
-26,2, 26,3, 26,10 and 27,13. Each was drawn by 2 to 6 of the 39 chain seeds
-read, and five more chain draws (seeds 4, 8, 12, 22 and 26, picked the same
-way) cover all of them. A chain draw takes 20 to 60 minutes at two to six
-threads. Until they have run, the chains' cover is incomplete and release
-1.2.1 is not cut.
+The last seven seam windows of each chain (24,9, 24,13, 24,14, 26,2, 26,3,
+26,10 and 27,13) were checked by five more chain draws, seeds 4, 8, 12, 22
+and 26, picked the same way from the 39 chain seeds read. With them every
+window that counts is checked at all four levels, and no draw judged a marker.
 
 Machine time
 ------------
 
-The 66 full draws took 66.6 thread-hours in all: 53 of ``vxu_halt`` (47.5,
-about 20 minutes each at two or three threads), 7 of ``vxu`` (5.9) and 6 of
-``vxu_halt_chain`` (13.2, about 50 minutes each at two or three threads, and
-20 minutes for seed 0 at six on a quiet machine). Reading the seeds took 20.6
+The 71 full draws took 74.5 thread-hours in all: 53 of ``vxu_halt`` (47.5,
+about 20 minutes each at two or three threads), 7 of ``vxu`` (5.9) and 11 of
+``vxu_halt_chain`` (21.1, about 50 minutes each at two or three threads, and
+20 minutes for seed 0 at six on a quiet machine). The last five chain draws
+ran side by side at two threads each, from 00:04 to 00:53 of the next day,
+beside other work, and took 46 to 49 minutes each. Reading the seeds took 20.6
 thread-hours: 550 reads of ``vxu_halt`` (400 seeds and 150 read again), 2 of
 ``vxu`` and 44 of ``vxu_halt_chain``. The draws ran from 18:45 to 23:56 on
 one machine of 15 cores, two to seven side by side, with the seeds read

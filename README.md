@@ -69,10 +69,9 @@ reason starts with 'tool:', four rows at each chain on three checks (slack,
 parasitics and DRC), listed below. With the release bars
 (`--release`) the blocks give SIGNOFF PASS and the chains SIGNOFF FAIL on the
 same three checks. Since release 1.2, full DRC draws on the same layouts
-have checked every one of the 375 windows of `vxu_halt` and of `vxu`, and 57
-of the 64 windows along the chains' abutted edge, with no judged marker (run
-record "DRC over every window"); release 1.2.1 is cut once the other 7 are
-checked. Earlier releases and the picture of the patch are in
+have checked every one of the 375 windows of `vxu_halt` and of `vxu`, and
+all 64 windows along the chains' abutted edge, with no judged marker (run
+record "DRC over every window"). Earlier releases and the picture of the patch are in
 `runs/README.rst`.
 
 ## Open items
@@ -89,13 +88,11 @@ checked. Earlier releases and the picture of the patch are in
   SRAMs at the block but not inside a hardened stage, so the grid's via pads
   on their supply bars stand alone. `make check_sram_pads` stands in.
   At `vxu_halt_chain` the `halt_` forms of these three stand-ins run.
-- DRC cover at the chains. Of the 64 windows within one window of the
-  abutted edge, 57 are checked by six full draws of `vxu_halt_chain` and
-  counted at `vxu_chain` by GDS comparison; five more chain draws cover the
-  other 7. Both blocks are checked in all 375 windows ("DRC over every
-  window"). The SRAMs of neighbouring instances meet across the edge as
-  black boxes, so no DRC here sees their spacing (integration notes, "SRAMs
-  at the abutted edge").
+- The chains' windows away from the abutted edge are not part of the DRC
+  cover; the 64 within one window of it are checked by eleven full draws of
+  `vxu_halt_chain` and counted at `vxu_chain` by GDS comparison. The SRAMs
+  of neighbouring instances meet across the edge as black boxes, so no DRC
+  here sees their spacing (integration notes, "SRAMs at the abutted edge").
 - The patched hand-off set, timed alone in the layout tool's timer, reads
   setup at SS (`func`) 6.86 ps below sign-off. That timer takes two inputs
   of one gate on one net (`_50235_`, A1 and B1) as switching together, and
