@@ -289,9 +289,25 @@ standard cells and the eight SRAM macros (10,344 um2).
      - not reported
      - 0 judged; all 375 windows of both blocks checked; all 64 of the chains' seam windows, M4.W.3 only, every marker inside an SRAM
      - 34,488 (die)
+   * - `release_1_2_1 <release_1_2_1.rst>`_, release 1.2.1 from a clean clone, tag ``v1.2.1``
+     - c6b0af0
+     - four levels to GDS, whole sign-off of each with ``--record -j 8``, own checks (64 of 65 steps, the patched hand-off set against sign-off failing as listed), release bars on all four levels, both hand-off sets; layouts of release 1.2 byte for byte
+     - +65.4 (SS, sign-off, both blocks)
+     - 0
+     - +9.0 (FF, ``vxu_halt``, a path of the patch); +11.3 (``vxu``)
+     - 0 edges short of tracks
+     - 0 judged at the blocks (and in all their windows, run record "DRC over every window"); M4.W.3 only at the chains (12,494 each, a pending row)
+     - 18,392
 
 Releases
 --------
+
+Release 1.2.1 is tag ``v1.2.1``, whose release run was made at c6b0af0 (run
+record "Release 1.2.1"). It ships the layouts of release 1.2 byte for byte,
+with the DRC of every window of both blocks and of every window along the
+chains' abutted edge checked (run record "DRC over every window") and the
+cause of the patched hand-off set's timing miss found in the layout tool's
+timer (run record "Hand-off timing of the patched block in two timers").
 
 Release 1.2 is commit 3f0d4ae (tag ``v1.2``). From a clean clone at that
 commit, ``make signoff`` rebuilt all four levels from the sources to GDS, ran

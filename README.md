@@ -18,39 +18,41 @@ specification, the design review and the integration notes are in `doc/`.
 
 | Target | Limit | `vxu` | `vxu_halt` | Run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, `func` and `shift` | 937.5 ps, at least +40 ps from release 1.1 | +65.4, +466.5 ps | +65.4, +466.6 ps | "Release 1.2" |
-| hold at FF, both modes | at least +8 ps | +11.3 ps | +9.0 ps on the new scan link into `spare_54_flop0`, a path of the patch, and +11.3 ps elsewhere | "Release 1.2" |
+| setup at SS, 5% OCV, `func` and `shift` | 937.5 ps, at least +40 ps from release 1.1 | +65.4, +466.5 ps | +65.4, +466.6 ps | "Release 1.2.1" |
+| hold at FF, both modes | at least +8 ps | +11.3 ps | +9.0 ps on the new scan link into `spare_54_flop0`, a path of the patch, and +11.3 ps elsewhere | "Release 1.2.1" |
 | stream port budgets at the block | 465 ps | met within the slack above | not recorded | "Release 1.1" |
-| die area | at most 34,500 um2 | 34,488 um2 (241.92 x 142.56 um) | as `vxu` | "Release 1.2" |
-| placed standard cells | about 50,000 | 52,766 (42,043 synthesized, 744 spare and 124 tie cells) | as `vxu` | "Release 1.2", split from "Release 1.1" |
-| utilization (cells, taps and macros over the core) | 53% | 53.7% | as `vxu` | "Release 1.2" |
-| aspect, west to east over south to north | 1.7 | 1.697 | as `vxu` (outline unchanged) | "Release 1.1", "Release 1.2" |
-| pins: twins at equal offsets and layers, clocks, resets and scan on the south edge, supplies on M7 | as planned | met on the database and the LEF (`make check_floorplan`, `make check_lef_pins`) | LEF and pin table equal to `vxu`'s (`make halt_check_lef`, `make halt_check_lef_pins`) | "Release 1.1", "Release 1.2" |
-| `clk` insertion delay and skew at every register and SRAM clock pin | 350 ps, 80 ps | 263.6, 46.6 ps | 263.6, 46.6 ps with the three new sinks | "Release 1.2" |
+| die area | at most 34,500 um2 | 34,488 um2 (241.92 x 142.56 um) | as `vxu` | "Release 1.2.1" |
+| placed standard cells | about 50,000 | 52,766 (42,043 synthesized, 744 spare and 124 tie cells) | as `vxu` | "Release 1.2.1", split from "Release 1.1" |
+| utilization (cells, taps and macros over the core) | 53% | 53.7% | as `vxu` | "Release 1.2.1" |
+| aspect, west to east over south to north | 1.7 | 1.697 | as `vxu` (outline unchanged) | "Release 1.1", "Release 1.2.1" |
+| pins: twins at equal offsets and layers, clocks, resets and scan on the south edge, supplies on M7 | as planned | met on the database and the LEF (`make check_floorplan`, `make check_lef_pins`) | LEF and pin table equal to `vxu`'s (`make halt_check_lef`, `make halt_check_lef_pins`) | "Release 1.1", "Release 1.2.1" |
+| `clk` insertion delay and skew at every register and SRAM clock pin | 350 ps, 80 ps | 263.6, 46.6 ps | 263.6, 46.6 ps with the three new sinks | "Release 1.2.1" |
 | SLVT share | at most 35% | 4.9% (`make slvt_share`) | not recorded | "Release 1.1" |
-| static drop of the block, of the chain fed at the bumps, and the two together | 0.5%, 1.5%, 2% | 0.250% at 86.0 mW, 0.467% at 172.2 mW, 0.698% (estimates, SRAM power as stated) | 0.250%, 0.467%, 0.698% (estimates) | "Release 1.2" |
+| static drop of the block, of the chain fed at the bumps, and the two together | 0.5%, 1.5%, 2% | 0.250% at 86.0 mW, 0.467% at 172.2 mW, 0.698% (estimates, SRAM power as stated) | 0.250%, 0.467%, 0.698% (estimates) | "Release 1.2.1" |
 | step over three pairs | 64 cycles | 64 | not recorded | "Release 1.1" |
 | step with two of its slots in one pair | 128 cycles | 128 | not recorded | "Release 1.1" |
 | pass-through, one stage and two | 3 and 6 cycles | 3 and 6 | not recorded | "Release 1.1" |
 | issue to bank write | at most 9 cycles | 8 | not recorded | "Release 1.1" |
-| halt-mode step | 72 cycles, as stated | `vxu_halt` only | 72 | "Release 1.2" |
-| cells added, moved, removed by the patch | 0 | `vxu_halt` only | 0, 0, 0 (`[frozen]`: placement, base layers, pins and outline unchanged) | "Release 1.2" |
-| layers that differ from release 1.1 | metal and via only | `vxu_halt` only | V1 to M7, in 20 of the 21 DRC windows with changed wiring | "Release 1.2" |
-| equivalence | proved | `equiv` and `rtl` pass | `equiv` and `rtl` pass against the patched RTL, and `make halt_layout_equivalence` proves the layout netlist | "Release 1.2" |
-| coverage of lines and branches, block | 90% | 99.7%, 99.6% | 99.7%, 99.6% on the patched RTL | "Release 1.2" |
-| mutants caught, block, main and control draws | 85%, 70% | 100%, 95% | 100%, 95% on the patched RTL | "Release 1.2" |
+| halt-mode step | 72 cycles, as stated | `vxu_halt` only | 72 | "Release 1.2.1" |
+| cells added, moved, removed by the patch | 0 | `vxu_halt` only | 0, 0, 0 (`[frozen]`: placement, base layers, pins and outline unchanged) | "Release 1.2.1" |
+| layers that differ from release 1.1 | metal and via only | `vxu_halt` only | V1 to M7, in 20 of the 21 DRC windows with changed wiring | "Release 1.2.1" |
+| equivalence | proved | `equiv` and `rtl` pass | `equiv` and `rtl` pass against the patched RTL, and `make halt_layout_equivalence` proves the layout netlist | "Release 1.2.1" |
+| coverage of lines and branches, block | 90% | 99.7%, 99.6% | 99.7%, 99.6% on the patched RTL | "Release 1.2.1" |
+| mutants caught, block, main and control draws | 85%, 70% | 100%, 95% | 100%, 95% on the patched RTL | "Release 1.2.1" |
 | coverage and mutants, chain | 90%, 85% | 98.9% and 98.7%, 90% (`vxu_chain`) | not recorded | "Release 1.1" |
-| DRC of the block | no judged marker | 0 in the default draw; 7 seeded draws check 198 windows with 0 judged, and the other 177 count from the draws of `vxu_halt`, where both GDS agree | 0 in 53 seeded draws that check all 375 windows | "Release 1.2", "DRC over every window" |
-| chain port budgets timed flat from the mean register arrival, setup at SS and hold at FF | 465 ps, 2.0 ns | +96.2, +16.4 ps (`vxu_chain`) | +82.5, +16.4 ps (`vxu_halt_chain`) | "Release 1.2" |
+| DRC of the block | no judged marker | 0 in the default draw; 7 seeded draws check 198 windows with 0 judged, and the other 177 count from the draws of `vxu_halt`, where both GDS agree | 0 in 53 seeded draws that check all 375 windows | "Release 1.2.1", "DRC over every window" |
+| chain port budgets timed flat from the mean register arrival, setup at SS and hold at FF | 465 ps, 2.0 ns | +96.2, +16.4 ps (`vxu_chain`) | +82.5, +16.4 ps (`vxu_halt_chain`) | "Release 1.2.1" |
 | hold across the abutted edge at FF, timed flat | positive | +76.3 ps | not recorded | "Release 1.1" |
-| Liberty views against flat timing of the chain at SS, TT and FF | within 10 ps | 9.14, 6.50, 5.11 ps (both modes in "Release 1.1") | 9.14, 6.50, 5.10 ps (`func`) | "Release 1.2" |
-| hand-off set timed alone against sign-off, setup at SS and hold at FF, both modes | within 1 ps | within 0.54 ps (`make handoff_timing`) | within 0.08 ps, except setup at SS in `func`, 6.86 ps below sign-off (a listed miss, from the layout tool's timer taking two inputs of one gate as switching together) | "Release 1.2", "Hand-off timing of the patched block in two timers" |
-| spare cells | about 750, 1.5% | 744 in 62 islands, 1.41% of the placed cells | the same 744, of which 23 are in service (20 gates, 3 flops) | "Release 1.1", "Spare cells", "Release 1.2" |
-| sign-off of the block | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | "Release 1.2" |
-| sign-off of the chain | SIGNOFF PASS | SIGNOFF OPEN (`vxu_chain`), every open item a 'tool:' row | SIGNOFF OPEN (`vxu_halt_chain`) on the same rows | "Release 1.2" |
+| Liberty views against flat timing of the chain at SS, TT and FF | within 10 ps | 9.14, 6.50, 5.11 ps (both modes in "Release 1.1") | 9.14, 6.50, 5.10 ps (`func`) | "Release 1.2.1" |
+| hand-off set timed alone against sign-off, setup at SS and hold at FF, both modes | within 1 ps | within 0.54 ps (`make handoff_timing`) | within 0.08 ps, except setup at SS in `func`, 6.86 ps below sign-off (a listed miss, from the layout tool's timer taking two inputs of one gate as switching together) | "Release 1.2.1", "Hand-off timing of the patched block in two timers" |
+| spare cells | about 750, 1.5% | 744 in 62 islands, 1.41% of the placed cells | the same 744, of which 23 are in service (20 gates, 3 flops) | "Release 1.1", "Spare cells", "Release 1.2.1" |
+| sign-off of the block | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | "Release 1.2.1" |
+| sign-off of the chain | SIGNOFF PASS | SIGNOFF OPEN (`vxu_chain`), every open item a 'tool:' row | SIGNOFF OPEN (`vxu_halt_chain`) on the same rows | "Release 1.2.1" |
 
 The Run column names the run record that gave each figure. Every "Release
-1.2" figure is from the release run at 3f0d4ae. Figures from "Release 1.1"
+1.2.1" figure is from the release run at c6b0af0, which rebuilt the layouts
+of release 1.2 byte for byte and measured each of release 1.2's figures again,
+unchanged. Figures from "Release 1.1"
 are of `vxu`, from the release run at 15886f8, and the release run of 1.2
 measured each of them again, to the last digit. A cell that reads "not
 recorded" has no figure for that block in the records that its row names,
@@ -59,20 +61,22 @@ unchanged.
 
 ## Status
 
-Release 1.2 is commit 3f0d4ae (tag `v1.2`). From a clean clone at that
-commit, `make signoff` rebuilt all four levels from the sources to GDS, ran
-the sign-off command on each and ran the project's own checks, 60 of 60 steps
-(run record "Release 1.2"). **The blocks `vxu` and `vxu_halt` are signed off
-(SIGNOFF PASS). The chains `vxu_chain` and `vxu_halt_chain` are not (SIGNOFF
-OPEN)**, and every item open at them is a row of `signoff/pending` whose
-reason starts with 'tool:', four rows at each chain on three checks (slack,
-parasitics and DRC), listed below. With the release bars
-(`--release`) the blocks give SIGNOFF PASS and the chains SIGNOFF FAIL on the
-same three checks. Since release 1.2, full DRC draws on the same layouts
-have checked every one of the 375 windows of `vxu_halt` and of `vxu`, and
-all 64 windows along the chains' abutted edge, with no judged marker (run
-record "DRC over every window"). Earlier releases and the picture of the patch are in
-`runs/README.rst`.
+Release 1.2.1 is tag `v1.2.1`; its release run was made at commit c6b0af0,
+and the tag adds only the run's record and this README. From a clean clone,
+`make signoff` rebuilt all four levels from the sources to GDS, ran the
+sign-off command on each and ran the project's own checks, 64 of 65 steps
+passing; the one that fails is the patched hand-off set's timing against
+sign-off, the listed miss below (run record "Release 1.2.1"). **The blocks
+`vxu` and `vxu_halt` are signed off (SIGNOFF PASS). The chains `vxu_chain`
+and `vxu_halt_chain` are not (SIGNOFF OPEN)**, and every item open at them is
+a row of `signoff/pending` whose reason starts with 'tool:', four rows at each
+chain on three checks (slack, parasitics and DRC), listed below. With the
+release bars (`--release`) the blocks give SIGNOFF PASS and the chains
+SIGNOFF FAIL on the same three checks. The layouts are those of release 1.2,
+byte for byte. Full seeded DRC draws on them have checked every one of the
+375 windows of `vxu_halt` and of `vxu`, and all 64 windows along the chains'
+abutted edge, with no judged marker (run record "DRC over every window").
+Earlier releases and the picture of the patch are in `runs/README.rst`.
 
 ## Open items
 
