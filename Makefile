@@ -42,6 +42,9 @@ export PLATFORM_DIR VT SS_LIBS TT_LIBS FF_LIBS SRAM_LIBS SRAM_LEFS TECH_LEF CELL
 
 # Design
 VXU_FILES := rtl/vxu.f
+# Constraints of each mode are these prefixes with the mode's name and .sdc
+SDC_PREFIX := constraints/vxu_
+CHAIN_SDC_PREFIX := constraints/vxu_chain_
 VXU_PARAMETERS :=
 PLATFORM_FILES := $(SS_LIBS) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 
@@ -52,18 +55,18 @@ STAMP := python3 scripts/stamp.py
 
 # Synthesis
 SYNTH_DIR := build/vxu/synth
-SYNTH_RUN = $(call synthesize,vxu,$(VXU_FILES),constraints/vxu_func.sdc,$(SYNTH_DIR),$(VXU_PARAMETERS))
+SYNTH_RUN = $(call synthesize,vxu,$(VXU_FILES),$(SDC_PREFIX)func.sdc,$(SYNTH_DIR),$(VXU_PARAMETERS))
 
 synth: $(SYNTH_DIR)/vxu.v $(SYNTH_DIR)/vxu.sdc
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	@$(STAMP) $@ --list $(VXU_FILES) constraints/vxu_func.sdc tools/synth.tcl $(PLATFORM_FILES) \
+	@$(STAMP) $@ --list $(VXU_FILES) $(SDC_PREFIX)func.sdc tools/synth.tcl $(PLATFORM_FILES) \
 	    --text "$(SYNTH_VERSION)" --text "$(SYNTH_RUN)"
 
 $(SYNTH_DIR)/vxu.v $(SYNTH_DIR)/vxu.sdc &: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_RUN)
-	cp constraints/vxu_func.sdc $(SYNTH_DIR)/vxu.sdc
+	cp $(SDC_PREFIX)func.sdc $(SYNTH_DIR)/vxu.sdc
 	cat $(SYNTH_DIR)/summary.txt
 
 # Chain synthesis
@@ -72,18 +75,18 @@ CHAIN_DIR := build/vxu_chain/synth
 CHAIN_FILE_LIST := $(VXU_FILES)
 CHAIN_TOP_FILE := rtl/vxu_chain.sv
 CHAIN_SOURCES := $(CHAIN_FILE_LIST) $(CHAIN_TOP_FILE)
-CHAIN_RUN = $(call synthesize,vxu_chain,'$(CHAIN_SOURCES)',constraints/vxu_chain_func.sdc,$(CHAIN_DIR),blackbox=vxu)
+CHAIN_RUN = $(call synthesize,vxu_chain,'$(CHAIN_SOURCES)',$(CHAIN_SDC_PREFIX)func.sdc,$(CHAIN_DIR),blackbox=vxu)
 
 synth_chain: $(CHAIN_DIR)/vxu_chain.v $(CHAIN_DIR)/vxu_chain.sdc
 
 $(CHAIN_DIR)/inputs.sha256: FORCE
-	@$(STAMP) $@ --list $(CHAIN_FILE_LIST) $(CHAIN_TOP_FILE) constraints/vxu_chain_func.sdc tools/synth.tcl $(PLATFORM_FILES) \
+	@$(STAMP) $@ --list $(CHAIN_FILE_LIST) $(CHAIN_TOP_FILE) $(CHAIN_SDC_PREFIX)func.sdc tools/synth.tcl $(PLATFORM_FILES) \
 	    --text "$(SYNTH_VERSION)" --text "$(CHAIN_RUN)"
 
 $(CHAIN_DIR)/vxu_chain.v $(CHAIN_DIR)/vxu_chain.sdc &: $(CHAIN_DIR)/inputs.sha256
 	rm -rf $(CHAIN_DIR)/stages
 	$(CHAIN_RUN)
-	cp constraints/vxu_chain_func.sdc $(CHAIN_DIR)/vxu_chain.sdc
+	cp $(CHAIN_SDC_PREFIX)func.sdc $(CHAIN_DIR)/vxu_chain.sdc
 	cat $(CHAIN_DIR)/summary.txt
 
 # One unit alone
@@ -135,6 +138,9 @@ include eco/halt.mk
 
 # Views and chain of the patched block
 include eco/halt_chain.mk
+
+# The 1.2 GHz speed grade
+include grade/grade.mk
 
 # Checks
 .PHONY: bench ci

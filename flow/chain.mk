@@ -22,7 +22,7 @@ views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/vxu_$(call lower,$(corner)).lib)
 # The model writer counts a port's driving cell into every arc, so the views' constraints leave them out.
 # They also leave scan_en free, so that the views carry the scan arcs beside the functional ones and
 # the chain can time its scan ports in the shift mode. The chain's own modes then hold scan_en.
-$(VIEWS_DIR)/views.sdc: constraints/vxu_func.sdc flow/chain.mk
+$(VIEWS_DIR)/views.sdc: $(SDC_PREFIX)func.sdc flow/chain.mk
 	mkdir -p $(VIEWS_DIR)
 	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $<
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]$$' $< > $@
@@ -34,7 +34,7 @@ $(VIEWS_DIR)/views.sdc: constraints/vxu_func.sdc flow/chain.mk
 HANDOFF_SDC_INPUTS = scripts/handoff_sdc.tcl $(VIEWS_DIR)/vxu.v $(VIEWS_SPEF) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) \
     $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 
-$(VIEWS_DIR)/reference_%.tsv: constraints/vxu_%.sdc $(HANDOFF_SDC_INPUTS)
+$(VIEWS_DIR)/reference_%.tsv: $(SDC_PREFIX)%.sdc $(HANDOFF_SDC_INPUTS)
 	mkdir -p $(VIEWS_DIR)/logs
 	HANDOFF_NETLIST=$(VIEWS_DIR)/vxu.v HANDOFF_SDC=$< HANDOFF_TABLE=$@ HANDOFF_SPEF_ss=$(VIEWS_SPEF) \
 	    HANDOFF_SPEF_tt=$(VIEWS_SPEF) HANDOFF_SPEF_ff=$(VIEWS_SPEF) \
@@ -42,7 +42,7 @@ $(VIEWS_DIR)/reference_%.tsv: constraints/vxu_%.sdc $(HANDOFF_SDC_INPUTS)
 	    > $(VIEWS_DIR)/logs/reference_$*.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/logs/reference_$*.log; rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/vxu_%.sdc: constraints/vxu_%.sdc scripts/handoff_sdc.py $(VIEWS_DIR)/reference_%.tsv
+$(VIEWS_DIR)/vxu_%.sdc: $(SDC_PREFIX)%.sdc scripts/handoff_sdc.py $(VIEWS_DIR)/reference_%.tsv
 	python3 scripts/handoff_sdc.py $< $(VIEWS_DIR)/reference_$*.tsv --output $@
 
 # Parasitics of the final layout
@@ -86,7 +86,7 @@ $(eval $(call views_corner,FF,))
 CHAIN_LAYOUT_DIR := build/vxu_chain/layout
 CHAIN_FINAL_DIR := build/vxu_chain/final
 CHAIN_NETLIST ?= $(CHAIN_DIR)/vxu_chain.v
-CHAIN_SDC := constraints/vxu_chain_func.sdc
+CHAIN_SDC := $(CHAIN_SDC_PREFIX)func.sdc
 CHAIN_THREADS := 4
 STAGE_LEF := $(VIEWS_DIR)/vxu.lef
 STAGE_SS_LIB := $(VIEWS_DIR)/vxu_ss.lib
@@ -181,14 +181,14 @@ flat_session = mkdir -p $(FLAT_DIR) && \
 
 define flat_corner
 $(FLAT_DIR)/views_$(1)_$(2).tsv: export FLAT_MODE := $(1)
-$(FLAT_DIR)/views_$(1)_$(2).tsv: $(FLAT_INPUTS) constraints/vxu_chain_$(1).sdc \
+$(FLAT_DIR)/views_$(1)_$(2).tsv: $(FLAT_INPUTS) $(CHAIN_SDC_PREFIX)$(1).sdc \
     $(VIEWS_DIR)/vxu_$(call lower,$(2)).lib $($(2)_LIBS)
-	$$(call flat_session,views,$(2),$(VIEWS_DIR)/vxu_$(call lower,$(2)).lib,$$@,constraints/vxu_chain_$(1).sdc)
+	$$(call flat_session,views,$(2),$(VIEWS_DIR)/vxu_$(call lower,$(2)).lib,$$@,$(CHAIN_SDC_PREFIX)$(1).sdc)
 
 $(FLAT_DIR)/flat_$(1)_$(2).tsv: export FLAT_MODE := $(1)
-$(FLAT_DIR)/flat_$(1)_$(2).tsv: $(FLAT_INPUTS) constraints/vxu_chain_$(1).sdc \
+$(FLAT_DIR)/flat_$(1)_$(2).tsv: $(FLAT_INPUTS) $(CHAIN_SDC_PREFIX)$(1).sdc \
     $(VIEWS_DIR)/vxu_$(call lower,$(2)).spef $($(2)_LIBS)
-	$$(call flat_session,flat,$(2),,$$@,constraints/vxu_chain_$(1).sdc)
+	$$(call flat_session,flat,$(2),,$$@,$(CHAIN_SDC_PREFIX)$(1).sdc)
 endef
 
 $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call flat_corner,$(mode),$(corner)))))
@@ -226,9 +226,9 @@ chain_port_budgets: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(FLAT
 # $(call budget_session,MODE,CORNER)
 define budget_session
 $(FLAT_DIR)/budgets_$(1)_$(2).tsv: export FLAT_MODE := $(1)
-$(FLAT_DIR)/budgets_$(1)_$(2).tsv: $(FLAT_INPUTS) constraints/vxu_chain_$(1).sdc \
+$(FLAT_DIR)/budgets_$(1)_$(2).tsv: $(FLAT_INPUTS) $(CHAIN_SDC_PREFIX)$(1).sdc \
     $(VIEWS_DIR)/vxu_$(call lower,$(2)).spef $($(2)_LIBS)
-	$$(call flat_session,budgets,$(2),,$$@,constraints/vxu_chain_$(1).sdc)
+	$$(call flat_session,budgets,$(2),,$$@,$(CHAIN_SDC_PREFIX)$(1).sdc)
 	grep -E '^(FIGURE|flat_timing: (mean|worst|every))' $$(@:.tsv=.log)
 endef
 

@@ -39,8 +39,13 @@ set misses 0
 foreach side {max min} {
     incr misses [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 }
+# The functional constraints hold scan_en at 0, and the timer then leaves its nets out of the limit
+# checks, while sign-off checks them in the shift mode too. The case is lifted for the limits and
+# their repair, as in the placement stages.
 set limits $layout_dir/reports/eco_limits.rpt
+unset_case_analysis [get_ports $scan_enable]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+set_case_analysis 0 [get_ports $scan_enable]
 incr misses [expr {[file size $limits] > 0}]
 
 # Repair
@@ -54,7 +59,9 @@ if {$misses} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
+    unset_case_analysis [get_ports $scan_enable]
     repair_design
+    set_case_analysis 0 [get_ports $scan_enable]
     repair_timing -setup
     repair_timing -hold
     set standing {}

@@ -3,9 +3,12 @@
 LAYOUT_DIR := build/vxu/layout
 LAYOUT_THREADS := 8
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/vxu.v
-LAYOUT_SDC ?= constraints/vxu_func.sdc
+LAYOUT_SDC ?= $(SDC_PREFIX)func.sdc
+# A speed grade's settings file, which flow/settings.tcl sources last; none for this block
+LAYOUT_GRADE ?=
+export LAYOUT_GRADE
 LAYOUT_COMMON := flow/settings.tcl flow/open_stage.tcl flow/constraints.tcl flow/spare_rule.tcl $(LAYOUT_SDC) \
-    $(SS_LIBS) $(SRAM_LIBS) $(PLATFORM_DIR)/setRC.tcl $(PNR_OPTIONS)
+    $(SS_LIBS) $(SRAM_LIBS) $(PLATFORM_DIR)/setRC.tcl $(PNR_OPTIONS) $(LAYOUT_GRADE)
 FINAL_DIR := build/vxu/final
 
 .PHONY: floorplan global_place place check_floorplan test_check_floorplan route gds check_sram_pads \

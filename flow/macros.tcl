@@ -27,8 +27,8 @@ foreach key {bank0 bank1 bank2 bank3 bank4 bank5 bitmap program} {
 
 # Channel width
 # The macros stand side by side from the west edge to the east edge, and the four pin channels
-# share what is left, in whole sites. The last channel takes the remainder so that bank 1 is
-# flush with the east edge.
+# share what is left, in whole sites, once the gaps at both edges are set aside. The last channel
+# takes the remainder so that bank 1 stands that gap from the east edge.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $micron}]
@@ -45,18 +45,18 @@ foreach {key orientation} $macro_row {
     set macro_width [expr {$macro_width + $width}]
     set tail [expr {$tail + $width}]
 }
-set channel [expr {floor(($die_width - $macro_width) / $channels / $site_width) * $site_width}]
+set channel [expr {floor(($die_width - 2 * $macro_edge_gap - $macro_width) / $channels / $site_width) * $site_width}]
 if {$channel < $minimum_channel} {
     error "macros: channels of [format %.2f $channel] um are under $minimum_channel um"
 }
 
 # Placement along the north edge
-set x 0.0
+set x $macro_edge_gap
 set seen 0
 foreach {key orientation} $macro_row {
     if {$key eq "channel"} {
         incr seen
-        set x [expr {$seen < $channels ? $x + $channel : $die_width - $tail}]
+        set x [expr {$seen < $channels ? $x + $channel : $die_width - $macro_edge_gap - $tail}]
         continue
     }
     set inst [$block findInst $macro($key)]

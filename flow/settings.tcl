@@ -45,6 +45,8 @@ set macro_row {
 }
 set minimum_channel 15.0
 set macro_halo 1.08
+# Gap between the outer macros and the west and east edges; flush in this block
+set macro_edge_gap 0.0
 set south_band 50.0
 set mouth_depth 6.0
 
@@ -123,3 +125,9 @@ set port_buffer BUFx2_ASAP7_75t_SL
 # Each threshold voltage has its own implant, so each gets its own fill cells.
 set route_end_iteration 64
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# Speed grade
+# A grade's layout names its own settings file, which changes some of the settings above.
+if {[info exists ::env(LAYOUT_GRADE)] && $::env(LAYOUT_GRADE) ne ""} {
+    source $::env(LAYOUT_GRADE)
+}

@@ -29,7 +29,7 @@ class Unreadable(Exception):
 
 SETTING_NAMES = (
     "die_width", "die_height", "row_pair", "chip_m8_pitch", "chip_m9_pitch", "utilization_target",
-    "utilization_tolerance", "aspect_target", "aspect_tolerance", "minimum_channel", "macro_halo",
+    "utilization_tolerance", "aspect_target", "aspect_tolerance", "minimum_channel", "macro_halo", "macro_edge_gap",
     "south_band", "south_pin_pitch", "scan_chains", "ring_chain", "buffer_allowance",
     "clock_tree_allowance", "signal_layers", "stream_layers", "south_layer", "scan_enable",
     "macro_row", "macro_queries", "spare_prefix",
@@ -73,7 +73,7 @@ def read_settings(path):
                 raise Unreadable(f"{path}: setting {words[1]} holds a line break")
             elements.append(element)
         values[words[1]] = elements
-    settings = {name: float(values[name][0]) for name in SETTING_NAMES[:17]}
+    settings = {name: float(values[name][0]) for name in SETTING_NAMES[:18]}
     for name in ("signal_layers", "south_layer", "scan_enable", "spare_prefix"):
         settings[name] = values[name][0]
     settings["stream_layers"] = values["stream_layers"]
@@ -411,6 +411,7 @@ class Check:
                 found[key] = name
         self.found_macros = found
         x1, y1, x2, y2 = self.design["die"]
+        gap = s["macro_edge_gap"]
         west = x1
         previous = None
         channel_start = None
@@ -434,6 +435,8 @@ class Check:
                 self.miss(f"{key} reaches into the south band")
             if box[0] < west - 1e-6:
                 self.miss(f"{key} is out of its west-to-east order")
+            if previous is None and abs(box[0] - (x1 + gap)) > 1e-6:
+                self.miss(f"{key} stands {box[0] - x1:.3f} um from the west edge, not {gap}")
             if channel_start is not None:
                 channel = box[0] - channel_start
                 self.figures.setdefault("channels_um", []).append(round(channel, 3))
@@ -443,8 +446,8 @@ class Check:
             channel_start = None
             west = box[2]
             previous = key
-        if abs(west - x2) > 1e-6:
-            self.miss("the last macro is not flush with the east edge")
+        if abs(west - (x2 - gap)) > 1e-6:
+            self.miss(f"the last macro stands {x2 - west:.3f} um from the east edge, not {gap}")
 
     def channel_mouth(self, west_key, east_key, x_start, x_end):
         if west_key not in self.found_macros:
