@@ -159,7 +159,7 @@ HANDOFF_DIR := build/handoff
 # $(call handoff_files,FINAL_DIR,VIEWS_DIR)
 handoff_files = $(1)/vxu.gds $(2)/vxu.lef $(2)/vxu.v \
     $(foreach corner,ss tt ff,$(2)/vxu_$(corner).lib $(2)/vxu_$(corner).spef $(2)/vxu_$(corner).ocv.rpt) \
-    $(2)/vxu_func.sdc $(2)/vxu_shift.sdc $(2)/vxu_pins.csv $(PIN_MAP) doc/spares.rst doc/spares.csv
+    $(2)/vxu_func.sdc $(2)/vxu_shift.sdc $(2)/vxu_pins.csv $(PIN_MAP) $(SPARE_DOC).rst $(SPARE_DOC).csv
 HANDOFF_FILES := $(call handoff_files,$(FINAL_DIR),$(VIEWS_DIR))
 
 # $(call write_handoff,HANDOFF_DIR,FILES,DATABASE): copy the files and write their manifest

@@ -234,19 +234,20 @@ endef
 
 $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call budget_session,$(mode),$(corner)))))
 
-# The check must fail when the stream budgets are 600 ps in place of 465. Port checks that meet
-# 465 ps at SS must then miss, whatever the design's own misses.
+# The check must fail when the stream budgets are 600 ps in place of the level's own (465 ps). Port
+# checks that meet the level's budget at SS must then miss, whatever the design's own misses.
+STREAM_BUDGET_PS := 465
 test_chain_port_budgets: export FLAT_MODE := func
 test_chain_port_budgets: $(FLAT_INPUTS) $(VIEWS_DIR)/vxu_ss.spef $(SS_LIBS)
-	sed 's/-max 465 /-max 600 /' $(CHAIN_SDC) > $(FLAT_DIR)/test_600.sdc
+	sed 's/-max $(STREAM_BUDGET_PS) /-max 600 /' $(CHAIN_SDC) > $(FLAT_DIR)/test_600.sdc
 	grep -q -- '-max 600 $$stream_outputs' $(FLAT_DIR)/test_600.sdc
-	( $(call flat_session,budgets,SS,,$(FLAT_DIR)/test_465_SS.tsv) ) > /dev/null || true
+	( $(call flat_session,budgets,SS,,$(FLAT_DIR)/test_own_SS.tsv) ) > /dev/null || true
 	if ( $(call flat_session,budgets,SS,,$(FLAT_DIR)/test_600_SS.tsv,$(FLAT_DIR)/test_600.sdc) ) > /dev/null; then \
 	    echo "test_chain_port_budgets: a budget of 600 ps passed"; exit 1; fi
 	awk -F '\t' 'FNR == 1 { next } NR == FNR { if ($$3 != "none" && $$3 >= 0) met[$$1, $$2] = 1; next } \
 	    met[$$1, $$2] && $$3 != "none" && $$3 < 0 { missed++ } \
-	    END { printf "test_chain_port_budgets: %d port checks meet 465 ps and miss 600 ps\n", missed; exit !missed }' \
-	    $(FLAT_DIR)/test_465_SS.tsv $(FLAT_DIR)/test_600_SS.tsv
+	    END { printf "test_chain_port_budgets: %d port checks meet $(STREAM_BUDGET_PS) ps and miss 600 ps\n", missed; exit !missed }' \
+	    $(FLAT_DIR)/test_own_SS.tsv $(FLAT_DIR)/test_600_SS.tsv
 
 # Drop shares of the two levels
 # Both levels' sign-off runs must have judged their drop. Their drops add, within 2% of the supply.

@@ -130,7 +130,7 @@ check_sram_pads: $(FINAL_DIR)/vxu.gds
 	    $(addprefix --lef ,$(SRAM_LEFS))
 
 test_check_sram_pads: $(FINAL_DIR)/vxu.gds
-	$(PYTHON_EXE) tests/test_check_sram_pads.py $(FINAL_DIR)/vxu.gds $(FINAL_DIR)/vxu.def build/checks/sram_pads \
+	$(PYTHON_EXE) tests/test_check_sram_pads.py $(FINAL_DIR)/vxu.gds $(FINAL_DIR)/vxu.def $(CHECKS_DIR)/sram_pads \
 	    $(SRAM_LEFS)
 
 clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl flow/spare_rule.tcl
@@ -142,29 +142,31 @@ clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl 
 .PHONY: test_clock_check
 
 test_clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check.tcl
-	python3 tests/test_clock_check.py $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef $(LAYOUT_SDC) build/checks/clock_check
+	python3 tests/test_clock_check.py $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef $(LAYOUT_SDC) $(CHECKS_DIR)/clock_check
 
 # Spare cells
 # The tables of the islands and their instances are regenerated into doc/, where they are committed,
 # and their check fails when the committed copies differ from the final layout.
 SPARE_ISLANDS := $(LAYOUT_DIR)/reports/spare_islands.tsv
+SPARE_DOC := doc/spares
 SPARE_TABLE = python3 scripts/spare_table.py $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
 .PHONY: spare_table check_spare_table test_spare_table
 
 $(SPARE_ISLANDS): $(LAYOUT_DIR)/7a_spares.odb
 
 spare_table: $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
-	$(SPARE_TABLE) --rst doc/spares.rst --csv doc/spares.csv
+	$(SPARE_TABLE) --rst $(SPARE_DOC).rst --csv $(SPARE_DOC).csv
 
 check_spare_table: $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
-	$(SPARE_TABLE) --rst doc/spares.rst --csv doc/spares.csv --check
+	$(SPARE_TABLE) --rst $(SPARE_DOC).rst --csv $(SPARE_DOC).csv --check
 
 # The check must fail on a committed table with one place changed, and the generator on a layout
 # that has lost one spare.
-SPARE_BAD := build/checks/spare_table
+SPARE_BAD = $(CHECKS_DIR)/spare_table
 test_spare_table: $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
 	rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
-	cp doc/spares.rst doc/spares.csv $(SPARE_BAD)/
+	cp $(SPARE_DOC).rst $(SPARE_BAD)/spares.rst
+	cp $(SPARE_DOC).csv $(SPARE_BAD)/spares.csv
 	sed -i '3s/^\(spare_00_,spare_00_flop0,[^,]*,\)[0-9.]*/\1999.999/' $(SPARE_BAD)/spares.csv
 	grep -q '^spare_00_,spare_00_flop0,[^,]*,999.999,' $(SPARE_BAD)/spares.csv
 	if $(SPARE_TABLE) --rst $(SPARE_BAD)/spares.rst --csv $(SPARE_BAD)/spares.csv --check; then \
