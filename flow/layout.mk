@@ -149,7 +149,8 @@ test_clock_check: $(FINAL_DIR)/vxu.def $(FINAL_DIR)/vxu.spef scripts/clock_check
 # and their check fails when the committed copies differ from the final layout.
 SPARE_ISLANDS := $(LAYOUT_DIR)/reports/spare_islands.tsv
 SPARE_DOC := doc/spares
-SPARE_TABLE = python3 scripts/spare_table.py $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS)
+SPARE_TITLE := Neston-VXU spare cells
+SPARE_TABLE = python3 scripts/spare_table.py $(FINAL_DIR)/vxu.def $(SPARE_ISLANDS) --title '$(SPARE_TITLE)'
 .PHONY: spare_table check_spare_table test_spare_table
 
 $(SPARE_ISLANDS): $(LAYOUT_DIR)/7a_spares.odb
