@@ -21,6 +21,13 @@ def turn_bank(text):
     return re.sub(r"(- u_bank_port\\\[0\\\]\S* fakeram_256x128 \+ FIXED \( -?\d+ -?\d+ \) )FN", r"\1N", text, count=1)
 
 
+def move_bank_west(text):
+    """Move bank 0 1.08 um west: flush with the west edge where the settings ask for that gap, and
+    past the edge where they ask for none."""
+    pattern = r"(- u_bank_port\\\[0\\\]\S* fakeram_256x128 \+ FIXED \( )(-?\d+)"
+    return re.sub(pattern, lambda m: m.group(1) + str(int(m.group(2)) - 1080), text, count=1)
+
+
 def move_port_flop(text):
     """Move a write-data flop of bank 4 out of its channel to the middle of the die."""
     pattern = r"(- u_bank_port\\\[4\\\]\.u_port\.sram_write_data\\\[0\\\]\S* \S+ \+ PLACED \( )-?\d+"
@@ -143,6 +150,7 @@ def spare_clock(text):
 CASES = [
     ("pin moved", move_pin, 1, "twin differ in layer or offset"),
     ("bank turned", turn_bank, 1, "bank0 is turned"),
+    ("bank moved west", move_bank_west, 1, "from the west edge, not"),
     ("port flop moved", move_port_flop, 1, "lies outside its channel"),
     ("blockage dropped", drop_blockage, 1, "no soft blockage at its mouth"),
     ("chain opened", open_chain, 1, "chain 3"),
