@@ -57,3 +57,10 @@ grade_check_lef: $(GRADE_DIR)/rtl.applied
 	$(GRADE_MAKE) $(GRADE_DIR)/views/vxu.lef $(GRADE_DIR)/views/vxu_pins.csv
 	python3 scripts/compare_lef.py $(VIEWS_DIR)/vxu.lef $(GRADE_DIR)/views/vxu.lef
 	cmp $(VIEWS_DIR)/vxu_pins.csv $(GRADE_DIR)/views/vxu_pins.csv
+
+# Synthesis trial with SLVT as the first threshold voltage, which also gives the flops and the clock
+# buffers, beside make grade_synth with the base's order (LVT first, SLVT allowed)
+.PHONY: grade_synth_slvt_first
+grade_synth_slvt_first: $(GRADE_DIR)/rtl.applied
+	export VT="SLVT LVT RVT"; $(call synthesize,vxu,$(GRADE_FILES),constraints/vxu_1g2_func.sdc,$(GRADE_DIR)/synth_slvt_first,)
+	cat $(GRADE_DIR)/synth_slvt_first/summary.txt

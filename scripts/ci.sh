@@ -30,6 +30,9 @@ step signoff_chain_function signoff run signoff/vxu_chain.toml --only lock,desig
 step halt_patch make halt_rtl
 step signoff_halt_function signoff run signoff/vxu_halt.toml --only lock,design,bench -j 4 --out build/signoff/ci_halt_function
 step signoff_halt_chain_function signoff run signoff/vxu_halt_chain.toml --only lock,design,bench -j 4 --out build/signoff/ci_halt_chain_function
+step grade_rtl make grade_rtl
+step signoff_grade_function signoff run signoff/vxu_1g2.toml --only lock,design,bench -j 4 --out build/signoff/ci_grade_function
+step signoff_grade_chain_function signoff run signoff/vxu_1g2_chain.toml --only lock,design,bench -j 4 --out build/signoff/ci_grade_chain_function
 
 # Placement and its checks
 step synthesis make synth
@@ -37,6 +40,8 @@ step placement make place
 step floorplan_check make check_floorplan
 step floorplan_check_fails_on_damage make test_check_floorplan
 step equivalence_placed make equivalence EQUIV_NETLIST=build/vxu/layout/vxu_stitched.v
+step grade_placement make grade_place
+step grade_floorplan_check_fails_on_damage make grade_test_check_floorplan
 
 # Constraints before routing
 step signoff_vxu_early signoff run signoff/vxu.toml --early build/vxu/layout/placed.def --out build/signoff/ci_vxu_early

@@ -29,6 +29,9 @@ step block_layout make route gds views
 step chain_layout make chain
 step halt_layout make halt_rtl halt_synth halt_gds
 step halt_chain_layout make halt_views halt_chain
+# The 1.2 GHz grade is a full layout of the halt-on-overflow RTL with its own constraints and settings.
+step grade_layout make grade_route grade_gds grade_views
+step grade_chain_layout make grade_chain
 
 # Sign-off, one whole run at a time, the block first
 # SIGNOFF_ARGS passes options such as --record or --release to every run.
@@ -37,6 +40,8 @@ step signoff_vxu signoff run signoff/vxu.toml "${signoff_args[@]}"
 step signoff_vxu_chain signoff run signoff/vxu_chain.toml "${signoff_args[@]}"
 step signoff_vxu_halt signoff run signoff/vxu_halt.toml "${signoff_args[@]}"
 step signoff_vxu_halt_chain signoff run signoff/vxu_halt_chain.toml "${signoff_args[@]}"
+step signoff_vxu_1g2 signoff run signoff/vxu_1g2.toml "${signoff_args[@]}"
+step signoff_vxu_1g2_chain signoff run signoff/vxu_1g2_chain.toml "${signoff_args[@]}"
 
 # Targets that the sign-off command does not measure
 step floorplan_targets make check_floorplan
@@ -99,6 +104,31 @@ step drc_window_cover_fails make test_drc_window_cover
 step drc_cover_fails make test_drc_cover
 step halt_gds_windows make halt_gds_windows
 step halt_gds_windows_fails make test_gds_diff_windows
+
+# The same targets for the 1.2 GHz grade
+step grade_floorplan_targets make grade_check_floorplan
+step grade_floorplan_check_fails make grade_test_check_floorplan
+step grade_lef make grade_check_lef
+step grade_lef_pins make grade_check_lef_pins
+step grade_clock_insertion_skew make grade_clock_check
+step grade_clock_check_fails make grade_test_clock_check
+step grade_sram_pads make grade_check_sram_pads
+step grade_sram_pads_fails make grade_test_check_sram_pads
+step grade_slvt_share make grade_slvt_share
+step grade_reset_unknowns_rtl make grade_xcheck
+step grade_reset_unknowns_netlist make grade_xcheck_netlist
+step grade_scan_shift make grade_scan_shift
+step grade_scan_shift_fails make grade_scan_shift_bad
+step grade_scan_stitch_fails make grade_test_scan_stitch
+step grade_spare_table make grade_check_spare_table
+step grade_spare_table_fails make grade_test_spare_table
+step grade_flat_timing make grade_flat_timing
+step grade_flat_timing_fails make grade_test_flat_timing
+step grade_chain_port_budgets make grade_chain_port_budgets
+step grade_chain_port_budgets_fails make grade_test_chain_port_budgets
+step grade_ir_share make grade_ir_share
+step grade_handoff_timing make grade_handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu_1g2/report.json
+step grade_handoff_timing_fails make grade_test_handoff_timing
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
