@@ -109,6 +109,22 @@ checked. Earlier releases and the picture of the patch are in
   two of the control draw) survive where no port can show them.
   `tb/README.rst` gives the reason for each.
 
+## 1.2 GHz grade, in work
+
+The grade `vxu_1g2` lays out the halt-on-overflow RTL of release 1.2 at
+833.3 ps (1.2 GHz) in the outline, with the pins, spare rule and flow of
+release 1.1, and keeps 1.08 um between its outer SRAMs and the west and east
+edges, so that SRAMs of abutted instances no longer meet. Its chain is
+`vxu_1g2_chain`. The first layout met the period with +54.3 ps of setup at
+SS and +11.1 ps of hold at FF, and sign-off passed every check of the block
+but `record`; the chain fails only on the items of its four 'tool:' rows,
+`levels` and `record` (run record "1.2 GHz grade"). Everything of the grade
+sits in its own files (`grade/`, `constraints/vxu_1g2_*.sdc`,
+`signoff/vxu_1g2*.toml`), and `vxu` and `vxu_halt` rebuild byte for byte.
+The grade is not released: its DRC cover over all windows is under way.
+
+![routed vxu_1g2](runs/vxu_1g2_routed.png)
+
 ## Repository
 
 | Folder | Contents |
@@ -120,6 +136,7 @@ checked. Earlier releases and the picture of the patch are in
 | `tb/`, `tests/` | the self-checking benches, their cases, and the project's own checks |
 | `constraints/` | timing constraints by level and mode |
 | `flow/` | the layout stages of both levels, one script each |
+| `grade/` | the 1.2 GHz grade: its make file, which runs the base's rules on the grade's folders, and its layout settings |
 | `eco/` | the halt-on-overflow change of release 1.2, as patches on the RTL and testbench that make applies to copies, and the notes of its metal-only layout patch (`flow/halt_eco.tcl`) |
 | `scripts/` | checks and scripts that belong to no single tool |
 | `tools/` | everything that is specific to the synthesis, layout, simulation and equivalence tools, with their versions and the step each runs |
@@ -153,5 +170,6 @@ changes.
 | `make halt_handoff`, `make halt_handoff_timing` | the hand-off set of the patched block in `build/handoff_halt`, held to release 1.1's pins and spare places, and its timing alone (run record "Release 1.2") |
 | `make halt_changed_windows`, `make halt_drc_cover`, `make halt_gds_windows` | the DRC windows that hold the patch's changed wiring, with their nets, the seeded `drc` draws that covered each, and the check that the patched GDS differs from release 1.1's in those windows only (run record "DRC of the halt patch in the windows with changed wiring") |
 | `make halt_views`, `make halt_chain`, `make halt_flat_timing`, `make halt_chain_port_budgets`, `make halt_check_lef`, `make halt_check_chain` | the views of the patched block, its chain `vxu_halt_chain` to GDS, their flat timing and budgets, and the checks that the patched LEF and the chain keep release 1.1's pins, outline and layout (run record "Chain of release 1.2") |
+| `make grade_synth`, `make grade_route`, `make grade_gds`, `make grade_views`, `make grade_chain` | the 1.2 GHz grade and its chain; any base target X runs for the grade as `make grade_X` (run record "1.2 GHz grade") |
 
 The test command is `make ci`.
