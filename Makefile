@@ -153,8 +153,11 @@ ci:
 
 # Hand-off set
 # Everything that the chip team receives, built from the routed database and copied into one folder
-# with its sizes and checksums. The pin map document is regenerated into doc/, where it is committed.
+# with its sizes and checksums. The pin map document in doc/ is committed, and the set is made only when it
+# matches the views (make pin_map regenerates it).
 PIN_MAP := doc/pin_map.rst
+# The pin map that the document names in its first line; a grade with the base's pins checks against it
+PIN_MAP_SOURCE := build/vxu/views/vxu_pins.csv
 HANDOFF_DIR := build/handoff
 # $(call handoff_files,FINAL_DIR,VIEWS_DIR)
 handoff_files = $(1)/vxu.gds $(2)/vxu.lef $(2)/vxu.v \
@@ -177,7 +180,7 @@ pin_map: $(VIEWS_DIR)/vxu_pins.csv
 	python3 scripts/pin_table.py $< --output $(PIN_MAP)
 
 check_pin_map: $(VIEWS_DIR)/vxu_pins.csv
-	python3 scripts/pin_table.py $< --check $(PIN_MAP)
+	python3 scripts/pin_table.py $< --source $(PIN_MAP_SOURCE) --check $(PIN_MAP)
 
 test_pin_map: $(VIEWS_DIR)/vxu_pins.csv
 	python3 tests/test_pin_table.py $< $(PIN_MAP)
@@ -188,7 +191,7 @@ check_lef_pins: $(VIEWS_DIR)/vxu.lef
 test_check_lef_pins: $(VIEWS_DIR)/vxu.lef
 	python3 tests/test_check_floorplan.py --lef $<
 
-handoff: views gds pin_map check_lef_pins check_spare_table
+handoff: views gds check_pin_map check_lef_pins check_spare_table
 	$(call write_handoff,$(HANDOFF_DIR),$(HANDOFF_FILES),$(FINAL_DIR)/vxu.odb)
 
 # Timing of the hand-off set alone
