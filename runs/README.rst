@@ -289,6 +289,15 @@ standard cells and the eight SRAM macros (10,344 um2).
      - not reported
      - 0 judged; all 375 windows of both blocks checked; 57 of the chains' 64 seam windows, M4.W.3 only, every marker inside an SRAM
      - 34,488 (die)
+   * - `grade_1g2 <grade_1g2.rst>`_, the 1.2 GHz grade: synthesis trial, first layout, sign-off of both levels
+     - f3fb977
+     - synthesis at 833.3 ps (-130.6 ps, lane multiply -70.5 ps), layout to GDS, whole sign-off of ``vxu_1g2`` (every check but ``record``) and ``vxu_1g2_chain`` (its 'tool:' rows, ``levels`` and ``record``)
+     - +54.3 (SS, sign-off)
+     - 0
+     - +11.1 (FF, ``shift``)
+     - 42 at placement; 0 router violations
+     - 0 judged in the default draw; the cover is under way
+     - 18,511
 
 Releases
 --------
