@@ -42,6 +42,9 @@ export PLATFORM_DIR VT SS_LIBS TT_LIBS FF_LIBS SRAM_LIBS SRAM_LEFS TECH_LEF CELL
 
 # Design
 VXU_FILES := rtl/vxu.f
+# Constraints of each mode are these prefixes with the mode's name and .sdc
+SDC_PREFIX := constraints/vxu_
+CHAIN_SDC_PREFIX := constraints/vxu_chain_
 VXU_PARAMETERS :=
 PLATFORM_FILES := $(SS_LIBS) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 
@@ -52,18 +55,18 @@ STAMP := python3 scripts/stamp.py
 
 # Synthesis
 SYNTH_DIR := build/vxu/synth
-SYNTH_RUN = $(call synthesize,vxu,$(VXU_FILES),constraints/vxu_func.sdc,$(SYNTH_DIR),$(VXU_PARAMETERS))
+SYNTH_RUN = $(call synthesize,vxu,$(VXU_FILES),$(SDC_PREFIX)func.sdc,$(SYNTH_DIR),$(VXU_PARAMETERS))
 
 synth: $(SYNTH_DIR)/vxu.v $(SYNTH_DIR)/vxu.sdc
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	@$(STAMP) $@ --list $(VXU_FILES) constraints/vxu_func.sdc tools/synth.tcl $(PLATFORM_FILES) \
+	@$(STAMP) $@ --list $(VXU_FILES) $(SDC_PREFIX)func.sdc tools/synth.tcl $(PLATFORM_FILES) \
 	    --text "$(SYNTH_VERSION)" --text "$(SYNTH_RUN)"
 
 $(SYNTH_DIR)/vxu.v $(SYNTH_DIR)/vxu.sdc &: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_RUN)
-	cp constraints/vxu_func.sdc $(SYNTH_DIR)/vxu.sdc
+	cp $(SDC_PREFIX)func.sdc $(SYNTH_DIR)/vxu.sdc
 	cat $(SYNTH_DIR)/summary.txt
 
 # Chain synthesis
@@ -72,18 +75,18 @@ CHAIN_DIR := build/vxu_chain/synth
 CHAIN_FILE_LIST := $(VXU_FILES)
 CHAIN_TOP_FILE := rtl/vxu_chain.sv
 CHAIN_SOURCES := $(CHAIN_FILE_LIST) $(CHAIN_TOP_FILE)
-CHAIN_RUN = $(call synthesize,vxu_chain,'$(CHAIN_SOURCES)',constraints/vxu_chain_func.sdc,$(CHAIN_DIR),blackbox=vxu)
+CHAIN_RUN = $(call synthesize,vxu_chain,'$(CHAIN_SOURCES)',$(CHAIN_SDC_PREFIX)func.sdc,$(CHAIN_DIR),blackbox=vxu)
 
 synth_chain: $(CHAIN_DIR)/vxu_chain.v $(CHAIN_DIR)/vxu_chain.sdc
 
 $(CHAIN_DIR)/inputs.sha256: FORCE
-	@$(STAMP) $@ --list $(CHAIN_FILE_LIST) $(CHAIN_TOP_FILE) constraints/vxu_chain_func.sdc tools/synth.tcl $(PLATFORM_FILES) \
+	@$(STAMP) $@ --list $(CHAIN_FILE_LIST) $(CHAIN_TOP_FILE) $(CHAIN_SDC_PREFIX)func.sdc tools/synth.tcl $(PLATFORM_FILES) \
 	    --text "$(SYNTH_VERSION)" --text "$(CHAIN_RUN)"
 
 $(CHAIN_DIR)/vxu_chain.v $(CHAIN_DIR)/vxu_chain.sdc &: $(CHAIN_DIR)/inputs.sha256
 	rm -rf $(CHAIN_DIR)/stages
 	$(CHAIN_RUN)
-	cp constraints/vxu_chain_func.sdc $(CHAIN_DIR)/vxu_chain.sdc
+	cp $(CHAIN_SDC_PREFIX)func.sdc $(CHAIN_DIR)/vxu_chain.sdc
 	cat $(CHAIN_DIR)/summary.txt
 
 # One unit alone
@@ -136,6 +139,9 @@ include eco/halt.mk
 # Views and chain of the patched block
 include eco/halt_chain.mk
 
+# The 1.2 GHz speed grade
+include grade/grade.mk
+
 # Checks
 .PHONY: bench ci
 
@@ -147,13 +153,16 @@ ci:
 
 # Hand-off set
 # Everything that the chip team receives, built from the routed database and copied into one folder
-# with its sizes and checksums. The pin map document is regenerated into doc/, where it is committed.
+# with its sizes and checksums. The pin map document in doc/ is committed, and the set is made only when it
+# matches the views (make pin_map regenerates it).
 PIN_MAP := doc/pin_map.rst
+# The pin map that the document names in its first line; a grade with the base's pins checks against it
+PIN_MAP_SOURCE := build/vxu/views/vxu_pins.csv
 HANDOFF_DIR := build/handoff
 # $(call handoff_files,FINAL_DIR,VIEWS_DIR)
 handoff_files = $(1)/vxu.gds $(2)/vxu.lef $(2)/vxu.v \
     $(foreach corner,ss tt ff,$(2)/vxu_$(corner).lib $(2)/vxu_$(corner).spef $(2)/vxu_$(corner).ocv.rpt) \
-    $(2)/vxu_func.sdc $(2)/vxu_shift.sdc $(2)/vxu_pins.csv $(PIN_MAP) doc/spares.rst doc/spares.csv
+    $(2)/vxu_func.sdc $(2)/vxu_shift.sdc $(2)/vxu_pins.csv $(PIN_MAP) $(SPARE_DOC).rst $(SPARE_DOC).csv
 HANDOFF_FILES := $(call handoff_files,$(FINAL_DIR),$(VIEWS_DIR))
 
 # $(call write_handoff,HANDOFF_DIR,FILES,DATABASE): copy the files and write their manifest
@@ -171,7 +180,7 @@ pin_map: $(VIEWS_DIR)/vxu_pins.csv
 	python3 scripts/pin_table.py $< --output $(PIN_MAP)
 
 check_pin_map: $(VIEWS_DIR)/vxu_pins.csv
-	python3 scripts/pin_table.py $< --check $(PIN_MAP)
+	python3 scripts/pin_table.py $< --source $(PIN_MAP_SOURCE) --check $(PIN_MAP)
 
 test_pin_map: $(VIEWS_DIR)/vxu_pins.csv
 	python3 tests/test_pin_table.py $< $(PIN_MAP)
@@ -182,7 +191,7 @@ check_lef_pins: $(VIEWS_DIR)/vxu.lef
 test_check_lef_pins: $(VIEWS_DIR)/vxu.lef
 	python3 tests/test_check_floorplan.py --lef $<
 
-handoff: views gds pin_map check_lef_pins check_spare_table
+handoff: views gds check_pin_map check_lef_pins check_spare_table
 	$(call write_handoff,$(HANDOFF_DIR),$(HANDOFF_FILES),$(FINAL_DIR)/vxu.odb)
 
 # Timing of the hand-off set alone

@@ -298,6 +298,15 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0 edges short of tracks
      - 0 judged at the blocks (and in all their windows, run record "DRC over every window"); M4.W.3 only at the chains (12,494 each, a pending row)
      - 18,392
+   * - `grade_1g2 <grade_1g2.rst>`_, the 1.2 GHz grade: synthesis trial, first layout, sign-off of both levels
+     - f3fb977
+     - synthesis at 833.3 ps (-130.6 ps, lane multiply -70.5 ps), layout to GDS, whole sign-off of ``vxu_1g2`` (every check but ``record``) and ``vxu_1g2_chain`` (its 'tool:' rows, ``levels`` and ``record``)
+     - +54.3 (SS, sign-off)
+     - 0
+     - +11.1 (FF, ``shift``)
+     - 42 at placement; 0 router violations
+     - 0 judged in the default draw; the cover is under way
+     - 18,511
 
 Releases
 --------
