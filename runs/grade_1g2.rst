@@ -227,10 +227,22 @@ What is open
 ------------
 
 - DRC cover. Every window of the grade differs from the base, so none of
-  release 1.2.1's draws count. Seeded draws of ``vxu_1g2`` have started, with
-  the seeds read and picked as in run record "DRC over every window"; the
-  cover of the block's 375 windows and the chain's 64 seam windows is not
-  complete, and the grade is not released until it is.
+  release 1.2.1's draws count. The windows of 214 seeds of ``vxu_1g2`` and 23
+  of ``vxu_1g2_chain`` were read as in run record "DRC over every window"
+  (``runs/drc_cover/seeds_vxu_1g2.txt``, ``seeds_vxu_1g2_chain.txt``), and
+  twelve full draws of ``vxu_1g2``, picked greedily from them, ran on the GDS
+  of f3fb977 (sha256 08cb8ada...), each at two threads in its own folder::
+
+     signoff run signoff/vxu_1g2.toml --only drc --seed N -j 2 --out build/signoff/cover_vxu_1g2_sN
+
+  Seeds 0, 2, 4, 34, 35, 36, 70, 84, 85, 116, 126 and 201 each passed
+  ``drc`` (no judged marker) in 1,170 to 1,394 s, and together checked 261
+  of the block's 375 windows (``scripts/drc_window_cover.py`` on their
+  folders). The greedy plan over the seeds read asks for about 45 more
+  draws; six windows were drawn by none of the 214 seeds. At the chain only
+  the default draw ran (14 of the 64 seam windows, every M4.W.3 marker in
+  them inside an SRAM outline). The grade is not released until the cover
+  is complete.
 - The whole sign-off runs above were made before the runs of
   ``runs/signoff.csv``; a run with ``--record`` follows at the release.
 - The one surviving control mutant inverts ``status_acknowledge`` in the
