@@ -300,12 +300,12 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 18,392
    * - `grade_1g2 <grade_1g2.rst>`_, the 1.2 GHz grade: synthesis trial, first layout, sign-off of both levels
      - f3fb977
-     - synthesis at 833.3 ps (-130.6 ps, lane multiply -70.5 ps), layout to GDS, whole sign-off of ``vxu_1g2`` (every check but ``record``) and ``vxu_1g2_chain`` (its 'tool:' rows, ``levels`` and ``record``)
+     - synthesis at 833.3 ps (-130.6 ps, lane multiply -70.5 ps), layout to GDS, whole sign-off of both levels, again with ``--record`` at ccf1495: ``vxu_1g2`` SIGNOFF PASS, ``vxu_1g2_chain`` SIGNOFF OPEN on its 'tool:' rows
      - +54.3 (SS, sign-off)
      - 0
      - +11.1 (FF, ``shift``)
      - 42 at placement; 0 router violations
-     - 0 judged in the default draw; the cover is under way
+     - 0 judged in the default draw and in 21 seeded draws (304 of 375 windows); the cover is under way
      - 18,511
 
 Releases

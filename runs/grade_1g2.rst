@@ -218,6 +218,20 @@ Figures against the base
      - within 0.54 ps
      - within 0.28 ps (``make grade_handoff_timing``)
 
+Runs with ``--record``
+~~~~~~~~~~~~~~~~~~~~~~
+
+Once release 1.2.1 had landed, the whole runs were made again with
+``--record -j 6`` on the same build, at ccf1495, one at a time:
+``signoff run signoff/vxu_1g2.toml --record -j 6`` gave **SIGNOFF PASS
+vxu_1g2** (28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record), with every figure equal to ``vxu_1g2_route_try``'s, and
+wrote the level's 21 figures to ``runs/signoff.csv``.
+Then ``signoff run signoff/vxu_1g2_chain.toml --record -j 6`` gave SIGNOFF
+OPEN vxu_1g2_chain (26 passed; open: drc, parasitics, slack), every open item
+one of the chain's four 'tool:' rows, with ``levels`` passing on the block's
+new report, and wrote the chain's 16 figures.
+
 The base's figures are those of run record "Release 1.2". The grade's block
 figures are from ``vxu_1g2_route_try`` and the make targets named, on the
 layout of f3fb977; the chain's from ``vxu_1g2_chain_try`` and the make targets
@@ -227,24 +241,24 @@ What is open
 ------------
 
 - DRC cover. Every window of the grade differs from the base, so none of
-  release 1.2.1's draws count. The windows of 214 seeds of ``vxu_1g2`` and 23
+  release 1.2.1's draws count. The windows of 214 seeds of ``vxu_1g2`` and 32
   of ``vxu_1g2_chain`` were read as in run record "DRC over every window"
   (``runs/drc_cover/seeds_vxu_1g2.txt``, ``seeds_vxu_1g2_chain.txt``), and
-  twelve full draws of ``vxu_1g2``, picked greedily from them, ran on the GDS
-  of f3fb977 (sha256 08cb8ada...), each at two threads in its own folder::
+  21 full draws of ``vxu_1g2``, picked greedily from them, ran on the GDS of
+  f3fb977 (sha256 08cb8ada...), each at two or three threads in its own
+  folder::
 
-     signoff run signoff/vxu_1g2.toml --only drc --seed N -j 2 --out build/signoff/cover_vxu_1g2_sN
+     signoff run signoff/vxu_1g2.toml --only drc --seed N -j J --out build/signoff/cover_vxu_1g2_sN
 
-  Seeds 0, 2, 4, 34, 35, 36, 70, 84, 85, 116, 126 and 201 each passed
-  ``drc`` (no judged marker) in 1,170 to 1,394 s, and together checked 261
-  of the block's 375 windows (``scripts/drc_window_cover.py`` on their
-  folders). The greedy plan over the seeds read asks for about 45 more
-  draws; six windows were drawn by none of the 214 seeds. At the chain only
-  the default draw ran (14 of the 64 seam windows, every M4.W.3 marker in
-  them inside an SRAM outline). The grade is not released until the cover
-  is complete.
-- The whole sign-off runs above were made before the runs of
-  ``runs/signoff.csv``; a run with ``--record`` follows at the release.
+  Seeds 0, 2, 4, 5, 10, 12, 17, 31, 34, 35, 36, 64, 70, 84, 85, 116, 126,
+  134, 143, 167 and 201 each passed ``drc`` (no judged marker) in 904 to
+  1,427 s, and together checked 304 of the block's 375 windows
+  (``scripts/drc_window_cover.py`` on their folders). The greedy plan over
+  the seeds read asks for about 36 more draws, and 2 windows were drawn by
+  none of the 214 seeds. Draws that were still running when this record was
+  written are not counted. At the chain only the default draw ran (14 of
+  the 64 seam windows, every M4.W.3 marker in them inside an SRAM outline).
+  The grade is not released until the cover is complete.
 - The one surviving control mutant inverts ``status_acknowledge`` in the
   ring crossing's copy of the program word; the bench is locked for this
   grade, so no test was added.

@@ -19,6 +19,43 @@ vxu,setup_slack_ns,0.065443
 vxu,synth_cells,42043
 vxu,timed_endpoints,45312
 vxu,wire_length_um,489992
+vxu_1g2,bench_cycles,44691
+vxu_1g2,bench_halt_mode_step_cycles,72
+vxu_1g2,bench_issue_to_write_cycles,8
+vxu_1g2,bench_passthrough_cycles,3
+vxu_1g2,bench_shared_pair_step_cycles,128
+vxu_1g2,bench_step_cycles,64
+vxu_1g2,bench_workload_end_ns,32176
+vxu_1g2,bench_workload_start_ns,12066
+vxu_1g2,cell_area_um2,8166.72
+vxu_1g2,core_area_um2,34488.1
+vxu_1g2,die_area_um2,34488.1
+vxu_1g2,excepted_endpoints,736
+vxu_1g2,exceptions,10
+vxu_1g2,hold_slack_ns,0.011072
+vxu_1g2,max_delays_ns,0.833333
+vxu_1g2,period_ns,0.833333
+vxu_1g2,power_mw,97.1552
+vxu_1g2,setup_slack_ns,0.054331
+vxu_1g2,synth_cells,42101
+vxu_1g2,timed_endpoints,45324
+vxu_1g2,wire_length_um,501816
+vxu_1g2_chain,bench_chain_passthrough_cycles,6
+vxu_1g2_chain,bench_cycles,10464
+vxu_1g2_chain,bench_shared_pair_step_cycles,128
+vxu_1g2_chain,bench_step_cycles,64
+vxu_1g2_chain,cell_area_um2,55.0978
+vxu_1g2_chain,core_area_um2,78382.1
+vxu_1g2_chain,die_area_um2,78382.1
+vxu_1g2_chain,excepted_endpoints,0
+vxu_1g2_chain,exceptions,2
+vxu_1g2_chain,hold_slack_ns,-0.240307
+vxu_1g2_chain,period_ns,0.833333
+vxu_1g2_chain,power_mw,194.45
+vxu_1g2_chain,setup_slack_ns,-0.194368
+vxu_1g2_chain,synth_cells,0
+vxu_1g2_chain,timed_endpoints,1784
+vxu_1g2_chain,wire_length_um,15305.2
 vxu_chain,bench_chain_passthrough_cycles,6
 vxu_chain,bench_cycles,9931
 vxu_chain,bench_shared_pair_step_cycles,128

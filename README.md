@@ -117,12 +117,13 @@ The grade `vxu_1g2` lays out the halt-on-overflow RTL of release 1.2 at
 release 1.1, and keeps 1.08 um between its outer SRAMs and the west and east
 edges, so that SRAMs of abutted instances no longer meet. Its chain is
 `vxu_1g2_chain`. The first layout met the period with +54.3 ps of setup at
-SS and +11.1 ps of hold at FF, and sign-off passed every check of the block
-but `record`; the chain fails only on the items of its four 'tool:' rows,
-`levels` and `record` (run record "1.2 GHz grade"). Everything of the grade
+SS and +11.1 ps of hold at FF. **`vxu_1g2` gives SIGNOFF PASS**, and
+`vxu_1g2_chain` SIGNOFF OPEN on its four 'tool:' rows only (run record "1.2
+GHz grade"). Everything of the grade
 sits in its own files (`grade/`, `constraints/vxu_1g2_*.sdc`,
 `signoff/vxu_1g2*.toml`), and `vxu` and `vxu_halt` rebuild byte for byte.
-The grade is not released: its DRC cover over all windows is under way.
+The grade is not released: its DRC cover is under way (304 of 375 block
+windows checked by 21 seeded draws, 14 of 64 seam windows of the chain).
 
 ![routed vxu_1g2](runs/vxu_1g2_routed.png)
 
