@@ -64,3 +64,25 @@ grade_check_lef: $(GRADE_DIR)/rtl.applied
 grade_synth_slvt_first: $(GRADE_DIR)/rtl.applied
 	export VT="SLVT LVT RVT"; $(call synthesize,vxu,$(GRADE_FILES),constraints/vxu_1g2_func.sdc,$(GRADE_DIR)/synth_slvt_first,)
 	cat $(GRADE_DIR)/synth_slvt_first/summary.txt
+
+# DRC over every window of the grade
+# Full seeded draws of drc, each in build/signoff/cover_LEVEL_sSEED, as for the base (see eco/halt.mk);
+# make signoff does not run them. The grade's layout is its own, so each window counts only where a
+# draw of the grade checked it.
+.PHONY: grade_drc_cover grade_drc_cover_block grade_drc_cover_chain
+grade_drc_cover: grade_drc_cover_block grade_drc_cover_chain
+
+grade_drc_cover_block: $(GRADE_DIR)/final/vxu.gds
+	mkdir -p $(COVER_DIR)
+	$(PYTHON_EXE) scripts/drc_cover.py --level vxu_1g2 --draws $(call cover_draws,vxu_1g2) \
+	    --gds $(GRADE_DIR)/final/vxu.gds --commit $(COVER_COMMIT) --sram-lef $(SRAM_LEFS) \
+	    --seeds-read runs/drc_cover/seeds_vxu_1g2.txt --threads 4 \
+	    --table $(COVER_DIR)/grade_block.csv --report $(COVER_DIR)/grade_block.txt
+
+grade_drc_cover_chain: $(GRADE_CHAIN_DIR)/final/vxu_chain.gds
+	mkdir -p $(COVER_DIR)
+	$(PYTHON_EXE) scripts/drc_cover.py --level vxu_1g2_chain --draws $(call cover_draws,vxu_1g2_chain) \
+	    --gds $(GRADE_CHAIN_DIR)/final/vxu_chain.gds --die 518.4 151.2 --grid 52 16 --seam $(CHAIN_SEAM_UM) \
+	    --allowed-rule M4.W.3 --commit $(COVER_COMMIT) --sram-lef $(SRAM_LEFS) \
+	    --seeds-read runs/drc_cover/seeds_vxu_1g2_chain.txt --threads 4 \
+	    --table $(COVER_DIR)/grade_chain.csv --report $(COVER_DIR)/grade_chain.txt

@@ -8,7 +8,6 @@ fakeram cell. Text labels are not compared.
 
 import argparse
 import csv
-import glob
 import hashlib
 import json
 import os
@@ -18,7 +17,7 @@ import sys
 import klayout.db as db
 
 import drc_grid
-from drc_window_cover import window_index
+from drc_window_cover import window_files, window_index
 
 REQUIRED_ITEMS = ("gds/wires", "gds/cells", "deck")
 TOLERANCE_UM = 0.001
@@ -233,9 +232,7 @@ def read_report(draw, level):
 
 
 def draw_windows(draw, grid, drc):
-    paths = glob.glob(os.path.join(draw.folder, "drc", "window*.gds"))
-    paths = sorted((p for p in paths if re.search(r"window\d+\.gds$", p)),
-                   key=lambda p: int(re.findall(r"(\d+)\.gds$", p)[0]))
+    paths = window_files(draw.folder)
     if not paths:
         fail(f"{draw.folder} holds no window files")
     for note in drc.get("notes", []):

@@ -15,6 +15,23 @@ import drc_grid
 WINDOW_LAYERS = (45, 55, 65)
 # How far a window file reaches past its window, at most
 WINDOW_MARGIN_UM = 1.2
+# A window file as a draw writes it, or compressed with gzip after the draw to save disk
+WINDOW_FILE = re.compile(r"window(\d+)\.gds(\.gz)?$")
+
+
+def window_files(folder):
+    """The window files of a draw's drc folder, by window number; a window kept both plain and
+    compressed is refused."""
+    numbered = {}
+    for path in glob.glob(f"{folder}/drc/window*"):
+        match = WINDOW_FILE.search(path)
+        if not match:
+            continue
+        number = int(match.group(1))
+        if number in numbered:
+            sys.exit(f"drc_window_cover: {folder}: window {number} is kept twice, {numbered[number]} and {path}")
+        numbered[number] = path
+    return [numbered[number] for number in sorted(numbered)]
 
 
 def window_index(path, grid):
@@ -83,7 +100,7 @@ def main():
     covered = set()
     first_cover = {}
     for run in args.runs:
-        paths = sorted(glob.glob(f"{run}/drc/window*.gds"), key=lambda p: int(re.findall(r"(\d+)\.gds$", p)[0]))
+        paths = window_files(run)
         if not paths:
             sys.exit(f"drc_window_cover: {run} holds no windows")
         cells = {window_index(path, grid) for path in paths}

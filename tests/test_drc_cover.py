@@ -2,6 +2,7 @@
 """scripts/drc_cover.py on made-up draws of two small layouts, and on draws that it must refuse."""
 
 import csv
+import gzip
 import hashlib
 import json
 import pathlib
@@ -59,12 +60,17 @@ def sha256(path):
     return hashlib.sha256(path.read_bytes()).hexdigest()
 
 
-def make_draw(name, level, gds, windows, rules=(), markers=(), items=None):
-    """A draw folder as the sign-off command leaves it, with a failing item for each rule in rules."""
+def make_draw(name, level, gds, windows, rules=(), markers=(), items=None, compress=False):
+    """A draw folder as the sign-off command leaves it, with a failing item for each rule in rules;
+    with compress, its window files are then compressed with gzip."""
     folder = WORK / name
     (folder / "drc").mkdir(parents=True)
     for index, window in enumerate(windows):
-        write_window(folder / "drc" / f"window{index}.gds", window)
+        path = folder / "drc" / f"window{index}.gds"
+        write_window(path, window)
+        if compress:
+            path.with_name(path.name + ".gz").write_bytes(gzip.compress(path.read_bytes()))
+            path.unlink()
     lines = ["V0.S.1 0.1 0.1 0.2 0.2"] + [" ".join(map(str, marker)) for marker in markers]
     (folder / "drc" / "violations.txt").write_text("\n".join(lines) + "\n")
     failing = [{"name": f"rule/{rule}", "status": "fail",
@@ -96,7 +102,7 @@ def main():
     # M4.W.3 markers inside the SRAM, one of them 0.5 nm beyond its east edge
     inside = [("M4.W.3", 13.5, 2.0, 13.6, 2.1), ("M4.W.3", 16.95, 3.0, 17.0005, 3.1)]
     first = make_draw("new_s1", "blk_new", new, [(0, 0), (1, 0), (2, 0)], ["M4.W.3"], inside)
-    second = make_draw("new_s2", "blk_new", new, [(0, 1), (2, 1)])
+    second = make_draw("new_s2", "blk_new", new, [(0, 1), (2, 1)], compress=True)
     other = make_draw("old_s5", "blk_old", old, [(0, 0)])
     seeds = WORK / "seeds_read.txt"
     seeds.write_text("blk_new 7 3 12.5 1,1 3,0\nblk_new 8 2 10.0 1,1\nblk_old 9 1 4.0 3,1\n")
@@ -179,6 +185,11 @@ def main():
                         inside + [("M1.S.2", 6.0, 6.0, 6.1, 6.1)])
     must_fail("another rule fails", run("--level", "blk_new", "--draws", spacing, "--gds", new, *common),
               "judged blk_new 1,1: seed 7: rule M1.S.2 fails")
+    twice = make_draw("twice_s12", "blk_new", new, [(0, 0), (1, 1)], compress=True)
+    shutil.copy(twice / "drc" / "window0.gds.gz", WORK / "window0.gds.gz")
+    (twice / "drc" / "window0.gds").write_bytes(gzip.decompress((WORK / "window0.gds.gz").read_bytes()))
+    must_fail("window kept plain and compressed", run("--level", "blk_new", "--draws", twice, "--gds", new, *common),
+              "window 0 is kept twice")
     empty = make_draw("empty_s8", "blk_new", new, [])
     must_fail("draw without windows", run("--level", "blk_new", "--draws", empty, "--gds", new, *common),
               "holds no window files")
