@@ -271,8 +271,10 @@ implant extensions, and any keep-out that the vendor's abstract asks for)
 allows it to abut another instance of the same macro, mirrored as placed
 here, and that the bitmap SRAM and the program store may abut each other.
 If the banks may not abut, a halo is needed between them and the west and
-east edges, which this release does not have, and the pairs inside the block
-need a gap as well.
+east edges, which the blocks of releases 1.1 and 1.2 do not have, and the
+pairs inside the block need a gap as well. The 1.2 GHz grade of release 1.3
+has that halo, 1.08 um at each edge, but its inner pairs still touch
+("Choosing a grade").
 
 Loading programs and reading status
 -----------------------------------
@@ -613,3 +615,72 @@ cells of release 1.1. ``make halt_handoff`` copies its hand-off set into
   (``func``) 6.86 ps below sign-off, on the path through
   ``spare_49_nand0``, where OpenROAD's timer reads sign-off's figure; every
   other figure lies within 0.08 ps of sign-off (run record "Release 1.2").
+
+Choosing a grade
+----------------
+
+Release 1.3 adds a second speed grade, ``vxu_1g2``, for chips whose column
+scanners' controller runs at 1.8 GHz and the block at two thirds of it,
+1.2 GHz (833.3 ps). It is a full layout of its own, not a patch of release
+1.1, and it drops into the same place of a row as the blocks of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``vxu_halt`` (release 1.2)
+     - ``vxu_1g2`` (release 1.3)
+   * - ``clk`` period timed at sign-off
+     - 937.5 ps (1.0667 GHz)
+     - 833.3 ps (1.2 GHz)
+   * - function
+     - halt on overflow, ``CONTROL`` bit 2
+     - the same RTL, with the same cycle counts: write 8 cycles after issue,
+       steps of 64 and 128 cycles, pass-through 3 cycles, halt-mode step 72
+   * - stream budget at each port, neighbour's share of the period
+     - 465 ps
+     - 413.3 ps
+   * - ring and scan clocks
+     - 200 MHz and 100 MHz
+     - the same
+   * - outline, pins, supplies, LEF
+     - 241.92 x 142.56 um
+     - equal to release 1.1's LEF and pin map (``make grade_check_lef``)
+   * - gap between an outer SRAM and the west or east edge
+     - none: bank 1 of one instance meets bank 0 of the next
+     - 1.08 um, so abutted instances keep 2.16 um between those banks
+   * - spare cells
+     - release 1.1's 744, of which 23 are in service
+     - 768 in 64 islands, all free, by the same rule and stage
+       ("Neston-VXU spare cells, 1.2 GHz grade")
+   * - masks
+     - base layers and M1 of release 1.1
+     - every layer its own
+   * - hand-off set
+     - ``make halt_handoff`` (``build/handoff_halt``)
+     - ``make grade_handoff`` (``build/vxu_1g2/handoff``), the same files,
+       with the grade's spare tables and its constraints at 833.3 ps
+
+The figures of both grades side by side, with the runs that made them, are
+in the README's target table and in run record "1.2 GHz grade".
+
+* A row holds one grade. Each grade's port budgets assume a neighbour of the
+  same grade, and the chains that sign-off times, ``vxu_halt_chain`` and
+  ``vxu_1g2_chain``, pair two instances of one grade. No chain of a base and
+  a grade instance was built or timed.
+* The grade is signed off at 833.3 ps only. A slower clock adds setup margin
+  to its register paths and leaves hold as it is, but its budgets and views
+  were made for 833.3 ps, so a chip that runs it at 937.5 ps should time it
+  with the grade's views and its own constraints at that period.
+* The power of the grade is higher: 97.2 mW at 1.2 GHz against 86.0 mW for
+  the base at 1.0667 GHz, and the static drop of the chain fed at the bumps
+  0.554% against 0.467%, all estimates with the SRAM powers as stated (run
+  records "1.2 GHz grade" and "Release 1.2.1").
+* The kit's abstracts ask for no gap between SRAMs, and no DRC here sees the
+  SRAMs' own shapes ("SRAMs at the abutted edge"), so whether the 2.16 um
+  between the outer banks of two instances meets the memory vendor's
+  keep-out is for the chip team to confirm. The pairs of SRAMs inside the
+  block still touch, as in the base.
+* A later metal-only change of the grade uses the grade's own spare table.
+  The grade's worst setup at SS is +54.3 ps (run record "1.2 GHz grade"), so
+  such a change has room.
