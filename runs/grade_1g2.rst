@@ -6,8 +6,8 @@ The grade ``vxu_1g2`` is a full layout of the halt-on-overflow RTL of release
 and a halo between the outer SRAMs and the west and east edges. Its chain is
 ``vxu_1g2_chain``. This record holds the synthesis trial, the one layout
 attempt, the sign-off runs of both levels and the figures against the base
-block. The grade is not released yet: its DRC cover is under way (section
-"What is open").
+block, and the DRC over every window of the block and along the chain's
+abutted edge. Release 1.3 ships the grade (run record "Release 1.3").
 
 Files of the grade
 ------------------
@@ -237,28 +237,60 @@ figures are from ``vxu_1g2_route_try`` and the make targets named, on the
 layout of f3fb977; the chain's from ``vxu_1g2_chain_try`` and the make targets
 named.
 
+DRC over every window
+---------------------
+
+Every window of the grade differs from the base, so none of release 1.2.1's
+draws count; the cover was built again on the grade's own layout as in run
+record "DRC over every window". The draws read the GDS of f3fb977 (sha256
+08cb8ada...) and the chain's (dc678590...), which the release run of 1.3
+rebuilt byte for byte (run record "Release 1.3"). Each ran in a folder of its
+own, at two or three threads::
+
+   signoff run signoff/vxu_1g2.toml --only drc --seed N -j J --out build/signoff/cover_vxu_1g2_sN
+   signoff run signoff/vxu_1g2_chain.toml --only drc --seed N -j 2 --out build/signoff/cover_vxu_1g2_chain_sN
+
+The windows of 269 seeds of ``vxu_1g2`` and 32 of ``vxu_1g2_chain`` were read
+first (``runs/drc_cover/seeds_vxu_1g2.txt``, ``seeds_vxu_1g2_chain.txt``),
+and the seeds of the draws were picked greedily from them, again each time
+more seeds had been read. As at the base, the draw is weighted by wiring:
+the windows mostly over SRAMs and at the die's corners were drawn by 0 to 3
+of the first 214 seeds, so most of the last draws each added one window,
+and two windows were first drawn by seeds 214 to 268.
+
+After a draw had passed, its window files were compressed with gzip in place
+(``windowN.gds.gz``), which ``scripts/drc_cover.py`` reads as they are; this
+kept a block draw in about 320 MB of disk instead of 530 MB, and a chain
+draw in about 330 MB instead of 1.5 GB.
+
+``make grade_drc_cover COVER_COMMIT=f3fb977`` at 3e1871e placed the window
+files of every draw on the grid, checked that each draw read the GDS named
+above, and wrote ``runs/drc_cover/grade_block.csv``, ``grade_block.txt``,
+``grade_chain.csv`` and ``grade_chain.txt`` (generated files; one row per
+window with the seeds of the draws that checked it)::
+
+   drc_cover: vxu_1g2: 375 of 375 windows checked by 59 full draws, 0 counted by comparison, 0 unchecked
+   drc_cover: vxu_1g2_chain: 64 of 64 windows checked by 8 full draws, 0 counted by comparison, 0 unchecked
+
+Every block draw passed its three items, and no draw judged a marker. Every
+marker of the chain draws in a seam window is an M4.W.3 marker inside an
+SRAM outline, the pending 'tool:' row (1,113 to 2,833 in each draw's seam
+windows). The chain seeds were 3, 13, 14, 22, 5, 28, 2 and 11, picked from
+the 32 chain seeds read.
+
+Machine time: the 59 block draws took 47.2 thread-hours (904 to 1,896 s
+each at two or three threads, the longer ones beside the release run of 1.3),
+the 8 chain draws 14.9 thread-hours (2,843 to 4,507 s each at two threads),
+and reading the 301 seeds 9.5 thread-hours at one thread each. The draws ran
+in two sessions, on one machine of 15 cores, three to eight side by side.
+Three block draws (seeds 16, 25 and 88) that were running when the first
+session ended left no report and were run again in full.
+
 What is open
 ------------
 
-- DRC cover. Every window of the grade differs from the base, so none of
-  release 1.2.1's draws count. The windows of 214 seeds of ``vxu_1g2`` and 32
-  of ``vxu_1g2_chain`` were read as in run record "DRC over every window"
-  (``runs/drc_cover/seeds_vxu_1g2.txt``, ``seeds_vxu_1g2_chain.txt``), and
-  21 full draws of ``vxu_1g2``, picked greedily from them, ran on the GDS of
-  f3fb977 (sha256 08cb8ada...), each at two or three threads in its own
-  folder::
-
-     signoff run signoff/vxu_1g2.toml --only drc --seed N -j J --out build/signoff/cover_vxu_1g2_sN
-
-  Seeds 0, 2, 4, 5, 10, 12, 17, 31, 34, 35, 36, 64, 70, 84, 85, 116, 126,
-  134, 143, 167 and 201 each passed ``drc`` (no judged marker) in 904 to
-  1,427 s, and together checked 304 of the block's 375 windows
-  (``scripts/drc_window_cover.py`` on their folders). The greedy plan over
-  the seeds read asks for about 36 more draws, and 2 windows were drawn by
-  none of the 214 seeds. Draws that were still running when this record was
-  written are not counted. At the chain only the default draw ran (14 of
-  the 64 seam windows, every M4.W.3 marker in them inside an SRAM outline).
-  The grade is not released until the cover is complete.
 - The one surviving control mutant inverts ``status_acknowledge`` in the
   ring crossing's copy of the program word; the bench is locked for this
   grade, so no test was added.
+- The chain's windows away from the abutted edge are outside the cover, as
+  at the base.
