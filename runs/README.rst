@@ -307,9 +307,26 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 42 at placement; 0 router violations
      - 0 judged in the default draw and in 21 seeded draws (304 of 375 windows); the cover is under way
      - 18,511
+   * - `release_1_3 <release_1_3.rst>`_, release 1.3 from a clean clone, tag ``v1.3``
+     - e5a97f0
+     - six levels to GDS, whole sign-off of each with ``--record -j 8``, own checks (91 of 92 steps, the patched hand-off set against sign-off failing as listed), release bars on the three blocks, three hand-off sets; layouts of release 1.2.1 and of the grade's sign-off byte for byte
+     - +54.3 (SS, sign-off, ``vxu_1g2``); +65.4 (``vxu``, ``vxu_halt``)
+     - 0
+     - +11.1 (FF, ``vxu_1g2``); +9.0 (``vxu_halt``); +11.3 (``vxu``)
+     - sign-off's routing check passes at the three blocks
+     - 0 judged at the blocks; all 375 windows of ``vxu_1g2`` and its chain's 64 seam windows checked by 59 and 8 seeded draws; M4.W.3 only at the chains (12,494, 12,494 and 12,615, a pending row)
+     - 18,511 (``vxu_1g2``)
 
 Releases
 --------
+
+Release 1.3 is tag ``v1.3``, whose release run was made at e5a97f0 (run
+record "Release 1.3"). It adds the 1.2 GHz grade ``vxu_1g2`` and its chain
+``vxu_1g2_chain``: a layout of its own of release 1.2's RTL at 833.3 ps, in
+the outline and with the pins of release 1.1, and 2.16 um between the SRAMs of
+abutted instances (run record "1.2 GHz grade"). The four levels of release
+1.2.1 ship unchanged, byte for byte. Seeded DRC draws checked all 375 windows of the grade and
+the 64 windows along its chain's abutted edge, with no judged marker.
 
 Release 1.2.1 is tag ``v1.2.1``, whose release run was made at c6b0af0 (run
 record "Release 1.2.1"). It ships the layouts of release 1.2 byte for byte,
