@@ -101,17 +101,20 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 set chains($ring_chain) [location_order $flops(ring_clk)]
 
 # Chain ends
-# The last flop of a chain drives its scan output, so a synchronizer's first stage, whose D comes
-# from the other clock, must not be last there. The last flop that is no such stage moves to the end.
+# The last flop of a chain drives its scan output, so a flop whose D comes from the other clock (a
+# synchronizer's first stage, or a register that takes a word across the crossing) must not be last
+# there. The last flop that is no such receiver moves to the end.
+# The database escapes the brackets of a bus index in an instance name and the timer's names do
+# not, so both are compared without the escapes.
 foreach clock {clk ring_clk} {
     set names($clock) [dict create]
     foreach inst $flops($clock) {
-        dict set names($clock) [$inst getName] 1
+        dict set names($clock) [string map {\\ {}} [$inst getName]] 1
     }
 }
 proc crossing_receiver {inst other} {
     foreach source [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -only_cells -flat] {
-        if {$source ne {} && [dict exists $other [get_full_name $source]]} {
+        if {$source ne {} && [dict exists $other [string map {\\ {}} [get_full_name $source]]]} {
             return 1
         }
     }
