@@ -4,7 +4,8 @@ LAYOUT_DIR := build/vxu/layout
 LAYOUT_THREADS := 8
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/vxu.v
 LAYOUT_SDC ?= $(SDC_PREFIX)func.sdc
-# A speed grade's settings file, which flow/settings.tcl sources last; none for this block
+# A derivative's settings file (a speed grade or an outline), which flow/settings.tcl sources last;
+# none for this block
 LAYOUT_GRADE ?=
 export LAYOUT_GRADE
 LAYOUT_COMMON := flow/settings.tcl flow/open_stage.tcl flow/constraints.tcl flow/spare_rule.tcl $(LAYOUT_SDC) \
@@ -83,8 +84,10 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
 check_floorplan: $(LAYOUT_DIR)/placed.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed.def
 
+# The outline that the settings name; the test holds a derivative's layout also to the base's targets.
+OUTLINE := base
 test_check_floorplan: $(LAYOUT_DIR)/placed.def
-	python3 tests/test_check_floorplan.py $(LAYOUT_DIR)/placed.def
+	python3 tests/test_check_floorplan.py $(LAYOUT_DIR)/placed.def --outline $(OUTLINE)
 
 # ECO stage
 # It reads sign-off's parasitics when sign-off's last run in ECO_SIGNOFF timed this routed layout,

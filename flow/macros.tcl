@@ -68,6 +68,34 @@ foreach {key orientation} $macro_row {
     set x [expr {$x + $width}]
 }
 
+# Stacked macros
+# A macro stacked under one of the row is flush with that macro's west or east side, at its set height.
+set stacked {}
+foreach {key orientation above side y} $macro_stacked {
+    if {$side ni {west east}} {
+        error "macros: $key is stacked on side $side of $above, not west or east"
+    }
+    set above_box [[$block findInst $macro($above)] getBBox]
+    set inst [$block findInst $macro($key)]
+    set width [expr {double([[$inst getMaster] getWidth]) / $micron}]
+    set x [expr {$side eq "west" ? double([$above_box xMin]) / $micron : double([$above_box xMax]) / $micron - $width}]
+    place_macro -macro_name $macro($key) -orientation $orientation -exact \
+        -location [list [format %.3f $x] [format %.3f $y]]
+    $inst setPlacementStatus FIRM
+    dict set stacked $key [list $above $side]
+}
+
+# Lowest edge of a macro of the row on the side that faces a channel, with what is stacked under it
+proc wall_bottom {key side} {
+    set bottom [[[$::block findInst $::macro($key)] getBBox] yMin]
+    dict for {other place} $::stacked {
+        if {$place eq [list $key $side]} {
+            set bottom [expr {min($bottom, [[[$::block findInst $::macro($other)] getBBox] yMin])}]
+        }
+    }
+    return $bottom
+}
+
 # Row halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -80,7 +108,8 @@ for {set i 0} {$i < [llength $macro_row]} {incr i 2} {
     set east [$block findInst $macro([lindex $macro_row [expr {$i + 2}]])]
     set x1 [expr {double([[$west getBBox] xMax]) / $micron + $macro_halo}]
     set x2 [expr {double([[$east getBBox] xMin]) / $micron - $macro_halo}]
-    set y1 [expr {double(max([[$west getBBox] yMin], [[$east getBBox] yMin])) / $micron}]
+    set y1 [expr {double(max([wall_bottom [lindex $macro_row [expr {$i - 2}]] east],
+        [wall_bottom [lindex $macro_row [expr {$i + 2}]] west])) / $micron}]
     create_blockage -soft -region [list $x1 $y1 $x2 [expr {$y1 + $mouth_depth}]]
 }
 
@@ -96,8 +125,9 @@ for {set i 0} {$i < [llength $macro_row]} {incr i 2} {
     set east [[$block findInst $macro([lindex $walls 1])] getBBox]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
+    set bottom [expr {max([wall_bottom [lindex $walls 0] east], [wall_bottom [lindex $walls 1] west])}]
     odb::dbBox_create $region [expr {[$west xMax] + int($macro_halo * $micron)}] \
-        [expr {max([$west yMin], [$east yMin]) + int($mouth_depth * $micron)}] \
+        [expr {$bottom + int($mouth_depth * $micron)}] \
         [expr {[$east xMin] - int($macro_halo * $micron)}] [$west yMax]
     set group [odb::dbGroup_create $region $name]
     foreach key $walls {
@@ -128,7 +158,17 @@ foreach key [array names macro] {
         || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
         error "macros: $key lies outside the die"
     }
-    if {[$box yMax] != [$die yMax]} {
+    if {[dict exists $stacked $key]} {
+        lassign [dict get $stacked $key] above side
+        set above_box [[$block findInst $macro($above)] getBBox]
+        if {[$box yMax] + 2 * int(round($macro_halo * $micron)) > [$above_box yMin]} {
+            error "macros: $key stands less than two halos under $above"
+        }
+        if {($side eq "west" && [$box xMin] != [$above_box xMin])
+            || ($side eq "east" && [$box xMax] != [$above_box xMax])} {
+            error "macros: $key is not flush with the $side side of $above"
+        }
+    } elseif {[$box yMax] != [$die yMax]} {
         error "macros: $key is not flush with the north edge"
     }
     if {[$box yMin] < $south_band * $micron} {

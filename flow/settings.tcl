@@ -12,6 +12,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 # net in every instance. The height is a whole number of 4.32 um and the width of 5.76 um.
 set chip_m8_pitch 4.32
 set chip_m9_pitch 5.76
+# The outline that the specification's targets below are for; a derivative in another outline names
+# its own, and the floorplan check holds each outline to the targets of its own section.
+set outline base
 set utilization_target 0.53
 set utilization_tolerance 0.015
 set aspect_target 1.7
@@ -45,6 +48,8 @@ set macro_row {
 }
 set minimum_channel 15.0
 set macro_halo 1.08
+# Macros stacked under another one of the row; none in this block
+set macro_stacked {}
 # Gap between the outer macros and the west and east edges; flush in this block
 set macro_edge_gap 0.0
 set south_band 50.0

@@ -10,11 +10,18 @@ import subprocess
 import sys
 
 TARGETS = {
-    "utilization_target": 0.53,
-    "aspect_target": 1.7,
     "scan_chains": 8,
     "ring_chain": 7,
 }
+# The specification's outline targets: the base's, and those of the compact derivative, whose outline
+# the chip's floorplan fixes. The settings name their outline, and are held to its targets alone.
+OUTLINES = {
+    "base": {"utilization_target": 0.53, "aspect_target": 1.7},
+    "compact": {"utilization_target": 0.626, "aspect_target": 1.455, "die_width": 207.36, "die_height": 142.56},
+}
+# The kit's placement site, asap7sc7p5t: abutted instances keep their wells in step only when the
+# width is a whole number of sites.
+SITE_WIDTH = 0.054
 SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
 SUPPLY_LAYER = "M7"
 SOUTH_PORTS = ("clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "scan_in[", "scan_out[")
@@ -32,7 +39,7 @@ SETTING_NAMES = (
     "utilization_tolerance", "aspect_target", "aspect_tolerance", "minimum_channel", "macro_halo", "macro_edge_gap",
     "south_band", "south_pin_pitch", "scan_chains", "ring_chain", "buffer_allowance",
     "clock_tree_allowance", "signal_layers", "stream_layers", "south_layer", "scan_enable",
-    "macro_row", "macro_queries", "spare_prefix",
+    "macro_row", "macro_queries", "spare_prefix", "outline", "macro_stacked",
 )
 
 # The settings are Tcl, so tclsh reads them and prints each one as its list of elements, one a line
@@ -74,8 +81,13 @@ def read_settings(path):
             elements.append(element)
         values[words[1]] = elements
     settings = {name: float(values[name][0]) for name in SETTING_NAMES[:18]}
-    for name in ("signal_layers", "south_layer", "scan_enable", "spare_prefix"):
+    for name in ("signal_layers", "south_layer", "scan_enable", "spare_prefix", "outline"):
         settings[name] = values[name][0]
+    stacked = values["macro_stacked"]
+    if len(stacked) % 5:
+        raise Unreadable(f"{path}: macro_stacked is no list of key, orientation, macro above, side, height")
+    settings["macro_stacked"] = {stacked[i]: (stacked[i + 1], stacked[i + 2], stacked[i + 3], float(stacked[i + 4]))
+                                 for i in range(0, len(stacked), 5)}
     settings["stream_layers"] = values["stream_layers"]
     row = values["macro_row"]
     settings["macro_row"] = list(zip(row[0::2], row[1::2]))
@@ -324,8 +336,9 @@ def overlaps(box, other):
 
 
 class Check:
-    def __init__(self, settings, masters, design):
+    def __init__(self, settings, masters, design, outline=None):
         self.settings = settings
+        self.outline = outline or settings["outline"]
         self.masters = masters
         self.design = design
         self.misses = []
@@ -347,9 +360,11 @@ class Check:
 
     def settings_and_outline(self):
         s = self.settings
-        for name, value in TARGETS.items():
+        if self.outline not in OUTLINES:
+            raise Unreadable(f"no targets for the outline {self.outline}")
+        for name, value in {**TARGETS, **OUTLINES[self.outline]}.items():
             if s[name] != value:
-                self.miss(f"setting {name} is {s[name]}, not {value}")
+                self.miss(f"setting {name} is {s[name]}, not {value} of the {self.outline} outline")
         low, high = s["signal_layers"].split("-")
         if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
             self.miss(f"signal layers {s['signal_layers']} reach beyond M1 to M7")
@@ -359,7 +374,8 @@ class Check:
             self.miss(f"die {width} x {height} is not the set outline {s['die_width']} x {s['die_height']}")
         for size, pitch, what in ((height, s["row_pair"], "row pairs"),
                                   (height, s["chip_m8_pitch"], "M8 pitches"),
-                                  (width, s["chip_m9_pitch"], "M9 pitches")):
+                                  (width, s["chip_m9_pitch"], "M9 pitches"),
+                                  (width, SITE_WIDTH, "sites")):
             if not whole(size, pitch):
                 self.miss(f"{size} um is no whole number of {what} ({pitch} um)")
         aspect = width / height
@@ -448,11 +464,47 @@ class Check:
             previous = key
         if abs(west - (x2 - gap)) > 1e-6:
             self.miss(f"the last macro stands {x2 - west:.3f} um from the east edge, not {gap}")
+        self.stacked_macros()
+
+    def stacked_macros(self):
+        """A macro stacked under one of the row is flush with that macro's west or east side, at its set
+        height, and at least two halos under it."""
+        s = self.settings
+        for key, (orientation, above, side, height) in s["macro_stacked"].items():
+            if key not in self.found_macros or above not in self.found_macros:
+                self.miss(f"no macro stands for {key} or for {above}, which it is stacked under")
+                continue
+            component = self.design["components"][self.found_macros[key]]
+            box = self.box(self.found_macros[key])
+            above_box = self.box(self.found_macros[above])
+            if component["status"] != "FIXED":
+                self.miss(f"{key} is {component['status']}, not fixed")
+            if component["orient"] != ORIENTATIONS.get(orientation):
+                self.miss(f"{key} is turned {component['orient']}, not {orientation}")
+            if side not in ("west", "east"):
+                self.miss(f"{key} is stacked on side {side} of {above}, not west or east")
+            elif abs(box[0 if side == "west" else 2] - above_box[0 if side == "west" else 2]) > 1e-6:
+                self.miss(f"{key} is not flush with the {side} side of {above}")
+            if abs(box[1] - height) > 1e-6:
+                self.miss(f"{key} stands at {box[1]:.3f} um, not {height}")
+            if box[3] + 2 * s["macro_halo"] > above_box[1] + 1e-6:
+                self.miss(f"{key} stands less than two halos under {above}")
+            if box[1] < s["south_band"]:
+                self.miss(f"{key} reaches into the south band")
+
+    def wall_bottom(self, key, side):
+        """The lowest edge of a macro of the row on its side that faces a channel, with what is stacked
+        under it on that side."""
+        bottom = self.box(self.found_macros[key])[1]
+        for other, (_, above, other_side, _) in self.settings["macro_stacked"].items():
+            if above == key and other_side == side and other in self.found_macros:
+                bottom = min(bottom, self.box(self.found_macros[other])[1])
+        return bottom
 
     def channel_mouth(self, west_key, east_key, x_start, x_end):
         if west_key not in self.found_macros:
             return
-        bottom = max(self.box(self.found_macros[west_key])[1], self.box(self.found_macros[east_key])[1])
+        bottom = max(self.wall_bottom(west_key, "east"), self.wall_bottom(east_key, "west"))
         for box in self.design["blockages"]:
             if box[0] >= x_start - 1e-6 and box[2] <= x_end + 1e-6 and abs(box[1] - bottom) < 1e-6:
                 return
@@ -853,12 +905,14 @@ def main():
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("--lef", help="the block's LEF abstract, checked in place of a DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--outline", choices=sorted(OUTLINES),
+                        help="hold the layout to this outline's targets in place of the one its settings name")
     args = parser.parse_args()
     if (args.def_file is None) == (args.lef is None):
         parser.error("give either a DEF or --lef")
     try:
         if args.lef:
-            check = Check(read_settings(args.settings), {}, read_abstract(args.lef))
+            check = Check(read_settings(args.settings), {}, read_abstract(args.lef), args.outline)
             check.run_abstract()
         else:
             lefs = []
@@ -866,7 +920,7 @@ def main():
                 if not os.environ.get(variable):
                     raise Unreadable(f"{variable} is not set")
                 lefs.extend(os.environ[variable].split())
-            check = Check(read_settings(args.settings), read_lefs(lefs), read_def(args.def_file))
+            check = Check(read_settings(args.settings), read_lefs(lefs), read_def(args.def_file), args.outline)
             check.run()
     except Unreadable as error:
         print(f"check_floorplan: cannot read: {error}")

@@ -163,6 +163,36 @@ CASES = [
 ]
 
 
+# Outlines
+# The derivative's layout must fail on the base's targets, and any layout on a width that is a whole
+# number of M9 pitches but not of sites (213.12 um, 37 pitches and 3,946.67 sites), where the wells of
+# two abutted instances would stand too close.
+OFF_SITE_WIDTH = 213.12
+
+
+def off_site_width(text):
+    """Widen the die to 213.12 um; the settings given with it say the same."""
+    pattern = r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;"
+    return re.sub(pattern, lambda m: f"DIEAREA ( 0 0 ) ( {round(OFF_SITE_WIDTH * 1000)} {m.group(2)} ) ;",
+                  text, count=1, flags=re.M)
+
+
+def move_stacked_west(text):
+    """Move the program store 0.48 um west, off the east side of the bitmap SRAM that it stands under."""
+    pattern = r"(- u_sequencer\.u_program_store\.u_macro fakeram7_128x64 \+ FIXED \( )(-?\d+)"
+    return re.sub(pattern, lambda m: m.group(1) + str(int(m.group(2)) - 480), text, count=1)
+
+
+def outline_cases(settings, outline):
+    """Each case: name, DEF damage or None, extra arguments of the check, expected text."""
+    off_site = pathlib.Path(settings).with_name("off_site_settings.tcl")
+    cases = [("width off the sites", off_site_width, off_site, [], "no whole number of sites")]
+    if outline != "base":
+        cases.append(("base targets", None, None, ["--outline", "base"], "of the base outline"))
+        cases.append(("stacked macro moved", move_stacked_west, None, [], "is not flush with the east side of bitmap"))
+    return cases
+
+
 # Damage to the LEF abstract
 def lef_pin(text, name):
     """The span of one PIN section, or none."""
@@ -279,8 +309,8 @@ LEF_CASES = [
 ]
 
 
-def run(path, lef):
-    command = [sys.executable, CHECK] + (["--lef", str(path)] if lef else [str(path)])
+def run(path, lef, extra=()):
+    command = [sys.executable, CHECK] + (["--lef", str(path)] if lef else [str(path)]) + list(extra)
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -289,6 +319,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="a placed DEF, or with --lef the LEF abstract")
     parser.add_argument("--lef", action="store_true")
+    parser.add_argument("--outline", default="base",
+                        help="the outline that the layout's settings name; any other than the base's must fail on the base's targets")
     args = parser.parse_args()
     placed = pathlib.Path(args.design)
     work = placed.parent / "damaged"
@@ -318,6 +350,28 @@ def main():
         if code != expected_code or not seen:
             print(output)
             failures += 1
+
+    if not args.lef:
+        for name, damage, settings, extra, expected_text in outline_cases(work / "settings.tcl", args.outline):
+            path = placed
+            arguments = list(extra)
+            if damage is not None:
+                damaged = damage(text)
+                if damaged == text:
+                    print(f"{name}: the damage found nothing to change")
+                    failures += 1
+                    continue
+                path = work / (name.replace(" ", "_") + placed.suffix)
+                path.write_text(damaged)
+            if settings is not None:
+                settings.write_text(f"source flow/settings.tcl\nset die_width {OFF_SITE_WIDTH}\n")
+                arguments += ["--settings", str(settings)]
+            code, output = run(path, False, arguments)
+            seen = expected_text in output
+            print(f"{name}: exit {code}, expected 1, {'found' if seen else 'missing'} '{expected_text}'")
+            if code != 1 or not seen:
+                print(output)
+                failures += 1
 
     print("test_check_floorplan:", "FAIL" if failures else "PASS")
     return 1 if failures else 0
