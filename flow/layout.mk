@@ -80,6 +80,24 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
+# Congestion pictures
+# The usage of each gcell and layer after the global route of the placed design (as for its
+# congestion report) or of the global route stage, drawn over the die with the macro outlines.
+.PHONY: congestion_pictures
+.PRECIOUS: $(LAYOUT_DIR)/congestion_%.tsv
+congestion_pictures: $(LAYOUT_DIR)/congestion_9_detail_place.png $(LAYOUT_DIR)/congestion_12_global_route.png
+
+$(LAYOUT_DIR)/congestion_%.tsv: $(LAYOUT_DIR)/%.odb flow/congestion_map.tcl $(LAYOUT_COMMON)
+	export MAP_STAGE=$* MAP_FILE=$@; $(call layout_stage,congestion_map)
+
+$(LAYOUT_DIR)/congestion_%.png: $(LAYOUT_DIR)/congestion_%.tsv scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py $< $@
+
+# Cell density of the placed design in each pin channel, its mouth and the south band
+.PHONY: density_report
+density_report: $(LAYOUT_DIR)/placed.def
+	python3 scripts/density_report.py $< | tee $(LAYOUT_DIR)/reports/density.rpt
+
 # Floorplan and scan targets of the placed design
 check_floorplan: $(LAYOUT_DIR)/placed.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed.def
