@@ -59,16 +59,74 @@ FAULTS = {
 }
 
 
-def run(base, copy):
-    result = subprocess.run([sys.executable, CHECK, str(base), str(copy)], capture_output=True, text=True)
+def move_south_pin(text):
+    """Move the clock pin two M5 tracks east, off its offset from the centre of the south edge."""
+    pattern = r"(PIN clk\n.*?RECT\s+)(\S+)( \S+ )(\S+)"
+    return re.sub(pattern, lambda m: f"{m.group(1)}{float(m.group(2)) + 0.96:g}{m.group(3)}"
+                  f"{float(m.group(4)) + 0.96:g}", text, count=1, flags=re.S)
+
+
+def move_strap(text):
+    """Move the first VDD strap one M7 track east."""
+    pattern = r"(PIN VDD\n.*?RECT\s+)(\S+)( \S+ )(\S+)"
+    return re.sub(pattern, lambda m: f"{m.group(1)}{float(m.group(2)) + 0.064:g}{m.group(3)}"
+                  f"{float(m.group(4)) + 0.064:g}", text, count=1, flags=re.S)
+
+
+# A derivative of another width: its pins against the base's, edge by edge
+OTHER_WIDTH_FAULTS = {
+    "moved_pin": (move_pin, 1, "FAIL pin m_axis_tdata[5] differs in layer or offset on the east edge"),
+    "pin_layer": (change_layer, 1, "FAIL pin s_axis_tdata[5] differs in layer or offset on the west edge"),
+    "dropped_pin": (drop_pin, 1, "FAIL pin ring_out_valid is missing"),
+    "moved_south_pin": (move_south_pin, 1, "FAIL pin clk differs in layer or offset on the south edge"),
+    "moved_strap": (move_strap, 1, "FAIL supply pin VDD differs from the base's straps inside the outline"),
+    "truncated": (truncate, 2, "compare_lef: FAIL, "),
+}
+
+
+def run(base, copy, *options):
+    result = subprocess.run([sys.executable, CHECK, str(base), str(copy), *options], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
+
+
+def other_width(base, lef, work):
+    """The derivative's LEF passes against the base's, and each damaged copy of it fails."""
+    text = lef.read_text()
+    failures = []
+    code, output = run(base, lef, "--other-width")
+    if code != 0:
+        failures.append(f"the derivative's LEF gave exit {code}:\n{output}")
+    for name, (damage, expected, message) in OTHER_WIDTH_FAULTS.items():
+        changed = damage(text)
+        if changed == text:
+            failures.append(f"{name}: the damage found nothing to change")
+            continue
+        copy = work / f"other_width_{name}.lef"
+        copy.write_text(changed)
+        code, output = run(base, copy, "--other-width")
+        if code != expected or message not in output:
+            failures.append(f"{name}: exit {code}, expected {expected} with '{message}':\n{output}")
+        else:
+            print(f"test_compare_lef: {name} of the derivative fails, as it must")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        sys.exit(1)
+    print(f"test_compare_lef: the derivative's LEF passes and all {len(OTHER_WIDTH_FAULTS)} damaged copies fail")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("work")
+    parser.add_argument("--other-width", metavar="LEF",
+                        help="a derivative's LEF of another width, compared with the first edge by edge")
     args = parser.parse_args()
+    if args.other_width:
+        work = pathlib.Path(args.work)
+        work.mkdir(parents=True, exist_ok=True)
+        other_width(pathlib.Path(args.lef), pathlib.Path(args.other_width), work)
+        return
 
     base = pathlib.Path(args.lef)
     text = base.read_text()
