@@ -142,6 +142,9 @@ include eco/halt_chain.mk
 # The 1.2 GHz speed grade
 include grade/grade.mk
 
+# The compact outline
+include compact/compact.mk
+
 # Checks
 .PHONY: bench ci
 

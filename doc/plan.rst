@@ -322,6 +322,63 @@ grows with the power density and with the square of the bump pitch, so at
 The integration notes therefore require each rail's bumps about 35 um apart
 or closer. The chain-level run feeds the grid at those positions.
 
+Compact outline
+---------------
+
+The chip's floorplan asks each row of four instances for area back, so a
+derivative of the block, ``vxu_compact`` (chain ``vxu_compact_chain``), ships
+in a narrower outline beside ``vxu``. It carries the function of release 1.2
+(halt on overflow, applied to a copy of the RTL as for the speed grade) at the
+mission's clock of 937.5 ps, with the base's constraints, budgets, modes and
+cycle counts, and meets the testbench as it stands.
+
+The width of an instance must be a whole number of the chip's M9 pitch
+(5.76 um), so that the M9 straps land on its M7 pins, and of the placement site
+(0.054 um), so that the wells of two abutted instances meet. Both hold for a
+multiple of 17.28 um (three M9 pitches, 320 sites). The base is fourteen such
+units; the derivative is twelve, 207.36 um wide by the base's 142.56 um:
+29,561 um2, 14.3% less than 34,488 um2, and 138.24 um back per row. A width of
+213.12 um (37 M9 pitches) would be 3,946.67 sites, and the n-wells of two
+instances would stand 36 nm apart at the seam, below the kit's 54 nm.
+
+The chip's outline replaces two of this plan's floorplan targets for this
+level only. The aspect is 207.36 / 142.56 = 1.455 instead of 1.7. The
+utilization is counted as for the base (standard cells, taps and macros over
+the core): the base's routed area, 53.7% of its outline, is about 18,500 um2,
+which is 62.6% of the derivative's core, so 62.6% replaces 53%, with the
+base's tolerance of 1.5 points. The derivative's settings carry both targets,
+and the floorplan check holds the derivative's layout to them and the base's
+to 53% and 1.7.
+
+The macro row is redesigned, since the base's row with a 1.08 um gap at the
+west and east edges would leave channels of 13.7 um, under the 15 um that a
+channel's registers and pin escapes need. The program store (16.72 x 21.6 um)
+stands under the bitmap SRAM (33.25 x 46.8 um) in one column at the north
+centre, flush with the column's east side, with its origin at y = 72.00 um,
+2.16 um (two halos) under the bitmap SRAM, where its M4 pins lie on the M4
+tracks. The bitmap SRAM keeps R0 with its pins on the channel to its west, and
+the program store MY with its pins on the channel to its east. West to east:
+bank 0, channel, banks 2 and 4, channel, the column, channel, banks 5 and 3,
+channel, bank 1, with the outer SRAMs 1.08 um from the west and east edges so
+that the SRAMs of two instances stand two halos apart. The channels are
+17.87 um (the last 18.01 um, which takes the remainder of whole sites). The
+column reaches 70.56 um down from the north edge against the banks' 84 um, so
+the south band keeps about 58 um. Lanes, bank pairs, channel registers and
+the sequencer keep their places relative to their macros.
+
+The west and east stream and ring pins keep the base's offsets from the south
+edge and its layers, and the clock, reset and scan pins keep their offsets
+from the centre of the south edge, so a compact instance abuts a base one pin
+for pin. No mixed row is timed, so one row holds one kind. The grid keeps its
+strap pitches. With about the same power over 14.3% less area, the power
+density and both drops rise by about 17%.
+
+Spare cells follow the rule of release 1.1 as a share, about 1.5% of the
+placed cells. The base's island pitch of 15.5 um would give about 1.1% in this
+outline, so the derivative's islands stand 13.5 um apart.
+
+All other targets are those of ``vxu_halt``.
+
 Verification
 ------------
 
