@@ -33,6 +33,9 @@ step signoff_halt_chain_function signoff run signoff/vxu_halt_chain.toml --only 
 step grade_rtl make grade_rtl
 step signoff_grade_function signoff run signoff/vxu_1g2.toml --only lock,design,bench -j 4 --out build/signoff/ci_grade_function
 step signoff_grade_chain_function signoff run signoff/vxu_1g2_chain.toml --only lock,design,bench -j 4 --out build/signoff/ci_grade_chain_function
+step compact_rtl make compact_rtl
+step signoff_compact_function signoff run signoff/vxu_compact.toml --only lock,design,bench -j 4 --out build/signoff/ci_compact_function
+step signoff_compact_chain_function signoff run signoff/vxu_compact_chain.toml --only lock,design,bench -j 4 --out build/signoff/ci_compact_chain_function
 
 # Placement and its checks
 step synthesis make synth
@@ -42,9 +45,12 @@ step floorplan_check_fails_on_damage make test_check_floorplan
 step equivalence_placed make equivalence EQUIV_NETLIST=build/vxu/layout/vxu_stitched.v
 step grade_placement make grade_place
 step grade_floorplan_check_fails_on_damage make grade_test_check_floorplan
+step compact_placement make compact_place
+step compact_floorplan_check_fails_on_damage make compact_test_check_floorplan
 
 # Constraints before routing
 step signoff_vxu_early signoff run signoff/vxu.toml --early build/vxu/layout/placed.def --out build/signoff/ci_vxu_early
+step signoff_compact_early signoff run signoff/vxu_compact.toml --early build/vxu_compact/layout/placed.def --out build/signoff/ci_compact_early
 step chain_synthesis make synth_chain
 step signoff_chain_early signoff run signoff/vxu_chain.toml --early build/vxu_chain/synth/vxu_chain.v --out build/signoff/ci_chain_early
 

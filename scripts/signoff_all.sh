@@ -32,6 +32,9 @@ step halt_chain_layout make halt_views halt_chain
 # The 1.2 GHz grade is a full layout of the halt-on-overflow RTL with its own constraints and settings.
 step grade_layout make grade_route grade_gds grade_views
 step grade_chain_layout make grade_chain
+# The compact outline is a full layout of the halt-on-overflow RTL in a narrower outline.
+step compact_layout make compact_route compact_gds compact_views
+step compact_chain_layout make compact_chain
 
 # Sign-off, one whole run at a time, the block first
 # SIGNOFF_ARGS passes options such as --record or --release to every run.
@@ -42,6 +45,8 @@ step signoff_vxu_halt signoff run signoff/vxu_halt.toml "${signoff_args[@]}"
 step signoff_vxu_halt_chain signoff run signoff/vxu_halt_chain.toml "${signoff_args[@]}"
 step signoff_vxu_1g2 signoff run signoff/vxu_1g2.toml "${signoff_args[@]}"
 step signoff_vxu_1g2_chain signoff run signoff/vxu_1g2_chain.toml "${signoff_args[@]}"
+step signoff_vxu_compact signoff run signoff/vxu_compact.toml "${signoff_args[@]}"
+step signoff_vxu_compact_chain signoff run signoff/vxu_compact_chain.toml "${signoff_args[@]}"
 
 # Targets that the sign-off command does not measure
 step floorplan_targets make check_floorplan
@@ -129,6 +134,32 @@ step grade_chain_port_budgets_fails make grade_test_chain_port_budgets
 step grade_ir_share make grade_ir_share
 step grade_handoff_timing make grade_handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu_1g2/report.json
 step grade_handoff_timing_fails make grade_test_handoff_timing
+
+# The same targets for the compact outline, whose LEF is compared with the base's edge by edge
+step compact_floorplan_targets make compact_check_floorplan
+step compact_floorplan_check_fails make compact_test_check_floorplan
+step compact_lef make compact_check_lef
+step compact_lef_fails make test_compact_check_lef
+step compact_lef_pins make compact_check_lef_pins
+step compact_clock_insertion_skew make compact_clock_check
+step compact_clock_check_fails make compact_test_clock_check
+step compact_sram_pads make compact_check_sram_pads
+step compact_sram_pads_fails make compact_test_check_sram_pads
+step compact_slvt_share make compact_slvt_share
+step compact_reset_unknowns_rtl make compact_xcheck
+step compact_reset_unknowns_netlist make compact_xcheck_netlist
+step compact_scan_shift make compact_scan_shift
+step compact_scan_shift_fails make compact_scan_shift_bad
+step compact_scan_stitch_fails make compact_test_scan_stitch
+step compact_spare_table make compact_check_spare_table
+step compact_spare_table_fails make compact_test_spare_table
+step compact_flat_timing make compact_flat_timing
+step compact_flat_timing_fails make compact_test_flat_timing
+step compact_chain_port_budgets make compact_chain_port_budgets
+step compact_chain_port_budgets_fails make compact_test_chain_port_budgets
+step compact_ir_share make compact_ir_share
+step compact_handoff_timing make compact_handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu_compact/report.json
+step compact_handoff_timing_fails make compact_test_handoff_timing
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
