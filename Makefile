@@ -161,6 +161,7 @@ ci:
 PIN_MAP := doc/pin_map.rst
 # The pin map that the document names in its first line; a grade with the base's pins checks against it
 PIN_MAP_SOURCE := build/vxu/views/vxu_pins.csv
+PIN_MAP_TITLE := Neston-VXU pin map
 HANDOFF_DIR := build/handoff
 # $(call handoff_files,FINAL_DIR,VIEWS_DIR)
 handoff_files = $(1)/vxu.gds $(2)/vxu.lef $(2)/vxu.v \
@@ -180,10 +181,10 @@ write_handoff = rm -rf $(1) && mkdir -p $(1) && cp $(2) $(1)/ && \
 .PHONY: pin_map check_pin_map test_pin_map check_lef_pins test_check_lef_pins handoff
 
 pin_map: $(VIEWS_DIR)/vxu_pins.csv
-	python3 scripts/pin_table.py $< --output $(PIN_MAP)
+	python3 scripts/pin_table.py $< --output $(PIN_MAP) --title '$(PIN_MAP_TITLE)'
 
 check_pin_map: $(VIEWS_DIR)/vxu_pins.csv
-	python3 scripts/pin_table.py $< --source $(PIN_MAP_SOURCE) --check $(PIN_MAP)
+	python3 scripts/pin_table.py $< --source $(PIN_MAP_SOURCE) --check $(PIN_MAP) --title '$(PIN_MAP_TITLE)'
 
 test_pin_map: $(VIEWS_DIR)/vxu_pins.csv
 	python3 tests/test_pin_table.py $< $(PIN_MAP)

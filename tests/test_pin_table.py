@@ -80,8 +80,10 @@ def main():
     work = pathlib.Path("build/checks/pin_table")
     work.mkdir(parents=True, exist_ok=True)
     failures = 0
+    # The committed document's title, which a derivative's pin map sets for itself
+    title = document.read_text().splitlines()[2]
 
-    code, output = run(pins, "--check", document)
+    code, output = run(pins, "--check", document, "--title", title)
     print(f"committed document against the views: exit {code}")
     if code != 0:
         print(output)
@@ -106,7 +108,7 @@ def main():
             continue
         path = work / (name.replace(" ", "_") + ".csv")
         path.write_text(damaged)
-        code, output = run(path, "--check", document, "--source", pins)
+        code, output = run(path, "--check", document, "--source", pins, "--title", title)
         seen = expected_text in output
         print(f"{name}: exit {code}, expected {expected_code}, {'found' if seen else 'missing'} '{expected_text}'")
         if code != expected_code or not seen:
