@@ -21,7 +21,9 @@ COMPACT_MAKE = $(MAKE) --no-print-directory \
     BLOCK_REPORT=build/signoff/vxu_compact/report.json CHAIN_REPORT=build/signoff/vxu_compact_chain/report.json \
     HANDOFF_DIR=$(COMPACT_DIR)/handoff HANDOFF_TIMING_DIR=$(COMPACT_DIR)/handoff_timing \
     HANDOFF_BAD=$(COMPACT_DIR)/handoff_timing_bad CHECKS_DIR=$(COMPACT_DIR)/checks \
-    CHAIN_BUMPS=$(COMPACT_BUMPS) SPARE_DOC=doc/spares_compact 'SPARE_TITLE=Neston-VXU spare cells, compact outline'
+    CHAIN_BUMPS=$(COMPACT_BUMPS) SPARE_DOC=doc/spares_compact 'SPARE_TITLE=Neston-VXU spare cells, compact outline' \
+    PIN_MAP=doc/pin_map_compact.rst PIN_MAP_SOURCE=$(COMPACT_DIR)/views/vxu_pins.csv \
+    'PIN_MAP_TITLE=Neston-VXU pin map, compact outline'
 
 .PHONY: compact_rtl
 
@@ -79,3 +81,37 @@ compact_record_pictures:
 	convert $(COMPACT_DIR)/final/routed.png -resize x330 -colors 256 runs/vxu_compact_routed.png
 	convert $(COMPACT_DIR)/layout/congestion_12_global_route.png -resize x330 -colors 64 runs/vxu_compact_congestion.png
 	convert $(LAYOUT_DIR)/congestion_12_global_route.png -resize x330 -colors 64 runs/vxu_congestion.png
+
+# DRC over every window of the derivative
+# Full seeded draws of drc, each in build/signoff/cover_LEVEL_sSEED, as for the grade; make signoff
+# does not run them. The block's 315 windows lie on a grid of 21 by 15 over its outline, and the
+# chain's on 45 by 16 over 449.28 x 151.2 um, with the abutted edge at 224.64 um.
+COMPACT_SEAM_UM := 224.64
+.PHONY: compact_drc_cover compact_drc_cover_block compact_drc_cover_chain
+compact_drc_cover: compact_drc_cover_block compact_drc_cover_chain
+
+compact_drc_cover_block: $(COMPACT_DIR)/final/vxu.gds
+	mkdir -p $(COVER_DIR)
+	$(PYTHON_EXE) scripts/drc_cover.py --level vxu_compact --draws $(call cover_draws,vxu_compact) \
+	    --gds $(COMPACT_DIR)/final/vxu.gds --die 207.36 142.56 --grid 21 15 --commit $(COVER_COMMIT) \
+	    --sram-lef $(SRAM_LEFS) --seeds-read runs/drc_cover/seeds_vxu_compact.txt --threads 4 \
+	    --table $(COVER_DIR)/compact_block.csv --report $(COVER_DIR)/compact_block.txt
+
+compact_drc_cover_chain: $(COMPACT_CHAIN_DIR)/final/vxu_chain.gds
+	mkdir -p $(COVER_DIR)
+	$(PYTHON_EXE) scripts/drc_cover.py --level vxu_compact_chain --draws $(call cover_draws,vxu_compact_chain) \
+	    --gds $(COMPACT_CHAIN_DIR)/final/vxu_chain.gds --die 449.28 151.2 --grid 45 16 --seam $(COMPACT_SEAM_UM) \
+	    --allowed-rule M4.W.3 --commit $(COVER_COMMIT) --sram-lef $(SRAM_LEFS) \
+	    --seeds-read runs/drc_cover/seeds_vxu_compact_chain.txt --threads 4 \
+	    --table $(COVER_DIR)/compact_chain.csv --report $(COVER_DIR)/compact_chain.txt
+
+# Hand-off timing with a gate's inputs timed one by one
+# The layout tool's timer takes two inputs of one gate on one net as switching together, as in run
+# record "Hand-off timing of the patched block in two timers". At the derivative that puts the
+# crossing path into write_data[37] at SS in shift 7.27 ps below sign-off, through an OA222 whose
+# A2 and C1, and B2 and C2, share a net. The same set, timed with the inputs one by one, must stay
+# within 1 ps of sign-off.
+.PHONY: compact_handoff_timing_one_by_one
+compact_handoff_timing_one_by_one: $(COMPACT_DIR)/rtl.applied $(HALT_DIR)/tb.applied
+	HANDOFF_TIMER_SETTINGS=$(PNR_TIMER_ONE_BY_ONE) $(COMPACT_MAKE) handoff_timing \
+	    HANDOFF_TIMING_DIR=$(COMPACT_DIR)/handoff_timing_one_by_one HANDOFF_SIGNOFF=build/signoff/vxu_compact/report.json

@@ -141,6 +141,8 @@ step compact_floorplan_check_fails make compact_test_check_floorplan
 step compact_lef make compact_check_lef
 step compact_lef_fails make test_compact_check_lef
 step compact_lef_pins make compact_check_lef_pins
+step compact_pin_map make compact_check_pin_map
+step compact_pin_map_fails make compact_test_pin_map
 step compact_clock_insertion_skew make compact_clock_check
 step compact_clock_check_fails make compact_test_clock_check
 step compact_sram_pads make compact_check_sram_pads
@@ -160,6 +162,7 @@ step compact_chain_port_budgets_fails make compact_test_chain_port_budgets
 step compact_ir_share make compact_ir_share
 step compact_handoff_timing make compact_handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu_compact/report.json
 step compact_handoff_timing_fails make compact_test_handoff_timing
+step compact_handoff_timing_one_by_one make compact_handoff_timing_one_by_one
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
