@@ -30,3 +30,10 @@ set macro_edge_gap $macro_halo
 # The rule of release 1.1 is a share of about 1.5% of the placed cells. The base's grid of 15.5 um
 # gives about 1.1% in this outline, so the islands stand closer.
 set spare_pitch 13.5
+
+# ECO stage
+# Hold repair at global routing put a hold buffer on rst_n's own net, ahead of the reset's four
+# branches, which the chain then charges against rst_n's setup budget (-23.6 ps at SS timed flat).
+# The routed block keeps +33 ps of hold at FF on rst_n with it, about 17 ps more than it needs, so
+# the ECO stage takes it out.
+set eco_unbuffer_ports {rst_n}

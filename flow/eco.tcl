@@ -34,8 +34,43 @@ if {$timed_digest eq $routed_digest} {
 puts "eco: timing on $source"
 report_corners $layout_dir/reports/eco_before_timing.rpt
 
+# Hold buffers on input trunks
+# Hold repair ahead of routing can leave a buffer on an input port's own net, ahead of every branch
+# of the port, which also delays the port's setup paths that a chain counts against the port's
+# budget. For the ports that the settings name, such a buffer comes out here, and the hold repair
+# below puts a buffer back only where the routed timing still misses.
+set block [ord::get_db_block]
+set unbuffered 0
+foreach port_name $eco_unbuffer_ports {
+    set port_net [[$block findBTerm $port_name] getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match hold* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    set buffered_net [[$buffer findITerm Y] getNet]
+    # The port buffers are kept from optimization, so each load is let go of for its move only.
+    foreach iterm [$buffered_net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $buffer} continue
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $port_net
+        $load setDoNotTouch $kept
+    }
+    puts "eco: [$buffer getName] comes off $port_name"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffered_net
+    incr unbuffered
+}
+
 # Misses
-set misses 0
+set misses $unbuffered
 foreach side {max min} {
     incr misses [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 }
@@ -53,7 +88,6 @@ incr misses [expr {[file size $limits] > 0}]
 # only has to mend the nets that they touch. Fill goes back in ahead of the router, as in routing.
 if {$misses} {
     remove_fillers
-    set block [ord::get_db_block]
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]

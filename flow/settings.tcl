@@ -123,6 +123,9 @@ set clock_skew_limit 80
 # the spare islands the lanes' multiplier paths came out at 31.8 ps in our timing without it.
 set setup_margin 40
 set hold_margin 15
+# Input ports whose hold buffer, where the hold repair left one on the port's own net, the ECO
+# stage takes out again; none in this block
+set eco_unbuffer_ports {}
 set port_buffer BUFx2_ASAP7_75t_SL
 
 # Routing and fill
