@@ -309,6 +309,16 @@ LEF_CASES = [
 ]
 
 
+def write_damaged(work, name, text, damaged, suffix):
+    """The damaged copy's path, or None where the damage found nothing to change."""
+    if damaged == text:
+        print(f"{name}: the damage found nothing to change")
+        return None
+    path = work / (name.replace(" ", "_") + suffix)
+    path.write_text(damaged)
+    return path
+
+
 def run(path, lef, extra=()):
     command = [sys.executable, CHECK] + (["--lef", str(path)] if lef else [str(path)]) + list(extra)
     result = subprocess.run(command, capture_output=True, text=True)
@@ -338,12 +348,10 @@ def main():
         damaged = damage(text)
         if expected_text is None:
             damaged, expected_text = damaged
-        if damaged == text:
-            print(f"{name}: the damage found nothing to change")
+        path = write_damaged(work, name, text, damaged, placed.suffix)
+        if path is None:
             failures += 1
             continue
-        path = work / (name.replace(" ", "_") + placed.suffix)
-        path.write_text(damaged)
         code, output = run(path, args.lef)
         seen = expected_text in output
         print(f"{name}: exit {code}, expected {expected_code}, {'found' if seen else 'missing'} '{expected_text}'")
@@ -356,13 +364,10 @@ def main():
             path = placed
             arguments = list(extra)
             if damage is not None:
-                damaged = damage(text)
-                if damaged == text:
-                    print(f"{name}: the damage found nothing to change")
+                path = write_damaged(work, name, text, damage(text), placed.suffix)
+                if path is None:
                     failures += 1
                     continue
-                path = work / (name.replace(" ", "_") + placed.suffix)
-                path.write_text(damaged)
             if settings is not None:
                 settings.write_text(f"source flow/settings.tcl\nset die_width {OFF_SITE_WIDTH}\n")
                 arguments += ["--settings", str(settings)]

@@ -89,25 +89,32 @@ def run(base, copy, *options):
     return result.returncode, result.stdout + result.stderr
 
 
-def other_width(base, lef, work):
-    """The derivative's LEF passes against the base's, and each damaged copy of it fails."""
-    text = lef.read_text()
+def damaged_copies(base, text, faults, work, prefix, *options):
+    """Each fault's damaged copy of a LEF, compared with the base, fails with its exit code and message;
+    returns what went otherwise."""
     failures = []
-    code, output = run(base, lef, "--other-width")
-    if code != 0:
-        failures.append(f"the derivative's LEF gave exit {code}:\n{output}")
-    for name, (damage, expected, message) in OTHER_WIDTH_FAULTS.items():
+    for name, (damage, expected, message) in faults.items():
         changed = damage(text)
         if changed == text:
             failures.append(f"{name}: the damage found nothing to change")
             continue
-        copy = work / f"other_width_{name}.lef"
+        copy = work / f"{prefix}{name}.lef"
         copy.write_text(changed)
-        code, output = run(base, copy, "--other-width")
+        code, output = run(base, copy, *options)
         if code != expected or message not in output:
             failures.append(f"{name}: exit {code}, expected {expected} with '{message}':\n{output}")
         else:
-            print(f"test_compare_lef: {name} of the derivative fails, as it must")
+            print(f"test_compare_lef: {name}{' of the derivative' if prefix else ''} fails, as it must")
+    return failures
+
+
+def other_width(base, lef, work):
+    """The derivative's LEF passes against the base's, and each damaged copy of it fails."""
+    failures = []
+    code, output = run(base, lef, "--other-width")
+    if code != 0:
+        failures.append(f"the derivative's LEF gave exit {code}:\n{output}")
+    failures += damaged_copies(base, lef.read_text(), OTHER_WIDTH_FAULTS, work, "other_width_", "--other-width")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
@@ -149,18 +156,7 @@ def main():
     if code != 0 or "obstructions differ" not in output:
         failures.append(f"a copy with a shorter obstruction gave exit {code}:\n{output}")
 
-    for name, (damage, expected, message) in FAULTS.items():
-        changed = damage(text)
-        if changed == text:
-            failures.append(f"{name}: the damage found nothing to change")
-            continue
-        copy = work / f"{name}.lef"
-        copy.write_text(changed)
-        code, output = run(base, copy)
-        if code != expected or message not in output:
-            failures.append(f"{name}: exit {code}, expected {expected} with '{message}':\n{output}")
-        else:
-            print(f"test_compare_lef: {name} fails, as it must")
+    failures += damaged_copies(base, text, FAULTS, work, "")
 
     for failure in failures:
         print(f"FAIL {failure}")
