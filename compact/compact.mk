@@ -86,7 +86,11 @@ compact_record_pictures:
 # Full seeded draws of drc, each in build/signoff/cover_LEVEL_sSEED, as for the grade; make signoff
 # does not run them. The block's 315 windows lie on a grid of 21 by 15 over its outline, and the
 # chain's on 45 by 16 over 449.28 x 151.2 um, with the abutted edge at 224.64 um.
+# Draws of earlier build folders count through the tables that were written from them and committed,
+# on the same GDS: make compact_drc_cover COMPACT_BLOCK_EARLIER=runs/drc_cover/compact_block.csv ...
 COMPACT_SEAM_UM := 224.64
+COMPACT_BLOCK_EARLIER ?=
+COMPACT_CHAIN_EARLIER ?=
 .PHONY: compact_drc_cover compact_drc_cover_block compact_drc_cover_chain
 compact_drc_cover: compact_drc_cover_block compact_drc_cover_chain
 
@@ -95,6 +99,7 @@ compact_drc_cover_block: $(COMPACT_DIR)/final/vxu.gds
 	$(PYTHON_EXE) scripts/drc_cover.py --level vxu_compact --draws $(call cover_draws,vxu_compact) \
 	    --gds $(COMPACT_DIR)/final/vxu.gds --die 207.36 142.56 --grid 21 15 --commit $(COVER_COMMIT) \
 	    --sram-lef $(SRAM_LEFS) --seeds-read runs/drc_cover/seeds_vxu_compact.txt --threads 4 \
+	    $(if $(COMPACT_BLOCK_EARLIER),--earlier $(COMPACT_BLOCK_EARLIER)) \
 	    --table $(COVER_DIR)/compact_block.csv --report $(COVER_DIR)/compact_block.txt
 
 compact_drc_cover_chain: $(COMPACT_CHAIN_DIR)/final/vxu_chain.gds
@@ -103,6 +108,7 @@ compact_drc_cover_chain: $(COMPACT_CHAIN_DIR)/final/vxu_chain.gds
 	    --gds $(COMPACT_CHAIN_DIR)/final/vxu_chain.gds --die 449.28 151.2 --grid 45 16 --seam $(COMPACT_SEAM_UM) \
 	    --allowed-rule M4.W.3 --commit $(COVER_COMMIT) --sram-lef $(SRAM_LEFS) \
 	    --seeds-read runs/drc_cover/seeds_vxu_compact_chain.txt --threads 4 \
+	    $(if $(COMPACT_CHAIN_EARLIER),--earlier $(COMPACT_CHAIN_EARLIER)) \
 	    --table $(COVER_DIR)/compact_chain.csv --report $(COVER_DIR)/compact_chain.txt
 
 # Hand-off timing with a gate's inputs timed one by one

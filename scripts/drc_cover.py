@@ -189,12 +189,14 @@ class Level:
 
 
 class Draw:
-    def __init__(self, folder):
+    def __init__(self, folder, earlier=None):
         self.folder = folder.rstrip("/")
         self.windows = set()
         self.allowed_inside = 0
         self.allowed_ignored = 0
         self.seed = None
+        # The table that this script wrote from the draw's folder, where the folder itself is gone
+        self.earlier = earlier
 
     def read_seed(self):
         seed = re.search(r"_s(\d+)$", os.path.basename(self.folder))
@@ -321,6 +323,54 @@ def check_draw(folder, level, grid, counting, allowed, judged):
     return draw
 
 
+# Tables of earlier draws
+
+def read_earlier(paths, level, grid, judged):
+    """Draws of the level that this script judged earlier from their folders, as its tables give them.
+
+    A draw folder lives in one build folder, and a later cover may not have it. The table that this
+    script wrote from it names, for each window, the seeds of the draws that checked it and the sha256
+    of the GDS that they read. A window checked on that very GDS counts again for each of its seeds, a
+    judged window stays judged, and a table of another GDS, grid or level is refused.
+    """
+    draws = {}
+    for path in paths:
+        try:
+            with open(path, newline="") as handle:
+                rows = list(csv.DictReader(handle))
+        except (OSError, UnicodeDecodeError, csv.Error) as error:
+            fail(f"{path}: {error}")
+        mine = [row for row in rows if row.get("level") == level.name]
+        if not mine:
+            fail(f"{path} holds no row of {level.name}")
+        for row in mine:
+            try:
+                window = drc_grid.parse_name(row["window"])
+                box = tuple(float(row[key]) for key in ("x1", "y1", "x2", "y2"))
+                status, seeds = row["status"], [int(seed) for seed in row["seeds"].split()]
+            except (KeyError, ValueError, AttributeError):
+                fail(f"{path}: unreadable row {row}")
+            if not (0 <= window[0] < grid.columns and 0 <= window[1] < grid.rows) \
+                    or any(abs(a - b) > 0.0006 for a, b in zip(box, grid.box(window))):
+                fail(f"{path}: window {row['window']} at {box} is not a window of this grid")
+            if status == "judged":
+                judged.append((level.name, window, f"judged in the earlier table {path}"))
+                continue
+            if status != "checked":
+                continue
+            if row.get("draw_level") != level.name or row.get("gds_sha256") != level.sha:
+                fail(f"{path}: window {row['window']} was checked by draws of {row.get('draw_level')} on GDS"
+                     f" {row.get('gds_sha256')}, {level.gds} has {level.sha}")
+            if not seeds:
+                fail(f"{path}: window {row['window']} is checked by no seed")
+            for seed in seeds:
+                if seed not in draws:
+                    draws[seed] = Draw(f"{path} (seed {seed})", earlier=path)
+                    draws[seed].seed = seed
+                draws[seed].windows.add(window)
+    return [draws[seed] for seed in sorted(draws)]
+
+
 # Layout comparison
 
 def differing_windows(first, second, grid, windows, threads):
@@ -411,7 +461,7 @@ def seeds_summary(seeds, level, window):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, help="level of the draws, as the sign-off names it")
-    parser.add_argument("--draws", nargs="+", required=True, metavar="DIR",
+    parser.add_argument("--draws", nargs="*", default=[], metavar="DIR",
                         help="sign-off --out folders of full draws of the level, each named ..._s<seed>")
     parser.add_argument("--gds", required=True, help="the level's GDS, which every draw must have read")
     parser.add_argument("--commit", default="not given", metavar="REV", help="commit of the level's layout")
@@ -427,10 +477,14 @@ def main():
     parser.add_argument("--allowed-rule", metavar="RULE", help="rule whose markers may stand inside SRAM outlines")
     parser.add_argument("--seeds-read", nargs="*", metavar="FILE",
                         help="lines 'LEVEL SEED FILES SECONDS c,r ...' of seeds whose windows were read")
+    parser.add_argument("--earlier", nargs="*", default=[], metavar="CSV",
+                        help="tables that this script wrote from earlier draws of --level, on the same GDS")
     parser.add_argument("--threads", type=int, default=1, help="threads of the layout comparison")
     parser.add_argument("--table", metavar="CSV")
     parser.add_argument("--report", metavar="TEXT")
     args = parser.parse_args()
+    if not args.draws and not args.earlier:
+        fail("no draws: give --draws, --earlier or both")
     if args.other and not args.other_gds:
         fail("--other needs --other-gds")
     if (args.other_gds or args.other_draws) and not args.other:
@@ -453,6 +507,13 @@ def main():
             level.draws.append(draw)
             for window in draw.windows & counting:
                 level.checked.setdefault(window, []).append(draw)
+    drawn = {draw.seed for draw in levels[0].draws}
+    for draw in read_earlier(args.earlier, levels[0], grid, judged):
+        if draw.seed in drawn:
+            fail(f"seed {draw.seed} of {levels[0].name} is both a draw folder and in the earlier table {draw.earlier}")
+        levels[0].draws.append(draw)
+        for window in draw.windows & counting:
+            levels[0].checked.setdefault(window, []).append(draw)
     judged_windows = {(name, window) for name, window, _ in judged}
     for level in levels:
         for window in [w for w in level.checked if (level.name, w) in judged_windows]:
@@ -514,7 +575,9 @@ def main():
         for draw in level.draws:
             text = f"  seed {draw.seed}: {draw.folder}, {len(draw.windows)} windows checked,"
             text += f" {len(draw.windows & counting)} of them count"
-            if args.allowed_rule:
+            if draw.earlier:
+                text += ", from the earlier table, whose markers were placed when it was written"
+            elif args.allowed_rule:
                 text += f", {draw.allowed_inside} {args.allowed_rule} markers inside SRAM outlines"
                 text += f" ({draw.allowed_ignored} in windows that do not count)"
             lines.append(text)

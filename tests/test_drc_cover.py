@@ -166,6 +166,39 @@ def main():
             not in seam.stdout:
         TEST.fail(f"seam: exit {seam.returncode}\n{seam.stdout}{seam.stderr}")
 
+    # The good pair's table counts again as the earlier draws of blk_new on the same GDS, beside a new draw
+    late = make_draw("late_s13", "blk_new", new, [(3, 1)])
+    earlier = run("--level", "blk_new", "--draws", late, "--gds", new, "--earlier", table, *common)
+    for line in ["drc_cover: blk_new: 6 of 8 windows checked by 3 full draws, 0 counted by comparison, 2 unchecked",
+                 f"  seed 1: {table} (seed 1), 3 windows checked, 3 of them count, from the earlier table,"
+                 " whose markers were placed when it was written"]:
+        if earlier.returncode or line not in earlier.stdout.splitlines():
+            TEST.fail(f"earlier table: exit {earlier.returncode}, missing '{line}'\n{earlier.stdout}{earlier.stderr}")
+    rows = list(csv.DictReader(table.open())) if table.exists() else []
+    late_old = make_draw("lateold_s14", "blk_new", old, [(3, 1)])
+    must_fail("earlier table of another GDS", run("--level", "blk_new", "--draws", late_old, "--gds", old,
+                                                  "--earlier", table, *common), "was checked by draws of blk_new on GDS")
+    must_fail("seed drawn and in the earlier table", run("--level", "blk_new", "--draws", first, "--gds", new,
+                                                         "--earlier", table, *common),
+              "seed 1 of blk_new is both a draw folder and in the earlier table")
+    for label, change, message in (
+            ("judged window in the earlier table", {"status": "judged"}, "judged in the earlier table"),
+            ("earlier table on another grid", {"x2": "6.000"}, "is not a window of this grid"),
+            ("earlier table without seeds", {"seeds": ""}, "is checked by no seed")):
+        damaged = WORK / f"earlier_{label.replace(' ', '_')}.csv"
+        with damaged.open("w", newline="") as handle:
+            writer = csv.DictWriter(handle, fieldnames=list(rows[0]) if rows else ["level"])
+            writer.writeheader()
+            for row in rows:
+                if (row["level"], row["window"]) == ("blk_new", "0,0"):
+                    row = dict(row, **change)
+                writer.writerow(row)
+        must_fail(label, run("--level", "blk_new", "--draws", late, "--gds", new, "--earlier", damaged, *common),
+                  message)
+    middle = make_draw("mid_s15", "blk_mid", new, [(3, 1)])
+    must_fail("earlier table of another level", run("--level", "blk_mid", "--draws", middle, "--gds", new,
+                                                    "--earlier", table, *common), "holds no row of blk_mid")
+
     # Bad inputs
     wrong = make_draw("wrong_s4", "blk_new", "f" * 64, [(1, 1)])
     must_fail("GDS sha256 of a draw differs", run("--level", "blk_new", "--draws", first, wrong, "--gds", new, *common),
@@ -210,6 +243,7 @@ def main():
     report_path.write_text(report_path.read_text().replace("of the die's 8 windows", "of the die's 10 windows"))
     must_fail("draw on another grid", run("--level", "blk_new", "--draws", miscounted, "--gds", new, *common),
               "the draw counts 10 windows on the die, --grid gives 8")
+    must_fail("no draws", run("--level", "blk_new", "--gds", new, *common), "no draws")
     must_fail("missing report", run("--level", "blk_new", "--draws", WORK / "none_s11", "--gds", new, *common),
               "No such file")
     bad_seeds = WORK / "bad_seeds.txt"
