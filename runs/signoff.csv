@@ -80,7 +80,7 @@ vxu_compact,bench_shared_pair_step_cycles,128
 vxu_compact,bench_step_cycles,64
 vxu_compact,bench_workload_end_ns,35206
 vxu_compact,bench_workload_start_ns,12786
-vxu_compact,cell_area_um2,8198.51
+vxu_compact,cell_area_um2,8198.71
 vxu_compact,core_area_um2,29561.2
 vxu_compact,die_area_um2,29561.2
 vxu_compact,excepted_endpoints,736
@@ -88,11 +88,27 @@ vxu_compact,exceptions,10
 vxu_compact,hold_slack_ns,0.010956
 vxu_compact,max_delays_ns,0.9375
 vxu_compact,period_ns,0.9375
-vxu_compact,power_mw,86.4782
+vxu_compact,power_mw,86.4788
 vxu_compact,setup_slack_ns,0.057873
 vxu_compact,synth_cells,41947
 vxu_compact,timed_endpoints,45324
 vxu_compact,wire_length_um,492862
+vxu_compact_chain,bench_chain_passthrough_cycles,6
+vxu_compact_chain,bench_cycles,9931
+vxu_compact_chain,bench_shared_pair_step_cycles,128
+vxu_compact_chain,bench_step_cycles,64
+vxu_compact_chain,cell_area_um2,54.9083
+vxu_compact_chain,core_area_um2,67931.1
+vxu_compact_chain,die_area_um2,67931.1
+vxu_compact_chain,excepted_endpoints,0
+vxu_compact_chain,exceptions,2
+vxu_compact_chain,hold_slack_ns,-0.205518
+vxu_compact_chain,period_ns,0.9375
+vxu_compact_chain,power_mw,173.092
+vxu_compact_chain,setup_slack_ns,-0.19353
+vxu_compact_chain,synth_cells,0
+vxu_compact_chain,timed_endpoints,1784
+vxu_compact_chain,wire_length_um,33761.5
 vxu_halt,bench_cycles,43380
 vxu_halt,bench_halt_mode_step_cycles,72
 vxu_halt,bench_issue_to_write_cycles,8
