@@ -684,3 +684,72 @@ in the README's target table and in run record "1.2 GHz grade".
 * A later metal-only change of the grade uses the grade's own spare table.
   The grade's worst setup at SS is +54.3 ps (run record "1.2 GHz grade"), so
   such a change has room.
+
+Choosing an outline
+-------------------
+
+Release 1.4 adds ``vxu_compact``, the block in a narrower outline for chips
+whose floorplan needs the area back. It runs the RTL of ``vxu_halt`` at the
+same clock and drops into the same place of a row, 34.56 um narrower.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``vxu_halt`` (release 1.2)
+     - ``vxu_compact`` (release 1.4)
+   * - outline
+     - 241.92 x 142.56 um, 34,488 um2
+     - 207.36 x 142.56 um, 29,561 um2; a row of four is 829.44 um, 138.24 um
+       shorter
+   * - function, clock, budgets
+     - halt on overflow, 937.5 ps, 465 ps at each stream port
+     - the same RTL, constraints and cycle counts
+   * - pins
+     - 288 west, 288 east, 21 south
+     - the same names, layers and offsets from the south edge on the west and
+       east edges, and the same offsets from the centre of the south edge
+       (``make compact_check_lef``)
+   * - supply pins
+     - 42 M7 straps of each net at 5.76 um
+     - 36 of each net, at the same pitch and offset from the west edge
+   * - macro row
+     - eight SRAMs along the north edge, outer banks flush with the edges
+     - program store stacked under the bitmap SRAM, outer banks 1.08 um from
+       the edges, so abutted instances keep 2.16 um between their SRAMs
+   * - power (estimate)
+     - 86.0 mW, 2.5 W/mm2
+     - 86.5 mW, 2.9 W/mm2
+   * - static drop, block; chain fed at the bumps
+     - 0.250%; 0.467%
+     - 0.256%; 0.502%, 0.744% together
+   * - bumps of the chain's grid
+     - ``signoff/vxu_chain_bumps.toml``
+     - the same 34.56 um grid over the narrower die,
+       ``signoff/vxu_compact_chain_bumps.toml``
+   * - spare cells
+     - release 1.1's 744, of which 23 are in service
+     - 828 in 69 islands, all free, 13.5 um apart ("Neston-VXU spare cells,
+       compact outline")
+   * - masks
+     - base layers and M1 of release 1.1
+     - every layer its own
+   * - hand-off set
+     - ``make halt_handoff`` (``build/handoff_halt``)
+     - ``make compact_handoff`` (``build/vxu_compact/handoff``), the same
+       files with the derivative's spare tables
+
+The figures come from run record "Compact outline" and the README's target
+table.
+
+* A row holds one kind. A compact instance abuts a base instance pin for
+  pin, but the chains that sign-off times pair two instances of one kind,
+  and no mixed row was built or timed.
+* The power density is about 17% higher, so the chip's grid carries more
+  current per area under a compact row. The drops above were computed with
+  the bumps of this document's section "Power" and the SRAM powers as
+  stated.
+* Each compact instance has its own spare table. The worst setup at SS is
+  +57.9 ps, so a later metal-only change has room.
+* As in the 1.2 GHz grade, the pairs of SRAMs inside the block touch, and no
+  DRC sees the SRAMs' own shapes ("SRAMs at the abutted edge").

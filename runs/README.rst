@@ -316,24 +316,79 @@ standard cells and the eight SRAM macros (10,344 um2).
      - sign-off's routing check passes at the three blocks
      - 0 judged at the blocks; all 375 windows of ``vxu_1g2`` and its chain's 64 seam windows checked by 59 and 8 seeded draws; M4.W.3 only at the chains (12,494, 12,494 and 12,615, a pending row)
      - 18,511 (``vxu_1g2``)
+   * - `compact_outline <compact_outline.rst>`_, the compact outline: placement and global route against the base
+     - 711448a
+     - placement and global route of ``vxu_compact`` beside the base's, at 8 threads; timing at SS with scan, clock gates, OCV and uncertainty in
+     - -20.8 (placed, ideal clocks); +48.8 after global route
+     - 0 after global route
+     - +15.0 (FF, after global route)
+     - 482 tracks of the adjusted capacity (M3, M5, M6, M7), at three channel mouths; 0 edges short of real tracks
+     - not run
+     - 18,543
+   * - `compact_outline <compact_outline.rst>`_, attempt 1: routing and sign-off of both levels
+     - 711448a
+     - routed with 0 violations, GDS, views; ``vxu_compact`` SIGNOFF PASS with ``--record``; the chain open on its 'tool:' rows, and its port budgets timed flat 23.6 ps short at ``rst_n``
+     - +57.9 (SS, sign-off)
+     - 0
+     - +11.0 (FF, sign-off)
+     - 0 router violations
+     - 0 judged in the default draw; M4.W.3 only at the chain (13,085)
+     - 18,543
+   * - `compact_outline <compact_outline.rst>`_, attempt 2: the reset's port buffer taken out by the ECO stage
+     - 0a52e21
+     - routed layout after the ECO stage, GDS, views, hand-off set; whole sign-off of both levels with ``--record``: ``vxu_compact`` SIGNOFF PASS, ``vxu_compact_chain`` SIGNOFF OPEN on its four 'tool:' rows; own checks of the derivative
+     - +57.9 (SS, sign-off)
+     - 0
+     - +11.0 (FF, sign-off)
+     - 0 router violations
+     - 0 judged in the default draw of the block; M4.W.3 only at the chain (13,085, a pending row)
+     - 18,543
 
-Releases
---------
+Release history
+---------------
 
 Release 1.3 is tag ``v1.3``, whose release run was made at e5a97f0 (run
-record "Release 1.3"). It adds the 1.2 GHz grade ``vxu_1g2`` and its chain
-``vxu_1g2_chain``: a layout of its own of release 1.2's RTL at 833.3 ps, in
-the outline and with the pins of release 1.1, and 2.16 um between the SRAMs of
-abutted instances (run record "1.2 GHz grade"). The four levels of release
-1.2.1 ship unchanged, byte for byte. Seeded DRC draws checked all 375 windows of the grade and
-the 64 windows along its chain's abutted edge, with no judged marker.
+record "Release 1.3"). The tag adds only documents to that commit: the run's
+record, the integration notes' section "Choosing a grade", ``runs/`` and the
+README. From a clean clone, ``make signoff`` rebuilt all six levels from the
+sources to GDS, ran the sign-off command on each and ran the project's own
+checks, 91 of 92 steps passing in 164.5 minutes. The one that fails is the
+patched hand-off set's timing against sign-off, the listed miss of run record
+"Hand-off timing of the patched block in two timers". The three blocks gave
+SIGNOFF PASS, also with the release bars, and the three chains SIGNOFF OPEN
+on their four 'tool:' rows each. The four levels of release 1.2.1 were
+rebuilt byte for byte with every figure unchanged.
+
+Release 1.3 adds the 1.2 GHz grade ``vxu_1g2`` and its chain
+``vxu_1g2_chain``. The grade is a layout of its own of release 1.2's RTL,
+unchanged, at 833.3 ps, with the outline, pins, spare rule and flow of
+release 1.1. Its outer SRAMs keep 1.08 um from the west and east edges, so
+the SRAMs of abutted instances stand 2.16 um apart instead of meeting. The
+one layout attempt met the period with +54.3 ps of setup at SS and +11.1 ps
+of hold at FF (run record "1.2 GHz grade"), and the release run rebuilt it
+byte for byte. Its stream port budgets of 413.3 ps are met within the setup
+slack (run record "Release 1.3"). Everything of the grade sits in its own
+files (``grade/``, ``constraints/vxu_1g2_*.sdc``, ``signoff/vxu_1g2*.toml``,
+``doc/spares_1g2.*``), and ``make grade_handoff`` gives its hand-off set in
+``build/vxu_1g2/handoff``. Its DRC cover is complete, with 59 seeded draws
+over all 375 windows of the block and 8 draws over all 64 seam windows of
+the chain, and no judged marker (run record "Release 1.3").
+
+.. image:: vxu_1g2_routed.png
+   :alt: routed vxu_1g2
 
 Release 1.2.1 is tag ``v1.2.1``, whose release run was made at c6b0af0 (run
-record "Release 1.2.1"). It ships the layouts of release 1.2 byte for byte,
-with the DRC of every window of both blocks and of every window along the
-chains' abutted edge checked (run record "DRC over every window") and the
-cause of the patched hand-off set's timing miss found in the layout tool's
-timer (run record "Hand-off timing of the patched block in two timers").
+record "Release 1.2.1"). It rebuilt the layouts of release 1.2 byte for byte
+and measured each of release 1.2's figures again, unchanged. It adds the DRC
+of every window of both blocks and of every window along the chains' abutted
+edge (run record "DRC over every window"). At ``vxu_halt`` 53 seeded draws
+checked all 375 windows. At ``vxu`` 7 seeded draws checked 198 windows, and
+the other 177 count from the draws of ``vxu_halt``, where both GDS agree.
+Eleven full draws of ``vxu_halt_chain`` checked the 64 windows within one
+window of the abutted edge, which count at ``vxu_chain`` by GDS comparison.
+No draw judged a marker. The release also found the cause of the patched
+hand-off set's timing miss in the layout tool's timer (run record "Hand-off
+timing of the patched block in two timers").
 
 Release 1.2 is commit 3f0d4ae (tag ``v1.2``). From a clean clone at that
 commit, ``make signoff`` rebuilt all four levels from the sources to GDS, ran
@@ -344,10 +399,15 @@ on overflow). The change is metal-only, on the spare cells of release 1.1, so
 the patched block ``vxu_halt`` and its chain ``vxu_halt_chain`` stand beside
 the unchanged block ``vxu`` and chain ``vxu_chain``. The RTL and testbench
 change is a patch in ``eco/``. The layout patch wires in 20 spare gates and 3
-spare flops, adds, moves or removes no cell, and leaves a GDS that differs
-from release 1.1's only on V1 to M7 (run records "Halt on overflow" and
-"Release 1.2"). With the release bars ``vxu_halt`` gives SIGNOFF PASS and
-``vxu_halt_chain`` SIGNOFF FAIL on the same three checks as ``vxu_chain``.
+spare flops and adds, moves or removes no cell (``[frozen]``: placement, base
+layers, pins and outline unchanged). Its GDS differs from release 1.1's only
+on V1 to M7, in 20 of the 21 DRC windows with changed wiring (run records
+"Halt on overflow", "DRC of the halt patch in the windows with changed
+wiring" and "Release 1.2"), and ``make halt_layout_equivalence`` proves its
+netlist against the patched RTL. Hold at FF is +9.0 ps on the new scan link
+into ``spare_54_flop0``, a path of the patch, and +11.3 ps elsewhere. With
+the release bars ``vxu_halt`` gives SIGNOFF PASS and ``vxu_halt_chain``
+SIGNOFF FAIL on the same three checks as ``vxu_chain``.
 
 .. image:: vxu_halt_patch.png
    :alt: patch of release 1.2
@@ -359,7 +419,12 @@ committed copy is reduced to 800 pixels across (run record "Release 1.2").
 
 Release 1.1 is commit 15886f8 (tag ``v1.1``, run record "Release 1.1"). It
 adds 744 spare cells in 62 islands for a metal-only change (run record "Spare
-cells", and "Neston-VXU spare cells" in ``doc/``).
+cells", and "Neston-VXU spare cells" in ``doc/``). Its figures of ``vxu``
+come from the release run at 15886f8, and the release run of 1.2 measured
+each of them again, to the last digit. At ``vxu`` the stream port budgets
+are met within the setup slack (run records "Release 1.1" and "Release
+1.3"), the outline of 241.92 x 142.56 um gives an aspect of 1.697, and a
+pass-through column takes 3 cycles in one stage and 6 in two.
 
 Release 1.0.1 is commit ae16b48 (tag ``v1.0.1``, run record "Release 1.0.1"),
 whose hand-off SDCs stand alone. Release 1.0 is commit dd51193 (tag ``v1.0``,
