@@ -341,7 +341,7 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0
      - +11.0 (FF, sign-off)
      - 0 router violations
-     - 0 judged in the default draw of the block; M4.W.3 only at the chain (13,085, a pending row)
+     - 0 judged in 20 seeded draws of the block (252 of 315 windows); M4.W.3 only at the chain (13,085, a pending row)
      - 18,543
 
 Release history

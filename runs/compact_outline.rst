@@ -391,7 +391,25 @@ seed whose windows add the most that no started draw holds, and run in full::
    signoff run signoff/vxu_compact.toml --only drc --seed N -j 4 --out build/signoff/cover_vxu_compact_sN
    make compact_drc_cover_block COVER_COMMIT=0a52e21
 
-The draws of this part are under way.
+Twenty draws ran in full, the first at seed 0 and the others picked
+greedily from the seeds read at that time, two or three side by side at 4
+threads each beside the sign-off runs and seed reads, in 1,609 to 2,418 s
+each (about 2 thread-hours a draw on this loaded machine). Seeds 0, 6, 16,
+24, 28, 35, 43, 47, 49, 60, 69, 83, 84, 85, 100, 109, 120, 123, 203 and 209
+all read the GDS of sha256 6dcc8280... and every one passed its drc check
+with no judged marker. ``make compact_drc_cover_block`` places them:
+
+- 252 of the 315 windows checked, 0 judged, 63 unchecked;
+- of the 63, 15 were drawn by none of the 172 seeds read (0 to 159 and 200
+  to 211), and most of the rest by one or two; they lie mostly in and beside
+  the SRAMs of the north half, where a window carries little wiring and the
+  draw weights it low, as at the base and the grade.
+
+Thirteen seeds of the chain (0 to 12) were read at 144 windows each (about
+15 minutes a seed); they draw 40 of the chain's 48 seam windows (columns 21
+to 23 of its 45 x 16 grid). No seeded draw of the chain has run; its
+default draw in the whole run above placed its 13,085 M4.W.3 markers, as
+the pending row says.
 
 The tables are ``runs/drc_cover/compact_block.csv`` and ``.txt``, and the
 seeds read ``runs/drc_cover/seeds_vxu_compact*.txt``. The draw folders live
@@ -402,6 +420,8 @@ through the committed table (``COMPACT_BLOCK_EARLIER``), which
 Not run or still open
 ---------------------
 
-- The DRC cover of the block's 315 windows and of the chain's seam windows.
+- The DRC cover: the block's 63 unchecked windows, for which more seeds are
+  to be read and drawn, and the chain's 48 seam windows, with seeded chain
+  draws.
 - The release run of all eight levels, ``--release`` at ``vxu_compact`` and
   at the chains, and the record "Release 1.4".

@@ -36,7 +36,7 @@ at 833.3 ps in the same outline (release 1.3), and `vxu_compact` at
 | views against flat timing, SS, TT, FF | within 10 ps | 9.14, 6.50, 5.11 ps | 9.14, 6.50, 5.10 ps (`func`) | 7.97, 7.28, 5.22 ps | 5.18, 5.61, 5.17 ps |
 | chain budgets, flat, setup SS, hold FF | at least 0 | +96.2, +16.4 ps | +82.5, +16.4 ps | +64.2, +14.9 ps | +38.0, +22.1 ps |
 | hand-off set against sign-off | within 1 ps | within 0.54 ps | 6.86 ps off (listed miss) | within 0.28 ps | 7.27 ps off in `shift` (listed miss) |
-| DRC windows, block; chain seam | no judged marker | all 375; all 64 (partly by GDS match) | all 375; all 64 | all 375; all 64 | default draws; seeded draws under way |
+| DRC windows, block; chain seam | no judged marker | all 375; all 64 (partly by GDS match) | all 375; all 64 | all 375; all 64 | 252 of 315 by 20 draws, no judged marker; chain open |
 | sign-off, block | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | sign-off, chain | SIGNOFF PASS | OPEN, 'tool:' rows | OPEN, 'tool:' rows | OPEN, 'tool:' rows | OPEN, 'tool:' rows |
 
@@ -81,8 +81,9 @@ outline"). Release 1.4, which adds `vxu_compact`, is not tagged yet.
 - SRAM timing and power come from typical-only views and stated powers.
 - One mutant of the block and five of the chain survive where no port can
   show them (`tb/README.rst`), and the bench is locked.
-- DRC cover of `vxu_compact`: seeded draws of the block are under way, and the chain's seam windows
-  have only the default draw (run record "Compact outline").
+- DRC cover of `vxu_compact`: 20 seeded draws checked 252 of the 315 block
+  windows with no judged marker; 63 block windows and the chain's 48 seam
+  windows are unchecked (run record "Compact outline").
 - Not run yet: the release run of all eight levels, `--release` at
   `vxu_compact` and at the chains, and tag `v1.4`.
 
