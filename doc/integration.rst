@@ -173,8 +173,8 @@ the reset pin is sampled high.
      - the sequencer, lanes, skid buffer and egress queue, every slot and
        pair (empty), ``STAGE``, ``CONTROL``, ``READBACK``, the ``STATUS``
        bits and the counters
-     - the ring register, the frame parser, ``ring_framing`` and
-       ``overrun``, the ring side of the crossing
+     - the frame parser, ``ring_framing`` and ``overrun``, the ring side of
+       the crossing
    * - Keeps
      - the SRAM contents, the program among them, and the ring, which goes
        on forwarding
@@ -183,7 +183,9 @@ the reset pin is sampled high.
    * - Ports in reset
      - ``s_axis_tready`` and ``m_axis_tvalid`` low from the first edge that
        samples ``rst_n`` low
-     - ``ring_out_valid`` low
+     - ``ring_out_valid`` low from the second edge that samples
+       ``ring_rst_n`` low. The word sampled at ``ring_in`` before the reset
+       leaves after the first
    * - After reset
      - ``s_axis_tready`` high from edge 1, so the first beat is taken at
        edge 2. ``core_ready`` rises within 64 core cycles and 3 ring cycles
@@ -279,14 +281,15 @@ has that halo, 1.08 um at each edge, but its inner pairs still touch
 Loading programs and reading status
 -----------------------------------
 
-The ring runs west to east on ``ring_clk``, one register per instance, so
-each instance delays a word by one ring cycle. A frame is a header and its
-payload on consecutive cycles with ``ring_in_valid`` high, and frames are
-separated by at least one idle word. The header's ``hop`` field (bits 15:11)
-names the target by its distance from the loader. Every instance forwards a
-frame with ``hop`` one lower, and the one that receives 0 executes it, so the
-first instance of a row is hop 0. Since ``hop`` counts modulo 32, one ring
-through all eight rows reaches every instance.
+The ring runs west to east on ``ring_clk``. It has two registers in each
+instance, so each instance delays a word by two ring cycles, and a row of four
+by eight. A frame is a header and its payload on consecutive cycles with
+``ring_in_valid`` high, and frames are separated by at least one idle word.
+The header's ``hop`` field (bits 15:11) names the target by its distance from
+the loader. Every instance forwards a frame with ``hop`` one lower, and the
+one that receives 0 executes it, so the first instance of a row is hop 0.
+Since ``hop`` counts modulo 32, one ring through all eight rows reaches every
+instance.
 
 PROG and CONFIG cross into the core through a handshake. The header of the
 next write to the same instance must come at least 5 ring cycles after the

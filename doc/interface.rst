@@ -510,10 +510,12 @@ write of that beat. They can be read over the ring.
 Ring
 ----
 
-The ring is a chain of registers on ``ring_clk``. Each word sampled at
-``ring_in`` leaves at ``ring_out`` one ring cycle later. A word with
-``valid`` low is idle. A frame is a run of valid words, a header and its
-payload, and frames are separated by at least one idle word.
+The ring is a chain of registers on ``ring_clk``, two in each instance. A
+word sampled at ``ring_in`` at edge n is on ``ring_out`` from edge n+1, and
+the next instance samples it at edge n+2, so each instance delays a word by
+two ring cycles, and a row of four by eight. A word with ``valid`` low is
+idle. A frame is a run of valid words, a header and its payload, and frames
+are separated by at least one idle word.
 
 Header word:
 
@@ -674,12 +676,13 @@ reset is lost. ``core_ready`` reads 1 once the ring side has seen the core out
 of reset, at most 64 core cycles plus 3 ring cycles after edge 0. A column cut
 at the west edge by this instance's core reset is lost.
 
-Ring reset (``ring_rst_n``). The ring register, the frame parser, the sticky
-ring bits and the ring side of the crossing clear, ``ring_out_valid`` is low,
-and the core keeps running. ``CONTROL`` bit 2, the overflow record and a halt
-are kept. A write that had already raised its request
-completes in the core, because the held word has no reset. Frames resume as
-described under Ring.
+Ring reset (``ring_rst_n``). The frame parser, the sticky ring bits and the
+ring side of the crossing clear, and the core keeps running.
+``ring_out_valid`` is low from the second edge that samples ``ring_rst_n``
+low. The word sampled at ``ring_in`` before the reset leaves after the first.
+``CONTROL`` bit 2, the overflow record and a halt are kept. A write that had
+already raised its request completes in the core, because the held word has no
+reset. Frames resume as described under Ring.
 
 Reset of a neighbour. A column that an upstream reset cuts arrives too short
 or too long and is a framing error, as above. A ring frame that an upstream
