@@ -135,8 +135,11 @@ Stream routing
 
 The first beat of a column decides its route. If ``tdest[7:4]`` equals the
 instance's ``STAGE`` register and ``CONTROL.run`` is 1, the column is stored.
-Otherwise it passes through, beat for beat and unchanged. A stage that is not
-running passes every column through.
+Otherwise it passes through, beat for beat and unchanged, whatever its length,
+and sets no flag. A stage that is not running passes every column through.
+``STAGE`` and ``CONTROL.run`` are compared when the first beat leaves the
+ingress buffer, so a column that waits there for its target passes through,
+whole, if the stage is stopped or renumbered meanwhile.
 
 A pass-through beat accepted at west edge ``n`` is offered on the east port
 from edge ``n+2`` on, and is transferred east at edge ``n+3`` when
@@ -147,11 +150,23 @@ A stored column starts only in an empty slot or pair. While its target is not
 empty, the column's first beat waits in the ingress buffer. Because
 ``s_axis_tready`` comes from a register, the beat behind it is also taken,
 and the third beat and everything behind it are held back until the target is
-empty. The target becomes filling when its first
-beat is taken. A column whose ``tlast`` comes exactly on beat 63 makes the
-target full, with its validity (and for a boolean column its values) written
-to the bitmap SRAM before the state changes. Any other column is a framing
-error:
+empty. A column that waits for its target holds back every column behind it,
+so columns must reach a stage in the order in which its program waits for
+them, and a column only once the program can empty its target without waiting
+for a later column. Otherwise the stream stops for good.
+
+A beat of a pass-through column that is taken while the only beat ahead of it
+in the ingress buffer is the last beat of a stored column leaves for egress in
+the next cycle, ahead of that beat, unless that column still waits for its
+target. In that case it waits behind it, as every column behind a waiting
+column does. So a pass-through beat keeps the latency given above whenever
+egress is free, also right behind a stored column whose last beat waits for
+its bank pair.
+
+The target becomes filling when the first beat of its column is taken. A
+column whose ``tlast`` comes exactly on beat 63 makes the target full, with
+its validity (and for a boolean column its values) written to the bitmap SRAM
+before the state changes. Any other column is a framing error:
 
 * A column whose ``tlast`` comes before beat 63 is cut short. Its target returns
   to empty at its ``tlast``.
@@ -194,6 +209,12 @@ after a core reset.
 
 A slot or pair is sending from the start of its SEND instruction, through the
 wait in the egress command queue, until egress has read its last word.
+
+When a column and a step or FREE meet on one empty slot or pair, the order is
+free. If the column goes first, a step waits until the slot is full and
+overwrites it, and FREE empties it once it is full. If the instruction goes
+first, FREE leaves the slot empty for the column, and after a step the column
+waits until the slot is empty again.
 
 Program
 -------
@@ -369,7 +390,8 @@ Conditions for an instruction to start:
      - ``dst`` filling, full after its last bank or bitmap write
    * - SEND, SENDB
      - source full, not read by the step that is issuing, and room in the
-       egress command queue (4 entries)
+       egress command queue (4 entries besides the SEND that egress is
+       reading)
      - source sending
    * - FREE, FREEB
      - the slot or pair is empty or full, and not read by the step that is
@@ -419,8 +441,10 @@ While bit 2 is 1, two rules apply:
 
 Steps that have started run to the end, SENDs that have started leave the east
 port, and ``STATUS.overflow`` is set as with bit 2 at 0. Ingress goes on
-storing columns, since ``CONTROL.run`` is still 1. An overflow in a NULL row
-sets neither ``STATUS.overflow`` nor the record, and never halts.
+storing columns, since ``CONTROL.run`` is still 1. The slots and pairs keep
+what they hold, so before a restart the loader empties them, by a core reset
+or by a program of FREE and FREEB. An overflow in a NULL row sets neither
+``STATUS.overflow`` nor the record, and never halts.
 
 The halt therefore falls at the instruction after the step that overflowed,
 the same instruction as in the instruction-level model. For example, take
@@ -477,10 +501,17 @@ in turn. A reserved lane write always wins. The figures above hold while no
 ingress or egress traffic uses the step's pairs.
 
 With ``LANES`` = 2 every beat takes two cycles, so a step over three different
-pairs takes 128 cycles. Issue to bank write stays 8 cycles.
+pairs takes 128 cycles. ``STEP_CYCLES`` then reads 127, since the last beat
+issues in the first of its two cycles, and with ``CONTROL`` bit 2 at 1
+independent steps over three pairs start every 135 cycles. Issue to bank write
+stays 8 cycles.
 
 A bitmap step (AND, OR, NOT, ISNULL) reads its words from the bitmap SRAM and
-writes its pair, taking fewer than 10 cycles.
+writes its pair, taking fewer than 10 cycles from its start to the cycle in
+which the next step can start. The exception is the result write of a compare
+step, which goes ahead of a bitmap step's reads and writes at the bitmap SRAM.
+A bitmap step that starts 1 to 7 cycles after the last issue of a compare step
+can take one cycle more, and an AND or OR then takes 10.
 
 With ``CONTROL`` bit 2 at 1, a lane step cannot start before the last write of
 the lane step ahead of it (section Halt on overflow), so steps no longer
@@ -505,7 +536,10 @@ Status and measurement counters
 The sequencer keeps two counters for the most recent lane step:
 ``STEP_CYCLES``, the cycles from its first to its last beat issue plus one,
 and ``WRITE_DELAY``, the cycles from the issue of its last beat to the bank
-write of that beat. They can be read over the ring.
+write of that beat. They can be read over the ring. ``STEP_CYCLES`` is loaded
+at the step's last issue and ``WRITE_DELAY`` at its last bank write, so a READ
+between the two shows the new ``STEP_CYCLES`` with the ``WRITE_DELAY`` of the
+step before.
 
 Ring
 ----
@@ -562,15 +596,17 @@ data into the last word.
      - none
      - clear the ring's sticky bits ``ring_framing`` and ``overrun``
 
-``resp``: 1 accepted, 2 not ready (the core is in reset, nothing is done), 3
-dropped because the crossing is busy (``overrun`` is set). The target decides
+``resp``: 1 accepted, 2 not ready (the core is in reset, or has left it while
+``core_ready`` is still 0: a write is not done, and a READ of registers 1 to 7
+returns 0), 3 dropped because the crossing is busy (``overrun`` is set). The target decides
 ``resp`` from its state when the header arrives, before it knows the register
 or the frame's length. Not ready takes priority over busy, and ``overrun`` is
 set only with ``resp`` 3, even if the frame then turns out to have the wrong
 length. CLEAR always answers 1 and an unknown command 0. A READ that is too
 long still has its third word replaced. Bits 15:3 of a register word and bits
 15:7 of a PROG address word are ignored. A CONFIG write to registers 3 to 7 is
-answered 1 and has no effect.
+answered 1 and has no effect, but it uses the crossing like any write, so the
+write spacing applies to it.
 
 A frame is executed only if its length is exactly the command's (6, 3, 3 or 1
 words). A frame that is shorter or longer, or has an unknown ``cmd``, is not
@@ -638,7 +674,9 @@ READ registers:
    * - 1
      - ``STATUS``
      - 0 ``running``, 1 ``overflow``, 2 ``framing``, 3 ``illegal``,
-       7:4 ``STAGE``, 14:8 program counter
+       7:4 ``STAGE``, 14:8 program counter (the address of the instruction
+       waiting to start, or of the last one started while none is waiting,
+       and 0 after a core reset and when a run starts)
    * - 2
      - ``SEGMENTS``
      - 15:0 END count since the core reset, modulo 2^16
@@ -647,13 +685,14 @@ READ registers:
      - 7:0 ``STEP_CYCLES`` minus 1 (saturating at 255), 11:8 ``WRITE_DELAY``
    * - 4 to 7
      - ``PROGRAM0`` to ``PROGRAM3``
-     - bits 15:0 to 63:48 of the program word named by ``READBACK``
+     - bits 15:0 to 63:48 of a copy of the program word named by
+       ``READBACK``, taken when ``READBACK`` is written, and 0 after a core
+       reset
 
 Registers 1 to 7 are a snapshot that the core refreshes continuously through
 the crossing, so a value is at most 9 ring cycles plus 8 core cycles old.
-While the core is not ready (``core_ready`` 0) a READ is answered with
-``resp`` 2, and registers 1 to 7 read 0. ``core_ready`` rises only once the
-first snapshot taken after the core reset has reached the ring side, so a
+``core_ready`` rises only once the first snapshot taken after the core reset
+has reached the ring side, and a READ is answered not ready until then, so a
 READ never returns values from before the reset.
 
 Resets
@@ -668,7 +707,9 @@ includes ``CONTROL`` bit 2, the overflow record of the run and a halt.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge at which
 ``rst_n`` is sampled low, so no beat is transferred at an edge at which the
 logic behind the port is already in reset. A beat transferred at that first
-edge itself is lost. The ring goes on forwarding. Edge 0 is the ``clk`` edge at which ``rst_n`` is first sampled
+edge itself is lost. The ring goes on forwarding, and ``core_ready`` reads 0
+at most 2 core cycles plus 3 ring cycles after the first edge that samples
+``rst_n`` low. Edge 0 is the ``clk`` edge at which ``rst_n`` is first sampled
 high. ``s_axis_tready`` is high from edge 1 on, so the first beat can be
 transferred at edge 2. After a core reset the core does not act on a ring
 request that was already raised when the reset ended: a write caught by a core
@@ -680,11 +721,14 @@ Ring reset (``ring_rst_n``). The frame parser, the sticky ring bits and the
 ring side of the crossing clear, and the core keeps running.
 ``ring_out_valid`` is low from the second edge that samples ``ring_rst_n``
 low. The word sampled at ``ring_in`` before the reset leaves after the first.
-``CONTROL`` bit 2, the overflow record and a halt are kept. A write that had
-already raised its request completes in the core, because the held word has no
-reset. Frames resume as described under Ring.
+``CONTROL`` bit 2, the overflow record and a halt are kept. A write completes
+in the core if ``ring_rst_n`` is first sampled low at L+2 or later (L as under
+Write spacing), because the held word has no reset, and is lost if it is
+sampled low earlier. Frames resume as described under Ring. ``core_ready``
+reads 1 again from ring edge 2, counted as there, so a ring reset alone never
+makes a frame answer 2.
 
 Reset of a neighbour. A column that an upstream reset cuts arrives too short
-or too long and is a framing error, as above. A ring frame that an upstream
-ring reset cuts arrives with the wrong length, or not from its first word, and
-is not executed.
+or too long and is a framing error at the instance that stores it, as above. A
+ring frame that an upstream ring reset cuts arrives with the wrong length, or
+not from its first word, and is not executed.
