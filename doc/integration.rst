@@ -178,8 +178,8 @@ the reset pin is sampled high.
    * - Keeps
      - the SRAM contents, the program among them, and the ring, which goes
        on forwarding
-     - the core, which keeps running, and a write whose request had already
-       risen
+     - the core, which keeps running, and a write far enough along to
+       complete ("Neston-VXU interface", section Resets)
    * - Ports in reset
      - ``s_axis_tready`` and ``m_axis_tvalid`` low from the first edge that
        samples ``rst_n`` low
@@ -193,9 +193,9 @@ the reset pin is sampled high.
        ``ring_in``, so a header sampled at edge 2 is accepted
 
 A column that an upstream core reset cuts arrives too short or too long and
-is dropped at the next instance, which sets ``STATUS.framing``. A ring frame
-that an upstream ring reset cuts arrives with the wrong length and is not
-executed.
+is dropped by the instance that stores it, which sets its ``STATUS.framing``.
+A ring frame that an upstream ring reset cuts arrives with the wrong length
+and is not executed.
 
 Across the abutted edge
 -----------------------
@@ -298,7 +298,10 @@ with ``resp`` 3 and dropped. A loader that interleaves instances can keep the
 ring busy every cycle. READ and CLEAR never wait. The program can be written
 only while ``CONTROL.run`` is 0, and it stays across resets. After any core
 reset the loader reads ``RING`` until ``core_ready`` is 1 and writes
-``STAGE`` and ``CONTROL`` again.
+``STAGE`` and ``CONTROL`` again. A PROG or CONFIG answered 1 is still lost if
+a core reset comes before the core has taken it, so the loader also checks
+through ``READBACK``, or writes again, the program words that it wrote while
+the reset may have been under way.
 
 As an example, the loader makes the third instance of a row stage 2 and reads
 it back. The frames leave the east end of the row after four instances with
