@@ -598,15 +598,15 @@ data into the last word.
 
 ``resp``: 1 accepted, 2 not ready (the core is in reset, or has left it while
 ``core_ready`` is still 0: a write is not done, and a READ of registers 1 to 7
-returns 0), 3 dropped because the crossing is busy (``overrun`` is set). The target decides
-``resp`` from its state when the header arrives, before it knows the register
-or the frame's length. Not ready takes priority over busy, and ``overrun`` is
-set only with ``resp`` 3, even if the frame then turns out to have the wrong
-length. CLEAR always answers 1 and an unknown command 0. A READ that is too
-long still has its third word replaced. Bits 15:3 of a register word and bits
-15:7 of a PROG address word are ignored. A CONFIG write to registers 3 to 7 is
-answered 1 and has no effect, but it uses the crossing like any write, so the
-write spacing applies to it.
+returns 0), 3 dropped because the crossing is busy (``overrun`` is set). The
+target decides ``resp`` from its state when the header arrives, before it knows
+the register or the frame's length. Not ready takes priority over busy, and
+``overrun`` is set only with ``resp`` 3, even if the frame then turns out to
+have the wrong length. CLEAR always answers 1 and an unknown command 0. A READ
+that is too long still has its third word replaced. Bits 15:3 of a register
+word and bits 15:7 of a PROG address word are ignored. A CONFIG write to
+registers 3 to 7 is answered 1 and has no effect, but it uses the crossing like
+any write, so the write spacing applies to it.
 
 A frame is executed only if its length is exactly the command's (6, 3, 3 or 1
 words). A frame that is shorter or longer, or has an unknown ``cmd``, is not

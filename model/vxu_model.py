@@ -531,7 +531,7 @@ class Ring:
 
     def read_value(self, register):
         if register == REG_RING:
-            # core_ready is left unchecked for the first cycles after a ring reset
+            # core_ready is left unchecked just after a ring reset
             if self.line - self.ring_reset_line < self.settle_cycles:
                 return self.ring_register(), self.FULL_MASK & ~1
             return self.ring_register(), self.FULL_MASK
