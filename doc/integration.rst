@@ -173,17 +173,19 @@ the reset pin is sampled high.
      - the sequencer, lanes, skid buffer and egress queue, every slot and
        pair (empty), ``STAGE``, ``CONTROL``, ``READBACK``, the ``STATUS``
        bits and the counters
-     - the ring register, the frame parser, ``ring_framing`` and
-       ``overrun``, the ring side of the crossing
+     - the frame parser, ``ring_framing`` and ``overrun``, the ring side of
+       the crossing
    * - Keeps
      - the SRAM contents, the program among them, and the ring, which goes
        on forwarding
-     - the core, which keeps running, and a write whose request had already
-       risen
+     - the core, which keeps running, and a write far enough along to
+       complete ("Neston-VXU interface", section Resets)
    * - Ports in reset
      - ``s_axis_tready`` and ``m_axis_tvalid`` low from the first edge that
        samples ``rst_n`` low
-     - ``ring_out_valid`` low
+     - ``ring_out_valid`` low from the second edge that samples
+       ``ring_rst_n`` low. The word sampled at ``ring_in`` before the reset
+       leaves after the first
    * - After reset
      - ``s_axis_tready`` high from edge 1, so the first beat is taken at
        edge 2. ``core_ready`` rises within 64 core cycles and 3 ring cycles
@@ -191,9 +193,9 @@ the reset pin is sampled high.
        ``ring_in``, so a header sampled at edge 2 is accepted
 
 A column that an upstream core reset cuts arrives too short or too long and
-is dropped at the next instance, which sets ``STATUS.framing``. A ring frame
-that an upstream ring reset cuts arrives with the wrong length and is not
-executed.
+is dropped by the instance that stores it, which sets its ``STATUS.framing``.
+A ring frame that an upstream ring reset cuts arrives with the wrong length
+and is not executed.
 
 Across the abutted edge
 -----------------------
@@ -279,14 +281,15 @@ has that halo, 1.08 um at each edge, but its inner pairs still touch
 Loading programs and reading status
 -----------------------------------
 
-The ring runs west to east on ``ring_clk``, one register per instance, so
-each instance delays a word by one ring cycle. A frame is a header and its
-payload on consecutive cycles with ``ring_in_valid`` high, and frames are
-separated by at least one idle word. The header's ``hop`` field (bits 15:11)
-names the target by its distance from the loader. Every instance forwards a
-frame with ``hop`` one lower, and the one that receives 0 executes it, so the
-first instance of a row is hop 0. Since ``hop`` counts modulo 32, one ring
-through all eight rows reaches every instance.
+The ring runs west to east on ``ring_clk``. It has two registers in each
+instance, so each instance delays a word by two ring cycles, and a row of four
+by eight. A frame is a header and its payload on consecutive cycles with
+``ring_in_valid`` high, and frames are separated by at least one idle word.
+The header's ``hop`` field (bits 15:11) names the target by its distance from
+the loader. Every instance forwards a frame with ``hop`` one lower, and the
+one that receives 0 executes it, so the first instance of a row is hop 0.
+Since ``hop`` counts modulo 32, one ring through all eight rows reaches every
+instance.
 
 PROG and CONFIG cross into the core through a handshake. The header of the
 next write to the same instance must come at least 5 ring cycles after the
@@ -295,7 +298,10 @@ with ``resp`` 3 and dropped. A loader that interleaves instances can keep the
 ring busy every cycle. READ and CLEAR never wait. The program can be written
 only while ``CONTROL.run`` is 0, and it stays across resets. After any core
 reset the loader reads ``RING`` until ``core_ready`` is 1 and writes
-``STAGE`` and ``CONTROL`` again.
+``STAGE`` and ``CONTROL`` again. A PROG or CONFIG answered 1 is still lost if
+a core reset comes before the core has taken it, so the loader also checks
+through ``READBACK``, or writes again, the program words that it wrote while
+the reset may have been under way.
 
 As an example, the loader makes the third instance of a row stage 2 and reads
 it back. The frames leave the east end of the row after four instances with
