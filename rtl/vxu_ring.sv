@@ -1,7 +1,7 @@
 // Ring stage with its frame parser
 //
-// Every word is registered at ring_in and leaves at ring_out one ring cycle
-// later, with the hop count of a header lowered by one. A stage follows only
+// Every word is registered at ring_in and again at ring_out, two ring cycles
+// a stage, with the hop count of a header lowered by one. A stage follows only
 // the frames that it saw from their first word. The target, where hop is 0,
 // writes resp into the header, puts a READ answer into the last word, and hands
 // PROG and CONFIG words to vxu_cdc once the idle word behind the frame shows
