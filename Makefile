@@ -133,11 +133,8 @@ include flow/chain.mk
 # Own simulation checks
 include tests/checks.mk
 
-# Halt on overflow, a patch on copies of the RTL and testbench
+# Halt on overflow, a patch on copies of the RTL and testbench, laid out as a block of its own
 include eco/halt.mk
-
-# Views and chain of the patched block
-include eco/halt_chain.mk
 
 # The 1.2 GHz speed grade
 include grade/grade.mk

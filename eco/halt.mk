@@ -1,13 +1,31 @@
 # Halt on overflow (release 1.2)
-# The base RTL and testbench stay as they are. The change is applied to copies in build/vxu_halt,
-# which the level vxu_halt synthesizes, simulates and proves.
-
+# The base RTL and testbench stay as they are. The change is applied to copies in build/vxu_halt, and
+# the level vxu_halt is a full layout of the patched RTL with the base's constraints, settings and
+# outline. The base's rules build it in a make of their own that points them at the patched copies
+# and the level's folders, so that no input of vxu changes.
 HALT_DIR := build/vxu_halt
+HALT_CHAIN_DIR := build/vxu_halt_chain
 HALT_RTL_PATCH := eco/halt_rtl.patch
 HALT_TB_PATCH := eco/halt_tb.patch
 HALT_FILES := $(HALT_DIR)/rtl/vxu.f
+HALT_SYNTH_DIR := $(HALT_DIR)/synth
+HALT_FINAL_DIR := $(HALT_DIR)/final
+HALT_VIEWS_DIR := $(HALT_DIR)/views
+HALT_CHECKS_DIR := $(HALT_DIR)/checks
 
-.PHONY: halt_rtl halt_synth halt_equivalence halt_size test_apply_patch test_cone_diff
+HALT_MAKE = $(MAKE) --no-print-directory \
+    VXU_FILES=$(HALT_FILES) SYNTH_DIR=$(HALT_SYNTH_DIR) EQUIV_DIR=$(HALT_DIR)/equivalence \
+    LAYOUT_DIR=$(HALT_DIR)/layout FINAL_DIR=$(HALT_FINAL_DIR) ECO_SIGNOFF=build/signoff/vxu_halt_route_try \
+    VIEWS_DIR=$(HALT_VIEWS_DIR) VIEWS_DB=$(HALT_FINAL_DIR)/vxu.odb PARASITICS_DEF=$(HALT_FINAL_DIR)/vxu.def \
+    STAGE_GDS=$(HALT_FINAL_DIR)/vxu.gds CHAIN_FILE_LIST=$(HALT_FILES) CHAIN_TOP_FILE=$(HALT_DIR)/rtl/vxu_chain.sv \
+    CHAIN_DIR=$(HALT_CHAIN_DIR)/synth CHAIN_LAYOUT_DIR=$(HALT_CHAIN_DIR)/layout \
+    CHAIN_FINAL_DIR=$(HALT_CHAIN_DIR)/final FLAT_DIR=$(HALT_CHAIN_DIR)/flat \
+    BLOCK_REPORT=build/signoff/vxu_halt/report.json CHAIN_REPORT=build/signoff/vxu_halt_chain/report.json \
+    HANDOFF_DIR=build/handoff_halt HANDOFF_TIMING_DIR=build/handoff_timing_halt \
+    HANDOFF_BAD=$(HALT_DIR)/handoff_timing_bad CHECKS_DIR=$(HALT_CHECKS_DIR) \
+    SPARE_DOC=doc/spares_halt 'SPARE_TITLE=Neston-VXU spare cells, halt on overflow'
+
+.PHONY: halt_rtl halt_size test_apply_patch test_cone_diff
 
 halt_rtl: $(HALT_DIR)/rtl.applied $(HALT_DIR)/tb.applied
 
@@ -31,38 +49,11 @@ $(HALT_DIR)/tb.applied: $(HALT_DIR)/tb.sha256
 	fi
 	touch $@
 
-# Synthesis, with the script and constraints of the base
-HALT_SYNTH_DIR := $(HALT_DIR)/synth
-HALT_SYNTH_RUN = $(call synthesize,vxu,$(HALT_FILES),constraints/vxu_func.sdc,$(HALT_SYNTH_DIR),$(VXU_PARAMETERS))
 
-halt_synth: $(HALT_SYNTH_DIR)/vxu.v $(HALT_SYNTH_DIR)/vxu.sdc
-
-$(HALT_SYNTH_DIR)/inputs.sha256: $(HALT_DIR)/rtl.applied FORCE
-	@$(STAMP) $@ --list $(HALT_FILES) constraints/vxu_func.sdc tools/synth.tcl $(PLATFORM_FILES) \
-	    --text "$(SYNTH_VERSION)" --text "$(HALT_SYNTH_RUN)"
-
-$(HALT_SYNTH_DIR)/vxu.v $(HALT_SYNTH_DIR)/vxu.sdc &: $(HALT_SYNTH_DIR)/inputs.sha256
-	rm -rf $(HALT_SYNTH_DIR)/stages
-	$(HALT_SYNTH_RUN)
-	cp constraints/vxu_func.sdc $(HALT_SYNTH_DIR)/vxu.sdc
-	cat $(HALT_SYNTH_DIR)/summary.txt
-
-# Equivalence of the patched netlist with the patched RTL
-HALT_EQUIV_DIR := $(HALT_DIR)/equivalence
-HALT_EQUIV_NETLIST ?= $(HALT_SYNTH_DIR)/vxu.v
-HALT_EQUIV_STAGES ?= $(HALT_SYNTH_DIR)/stages
-HALT_EQUIV_RUN = $(call prove_equal,vxu,$(HALT_FILES),$(HALT_EQUIV_NETLIST),$(HALT_EQUIV_STAGES),$(HALT_EQUIV_DIR),$(VXU_PARAMETERS))
-
-halt_equivalence: $(HALT_EQUIV_DIR)/passed
-
-$(HALT_EQUIV_DIR)/inputs.sha256: $(HALT_EQUIV_NETLIST) $(HALT_DIR)/rtl.applied FORCE
-	@$(STAMP) $@ --list $(HALT_FILES) $(HALT_EQUIV_NETLIST) tools/equiv.sh scripts/drop_ports.py $(SS_LIBS) $(SRAM_LIBS) \
-	    --text "$(EQUIV_VERSION)" --text "$(SYNTH_VERSION)" --text "$(HALT_EQUIV_RUN)"
-
-$(HALT_EQUIV_DIR)/passed: $(HALT_EQUIV_DIR)/inputs.sha256
-	rm -f $@
-	$(HALT_EQUIV_RUN)
-	touch $@
+# Any other target of the base, run for the patched block: make halt_synth, halt_route, halt_views,
+# halt_clock_check, ...
+halt_%: $(HALT_DIR)/rtl.applied $(HALT_DIR)/tb.applied
+	$(HALT_MAKE) $*
 
 # The patch step on bad patches
 test_apply_patch:
@@ -70,7 +61,8 @@ test_apply_patch:
 
 # Size of the change: added registers, registers whose function changed, and the cells of changed
 # fan-in cones. With the mode bit held at its reset value (QN high), no register may change.
-halt_size: $(SYNTH_DIR)/vxu.v $(HALT_SYNTH_DIR)/vxu.v
+halt_size: $(SYNTH_DIR)/vxu.v $(HALT_DIR)/rtl.applied
+	$(HALT_MAKE) synth
 	python3 scripts/cone_diff.py $(SYNTH_DIR)/vxu.v $(HALT_SYNTH_DIR)/vxu.v --function --list > $(HALT_DIR)/size.txt
 	python3 scripts/cone_diff.py $(SYNTH_DIR)/vxu.v $(HALT_SYNTH_DIR)/vxu.v --function \
 	    --tie u_ring.u_cdc.halt_on_overflow.QN=1 > $(HALT_DIR)/size_mode_off.txt
@@ -82,89 +74,60 @@ halt_size: $(SYNTH_DIR)/vxu.v $(HALT_SYNTH_DIR)/vxu.v
 test_cone_diff:
 	tests/test_cone_diff.sh $(foreach lib,$(SS_LIBS),$(if $(or $(findstring SEQ_LVT,$(lib)),$(findstring _RVT_,$(lib))),$(lib)))
 
-# Layout patch
-# A scripted stage on the routed database of release 1.1 that wires spare cells only. It reads the
-# base's final database and its scan chain report, and writes the patched final files.
-HALT_LAYOUT_DIR := $(HALT_DIR)/layout
-HALT_FINAL_DIR := $(HALT_DIR)/final
-HALT_LAYOUT_THREADS := 4
-HALT_BASE_SCAN_REPORT := $(LAYOUT_DIR)/reports/scan_chains.rpt
-HALT_SCAN_REPORT := $(HALT_LAYOUT_DIR)/reports/scan_chains.rpt
+# The chain's floorplan, grid and bumps follow from the stage's outline and pins, which are those of
+# the base, so the bumps that sign-off reads for the base's chain must also be those of this one.
+.PHONY: halt_chain
+halt_chain: $(HALT_DIR)/rtl.applied $(HALT_DIR)/tb.applied
+	$(HALT_MAKE) chain
+	cmp $(HALT_CHAIN_DIR)/layout/reports/power_sources.toml signoff/vxu_chain_bumps.toml
 
-.PHONY: halt_layout halt_gds
+# The chain around the stages is laid out from the stage's LEF alone, which has the base's outline
+# and pins, so its netlists, DEF and parasitics must equal the base chain's byte for byte. Only its
+# GDS differs, by the stages'.
+HALT_CHAIN_FILES := synth/vxu_chain.v final/vxu_chain.v final/vxu_chain.def final/vxu_chain.spef
 
-halt_layout: $(HALT_FINAL_DIR)/vxu.def
-halt_gds: $(HALT_FINAL_DIR)/vxu.gds
+# $(call same_files,BASE_DIR,PATCHED_DIR)
+same_files = for file in $(HALT_CHAIN_FILES); do \
+        cmp $(1)/$$file $(2)/$$file || { echo "halt_check_chain: FAIL, $(2)/$$file differs"; exit 1; }; \
+    done; echo "halt_check_chain: PASS, $(words $(HALT_CHAIN_FILES)) files equal the base chain's"
 
-$(HALT_BASE_SCAN_REPORT): $(LAYOUT_DIR)/8_scan_stitch.odb
+.PHONY: halt_check_chain test_halt_check_chain
+halt_check_chain: halt_chain
+	$(MAKE) --no-print-directory chain
+	$(call same_files,build/vxu_chain,$(HALT_CHAIN_DIR))
 
-$(HALT_LAYOUT_DIR)/halt_eco.sha256: $(FINAL_DIR)/vxu.odb $(HALT_BASE_SCAN_REPORT) FORCE
-	@$(STAMP) $@ flow/halt_eco.tcl $(LAYOUT_COMMON) $(FINAL_DIR)/vxu.odb $(HALT_BASE_SCAN_REPORT) \
-	    --text "$(PNR) $(PNR_VERSION)"
+# The same comparison with one placement of the patched chain's DEF moved by a site
+HALT_CHAIN_BAD := $(HALT_CHECKS_DIR)/chain_bad
 
-$(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.odb $(HALT_FINAL_DIR)/vxu.v $(HALT_FINAL_DIR)/vxu.spef \
-    $(HALT_SCAN_REPORT) $(HALT_LAYOUT_DIR)/reports/halt_eco.rpt &: $(HALT_LAYOUT_DIR)/halt_eco.sha256
-	mkdir -p $(HALT_LAYOUT_DIR)/logs
-	cp $(FINAL_DIR)/vxu.odb $(HALT_LAYOUT_DIR)/base.odb
-	LAYOUT_DIR=$(HALT_LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_TOOL_OPTIONS=$(PNR_OPTIONS) \
-	    HALT_FINAL_DIR=$(HALT_FINAL_DIR) HALT_SCAN_REPORT=$(HALT_BASE_SCAN_REPORT) \
-	    $(PNR) -no_init -threads $(HALT_LAYOUT_THREADS) -exit flow/halt_eco.tcl > $(HALT_LAYOUT_DIR)/logs/halt_eco.log 2>&1 \
-	    || { tail -n 20 $(HALT_LAYOUT_DIR)/logs/halt_eco.log; exit 1; }
-	rm -f $(HALT_LAYOUT_DIR)/base.odb
+test_halt_check_chain: halt_chain
+	rm -rf $(HALT_CHAIN_BAD)
+	mkdir -p $(HALT_CHAIN_BAD)/synth $(HALT_CHAIN_BAD)/final
+	cp $(HALT_CHAIN_DIR)/synth/vxu_chain.v $(HALT_CHAIN_BAD)/synth/
+	cp $(HALT_CHAIN_DIR)/final/vxu_chain.v $(HALT_CHAIN_DIR)/final/vxu_chain.spef $(HALT_CHAIN_BAD)/final/
+	perl -pe 'if (!$$done && s/(\+ PLACED \( )(\d+)/$$1 . ($$2 + 54)/e) { $$done = 1 }' \
+	    $(HALT_CHAIN_DIR)/final/vxu_chain.def > $(HALT_CHAIN_BAD)/final/vxu_chain.def
+	! cmp -s $(HALT_CHAIN_DIR)/final/vxu_chain.def $(HALT_CHAIN_BAD)/final/vxu_chain.def
+	! ( $(call same_files,$(HALT_CHAIN_DIR),$(HALT_CHAIN_BAD)) )
+	@echo "test_halt_check_chain: a chain with one cell moved fails, as it must"
 
-# GDS of the patched layout, through the merge of the base
-$(HALT_FINAL_DIR)/gds.sha256: $(HALT_FINAL_DIR)/vxu.def FORCE
-	@$(STAMP) $@ $(HALT_FINAL_DIR)/vxu.def scripts/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(CELL_GDS)
+# Abstract of the patched block
+# The chain is laid out from the LEF alone, so the patched LEF must give the same outline and pins as
+# the base's, and its pin map the same pins at the same offsets and layers.
+.PHONY: halt_check_lef test_halt_check_lef
+halt_check_lef: $(HALT_DIR)/rtl.applied
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/vxu.lef $(VIEWS_DIR)/vxu_pins.csv
+	$(HALT_MAKE) $(HALT_VIEWS_DIR)/vxu.lef $(HALT_VIEWS_DIR)/vxu_pins.csv
+	python3 scripts/compare_lef.py $(VIEWS_DIR)/vxu.lef $(HALT_VIEWS_DIR)/vxu.lef
+	cmp $(VIEWS_DIR)/vxu_pins.csv $(HALT_VIEWS_DIR)/vxu_pins.csv
 
-$(HALT_FINAL_DIR)/vxu.gds: $(HALT_FINAL_DIR)/gds.sha256
-	$(PYTHON_EXE) scripts/merge_gds.py $(HALT_FINAL_DIR)/vxu.def $@ --top vxu \
-	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) \
-	    $(foreach gds,$(CELL_GDS),--gds $(gds)) > $(HALT_LAYOUT_DIR)/logs/gds.log 2>&1 \
-	    || { tail -n 20 $(HALT_LAYOUT_DIR)/logs/gds.log; exit 1; }
-	tail -n 1 $(HALT_LAYOUT_DIR)/logs/gds.log
-
-# Picture of the patch: the rerouted nets and the spares in service, from the patch stage's report
-.PHONY: halt_picture
-halt_picture: $(HALT_FINAL_DIR)/patch.png
-
-$(HALT_FINAL_DIR)/patch.png: $(HALT_FINAL_DIR)/vxu.def $(HALT_LAYOUT_DIR)/reports/halt_eco.rpt flow/halt_picture.tcl
-	PICTURE_DEF=$(HALT_FINAL_DIR)/vxu.def PICTURE_REPORT=$(HALT_LAYOUT_DIR)/reports/halt_eco.rpt \
-	    PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_init flow/halt_picture.tcl > $(HALT_LAYOUT_DIR)/logs/halt_picture.log 2>&1 \
-	    || { tail -n 20 $(HALT_LAYOUT_DIR)/logs/halt_picture.log; exit 1; }
-	test -s $@ || { echo "halt_picture: no picture written"; tail -n 20 $(HALT_LAYOUT_DIR)/logs/halt_picture.log; exit 1; }
-
-# DRC windows that hold changed wiring
-# The windows of the sign-off draws' grid that hold a wire or via of a net that the patch added or
-# rerouted, with those nets, and the seeded drc draws (halt_drc_seedN) that covered each of them.
-HALT_DRC_DIR := $(HALT_DIR)/drc
-HALT_CHANGED_WINDOWS := $(HALT_DRC_DIR)/changed_windows.txt
-HALT_DRC_DRAWS ?= $(patsubst %/drc,%,$(sort $(wildcard build/signoff/halt_drc_seed*/drc)))
-
-.PHONY: halt_changed_windows halt_drc_cover test_changed_windows test_drc_window_cover halt_gds_windows \
-    test_gds_diff_windows drc_cover drc_cover_blocks drc_cover_chains test_drc_cover
-
-halt_changed_windows: $(HALT_CHANGED_WINDOWS)
-
-$(HALT_CHANGED_WINDOWS): $(FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.def scripts/changed_windows.py scripts/drc_grid.py \
-    $(TECH_LEF)
-	mkdir -p $(HALT_DRC_DIR)
-	python3 scripts/changed_windows.py $(FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.def --lef $(TECH_LEF) --output $@
-
-halt_drc_cover: $(HALT_CHANGED_WINDOWS)
-	@test -n "$(HALT_DRC_DRAWS)" || { echo "halt_drc_cover: no drc draw in build/signoff/halt_drc_seed*"; exit 1; }
-	$(PYTHON_EXE) scripts/drc_window_cover.py $(HALT_DRC_DRAWS) --windows $(HALT_CHANGED_WINDOWS) --list
-
-# The windows in which the patched GDS differs from release 1.1's, which must all be among the
-# listed ones: outside them the patched block is release 1.1's layout, shape for shape, and a DRC
-# draw of the patched block there checks release 1.1's layout too.
-halt_gds_windows: $(HALT_CHANGED_WINDOWS) $(FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)/vxu.gds
-	$(PYTHON_EXE) scripts/gds_diff_windows.py $(FINAL_DIR)/vxu.gds $(HALT_FINAL_DIR)/vxu.gds --windows $(HALT_CHANGED_WINDOWS) \
-	    | tee $(HALT_DRC_DIR)/gds_windows.txt
+test_halt_check_lef:
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/vxu.lef
+	python3 tests/test_compare_lef.py $(VIEWS_DIR)/vxu.lef $(HALT_CHECKS_DIR)/compare_lef
 
 # DRC over every window
+.PHONY: drc_cover drc_cover_blocks drc_cover_chains test_drc_cover test_changed_windows test_drc_window_cover \
+    test_gds_diff_windows test_compare_paths
+
 # Full seeded draws of drc, each in build/signoff/cover_LEVEL_sSEED, checked on the final GDS of
 # each level; make signoff does not run them. The tables name the draw that checked each window of
 # the blocks and each chain window within one window of the abutted edge, and count a window of the
@@ -206,87 +169,5 @@ test_drc_window_cover:
 test_gds_diff_windows:
 	$(PYTHON_EXE) tests/test_gds_diff_windows.py
 
-# Equivalence of the patched layout's netlist with the patched RTL
-# No synthesis of the patched RTL made this netlist, so the check runs without a synthesis's stages.
-# With the base's stages it gave no answer in 12 minutes, and without them it proves in under one.
-HALT_LAYOUT_EQUIV_DIR := $(HALT_DIR)/layout_equivalence
-HALT_LAYOUT_EQUIV_THREADS := 4
-HALT_LAYOUT_EQUIV_RUN = $(call prove_equal,vxu,$(HALT_FILES),$(HALT_FINAL_DIR)/vxu.v,none,$(HALT_LAYOUT_EQUIV_DIR),$(VXU_PARAMETERS))
-
-.PHONY: halt_layout_equivalence
-
-halt_layout_equivalence: $(HALT_LAYOUT_EQUIV_DIR)/passed
-
-$(HALT_LAYOUT_EQUIV_DIR)/inputs.sha256 $(HALT_LAYOUT_EQUIV_DIR)/passed: EQUIV_THREADS := $(HALT_LAYOUT_EQUIV_THREADS)
-
-$(HALT_LAYOUT_EQUIV_DIR)/inputs.sha256: $(HALT_FINAL_DIR)/vxu.v $(HALT_DIR)/rtl.applied FORCE
-	@$(STAMP) $@ --list $(HALT_FILES) $(HALT_FINAL_DIR)/vxu.v tools/equiv.sh scripts/drop_ports.py $(SS_LIBS) $(SRAM_LIBS) \
-	    --text "$(EQUIV_VERSION)" --text "$(SYNTH_VERSION)" --text "$(HALT_LAYOUT_EQUIV_RUN)"
-
-$(HALT_LAYOUT_EQUIV_DIR)/passed: $(HALT_LAYOUT_EQUIV_DIR)/inputs.sha256
-	rm -f $@
-	$(HALT_LAYOUT_EQUIV_RUN)
-	touch $@
-
-# Scan shift through every chain of the patched netlist, in the order of the stage's chain report,
-# which also names the spares in service
-HALT_CHECKS_DIR := $(CHECKS_DIR)/halt
-HALT_SCAN_BAD := $(HALT_CHECKS_DIR)/scan_bad
-
-.PHONY: halt_scan_shift halt_scan_shift_bad
-
-halt_scan_shift halt_scan_shift_bad: SCAN_REPORT = $(HALT_SCAN_REPORT)
-
-halt_scan_shift: $(CELL_MODELS) $(HALT_FINAL_DIR)/vxu.v
-	$(call scan_shift,$(HALT_CHECKS_DIR)/scan,$(HALT_FINAL_DIR)/vxu.v)
-
-# The same check with a spare in service taken off its chain, and with a report that leaves the
-# spares in service out, so that their wiring breaks the spare rule
-halt_scan_shift_bad: $(CELL_MODELS) $(HALT_FINAL_DIR)/vxu.v
-	mkdir -p $(HALT_SCAN_BAD)
-	python3 tests/scan/damage_netlist.py $(HALT_FINAL_DIR)/vxu.v $(HALT_SCAN_REPORT) $(HALT_SCAN_BAD)/unchain/vxu.v \
-	    --fault service_unchain | tee $(HALT_SCAN_BAD)/unchain.txt
-	! ( $(call scan_shift,$(HALT_SCAN_BAD)/unchain,$(HALT_SCAN_BAD)/unchain/vxu.v) )
-	flop=$$(sed -n 's/^damage_netlist: \(.*\) taken off .*/\1/p' $(HALT_SCAN_BAD)/unchain.txt) && \
-	    grep -qF "chains, not $$flop" $(HALT_SCAN_BAD)/unchain/trace.log && \
-	    chain=$$(awk -v flop="$$flop" '$$1 ~ /^[0-9]+$$/ && $$2 == flop {print $$1}' $(HALT_SCAN_REPORT)) && \
-	    test "$$(grep -o '^scan: chain . FAIL' $(HALT_SCAN_BAD)/unchain/sim.log | tr -dc 0-9)" = "$$chain"
-	mkdir -p $(HALT_SCAN_BAD)/unlisted
-	grep -v '^in_service ' $(HALT_SCAN_REPORT) > $(HALT_SCAN_BAD)/unlisted/scan_chains.rpt
-	! python3 tests/scan/scan_chains.py $(HALT_FINAL_DIR)/vxu.v $(HALT_SCAN_BAD)/unlisted/scan_chains_pkg.sv \
-	    --report $(HALT_SCAN_BAD)/unlisted/scan_chains.rpt --cells $(CELL_MODELS) > $(HALT_SCAN_BAD)/unlisted/trace.log
-	grep -q '^scan: spare FAIL, spare spare_[^ ]* drives net halt_' $(HALT_SCAN_BAD)/unlisted/trace.log
-	grep -q '^scan: chain . trace FAIL, holds spare spare_' $(HALT_SCAN_BAD)/unlisted/trace.log
-	@echo "halt_scan_shift_bad: the spare in service taken off its chain failed its chain, and the spares" \
-	    "left out of the report failed the spare rule, as they must"
-
-# Clock insertion delay and skew of the patched layout, with the new registers among the sinks
-.PHONY: halt_clock_check test_halt_clock_check
-
-halt_clock_check: $(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.spef $(HALT_SCAN_REPORT) scripts/clock_check.tcl
-	CHECK_DEF=$(HALT_FINAL_DIR)/vxu.def CHECK_SPEF=$(HALT_FINAL_DIR)/vxu.spef LAYOUT_SDC=$(LAYOUT_SDC) \
-	    CHECK_IN_SERVICE=$(HALT_SCAN_REPORT) CHECK_REPORT=$(HALT_FINAL_DIR)/clock_check.rpt \
-	    openroad -no_init -threads 4 -exit scripts/clock_check.tcl
-
-# The same check on the patched layout with a spare in service taken off the clock, and without the
-# list of spares in service
-test_halt_clock_check: $(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.spef $(HALT_SCAN_REPORT) scripts/clock_check.tcl
-	python3 tests/test_clock_check.py $(HALT_FINAL_DIR)/vxu.def $(HALT_FINAL_DIR)/vxu.spef $(LAYOUT_SDC) \
-	    $(HALT_CHECKS_DIR)/clock_check --in-service $(HALT_SCAN_REPORT)
-
-# The same proof on a copy whose bitmap prefetch term keeps the base's wiring, the fault that the first
-# sign-off run of the patch found. It must not pass.
-HALT_LAYOUT_EQUIV_BAD := $(HALT_DIR)/layout_equivalence_bad
-
-.PHONY: test_halt_layout_equivalence
-
-test_halt_layout_equivalence: EQUIV_THREADS := $(HALT_LAYOUT_EQUIV_THREADS)
-test_halt_layout_equivalence: $(HALT_FINAL_DIR)/vxu.v $(HALT_DIR)/rtl.applied
-	mkdir -p $(HALT_LAYOUT_EQUIV_BAD)
-	perl -0pe 's/( _46942_ \([^;]*?\.B\()halt_prefetch_open\)/$${1}_13601_)/' $(HALT_FINAL_DIR)/vxu.v \
-	    > $(HALT_LAYOUT_EQUIV_BAD)/vxu.v
-	! cmp -s $(HALT_FINAL_DIR)/vxu.v $(HALT_LAYOUT_EQUIV_BAD)/vxu.v
-	! $(call prove_equal,vxu,$(HALT_FILES),$(HALT_LAYOUT_EQUIV_BAD)/vxu.v,none,$(HALT_LAYOUT_EQUIV_BAD)/work,$(VXU_PARAMETERS)) \
-	    > $(HALT_LAYOUT_EQUIV_BAD)/prove.log 2>&1
-	tail -n 1 $(HALT_LAYOUT_EQUIV_BAD)/prove.log
-	@echo "test_halt_layout_equivalence: the copy with the base's prefetch wiring was not proved, as it must not be"
+test_compare_paths:
+	python3 tests/test_compare_paths.py

@@ -23,12 +23,11 @@ step() {
 }
 
 # Layout of every level and the hand-off views
-# Release 1.2 patches copies of the RTL and the routed database of release 1.1, and its chain takes
-# the patched block's views.
 step block_layout make route gds views
 step chain_layout make chain
-step halt_layout make halt_rtl halt_synth halt_gds
-step halt_chain_layout make halt_views halt_chain
+# The halt-on-overflow block is a full layout of the patched RTL in the base's outline.
+step halt_layout make halt_route halt_gds halt_views
+step halt_chain_layout make halt_chain
 # The 1.2 GHz grade is a full layout of the halt-on-overflow RTL with its own constraints and settings.
 step grade_layout make grade_route grade_gds grade_views
 step grade_chain_layout make grade_chain
@@ -77,38 +76,41 @@ step ir_share make ir_share
 step handoff_timing make handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu/report.json
 step handoff_timing_fails make test_handoff_timing
 
-# The same targets for release 1.2
-halt_checks=build/checks/halt
+# The same targets for the halt-on-overflow block, whose LEF and chain must equal the base's
 step halt_patch_fails make test_apply_patch
 step halt_size make halt_size
 step halt_size_fails make test_cone_diff
+step halt_floorplan_targets make halt_check_floorplan
+step halt_floorplan_check_fails make halt_test_check_floorplan
 step halt_lef make halt_check_lef
 step halt_lef_fails make test_halt_check_lef
 step halt_lef_pins make halt_check_lef_pins
 step halt_chain_unchanged make halt_check_chain
 step halt_chain_check_fails make test_halt_check_chain
 step halt_clock_insertion_skew make halt_clock_check
-step halt_clock_check_fails make test_halt_clock_check
+step halt_clock_check_fails make halt_test_clock_check
 step halt_sram_pads make halt_check_sram_pads
-step halt_sram_pads_fails make test_halt_check_sram_pads
-step halt_reset_unknowns_rtl make xcheck VXU_FILES=build/vxu_halt/rtl/vxu.f CHECKS_DIR=$halt_checks
-step halt_reset_unknowns_netlist make xcheck_netlist XCHECK_NETLIST=build/vxu_halt/final/vxu.v CHECKS_DIR=$halt_checks
+step halt_sram_pads_fails make halt_test_check_sram_pads
+step halt_slvt_share make halt_slvt_share
+step halt_reset_unknowns_rtl make halt_xcheck
+step halt_reset_unknowns_netlist make halt_xcheck_netlist
 step halt_scan_shift make halt_scan_shift
 step halt_scan_shift_fails make halt_scan_shift_bad
+step halt_scan_stitch_fails make halt_test_scan_stitch
+step halt_spare_table make halt_check_spare_table
+step halt_spare_table_fails make halt_test_spare_table
 step halt_flat_timing make halt_flat_timing
-step halt_flat_timing_fails make test_halt_flat_timing
+step halt_flat_timing_fails make halt_test_flat_timing
 step halt_chain_port_budgets make halt_chain_port_budgets
-step halt_chain_port_budgets_fails make test_halt_chain_port_budgets
+step halt_chain_port_budgets_fails make halt_test_chain_port_budgets
 step halt_ir_share make halt_ir_share
-step halt_handoff_timing make halt_handoff_timing HALT_HANDOFF_SIGNOFF=build/signoff/vxu_halt/report.json
-step halt_handoff_path make halt_handoff_path
+step halt_handoff_timing make halt_handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu_halt/report.json
+step halt_handoff_timing_fails make halt_test_handoff_timing
 step compare_paths_fails make test_compare_paths
-step halt_changed_windows make halt_changed_windows
-step halt_changed_windows_fails make test_changed_windows
 step drc_window_cover_fails make test_drc_window_cover
 step drc_cover_fails make test_drc_cover
-step halt_gds_windows make halt_gds_windows
-step halt_gds_windows_fails make test_gds_diff_windows
+step changed_windows_fails make test_changed_windows
+step gds_windows_fails make test_gds_diff_windows
 
 # The same targets for the 1.2 GHz grade
 step grade_floorplan_targets make grade_check_floorplan

@@ -1,31 +1,12 @@
 include = "signoff/vxu_halt.limits.toml"
 design = "designs/vxu_halt.json"
 
-# The layout is release 1.1's routed database with spare cells wired in (make halt_layout, halt_gds),
-# and synth is the patched RTL synthesized afresh (make halt_synth).
+# A full layout of the halt-on-overflow RTL with the base's constraints, settings and outline (make
+# halt_route halt_gds).
 [files]
 synth = "build/vxu_halt/synth/vxu.v"
 def = "build/vxu_halt/final/vxu.def"
 gds = "build/vxu_halt/final/vxu.gds"
-
-# A metal-only change: the cells of release 1.1 in their places, fill included, with its pins and
-# outline
-[frozen]
-start = "build/vxu/final/vxu.def"
-keep = ["placement", "base_layers", "pins", "outline"]
-reason = "halt on overflow is wired from the spare cells of release 1.1, whose masks for the base layers stay"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
 
 # modes
 [[mode]]

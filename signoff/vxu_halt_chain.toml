@@ -1,8 +1,7 @@
-# The chain of release 1.2: two patched stages under the chip's grid. Its floorplan and grid follow
-# from the stage's outline and pins, which the patch keeps, so its bumps are those of the base's chain
-# (make halt_chain compares them). There is no [frozen] table: the chain's DEF equals that of release
-# 1.1 byte for byte, which make halt_check_chain checks, and sign-off stops on a start that equals
-# the final layout.
+# The chain of the halt-on-overflow block: two patched stages under the chip's grid. Its floorplan and
+# grid follow from the stage's outline and pins, which are the base's, so its bumps are those of the
+# base's chain (make halt_chain compares them), and its DEF equals the base chain's byte for byte (make
+# halt_check_chain).
 include = ["signoff/vxu_halt_chain.limits.toml", "signoff/vxu_chain_bumps.toml"]
 design = "designs/vxu_halt_chain.json"
 
