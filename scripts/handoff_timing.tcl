@@ -23,7 +23,7 @@ read_verilog $dir/vxu.v
 link_design vxu
 read_spef $dir/vxu_$name.spef
 read_sdc $dir/vxu_$mode.sdc
-# A timer's own settings, for a comparison of two timers on the same set (make halt_handoff_path)
+# A timer's own settings, for a comparison of two timers on the same set (make compact_handoff_timing_one_by_one)
 if {[info exists ::env(HANDOFF_TIMER_SETTINGS)] && $::env(HANDOFF_TIMER_SETTINGS) ne ""} {
     source $::env(HANDOFF_TIMER_SETTINGS)
 }
