@@ -57,9 +57,8 @@ content of its inputs changes.
      - the halt-on-overflow block laid out from the patched RTL in the base's
        outline, its views and its chain ``vxu_halt_chain``; any base target
        X runs for the patched block as ``make halt_X`` (``eco/README.rst``)
-   * - ``make halt_check_lef``, ``make halt_check_chain``
-     - the checks that the patched block's LEF and pin map equal the base's,
-       and that its chain equals the base chain byte for byte
+   * - ``make halt_check_lef``
+     - the check that the patched block's LEF and pin map equal the base's
    * - ``make grade_synth``, ``make grade_route``, ``make grade_gds``, ``make
        grade_views``, ``make grade_chain``
      - the 1.2 GHz grade and its chain, and any base target X runs for the

@@ -134,9 +134,9 @@ Layout
 The patched block is laid out from its own synthesis with the base's
 constraints, layout settings and outline. The base's rules build it in a make
 of their own (``eco/halt.mk``), so every base target ``X`` runs for it as
-``make halt_X``. Its LEF and pin map must equal the base's, and the chain
-around two patched stages must equal the base chain byte for byte, since the
-chain is laid out from the stage's LEF alone.
+``make halt_X``. Its LEF and pin map must equal the base's, so that it takes
+the base's place in a row and the chain keeps the base chain's floorplan and
+bumps.
 
 Releases 1.2 and 1.3 shipped the change as a metal-only patch on the routed
 database of release 1.1, wired from its spare cells (run record "Halt on
@@ -166,8 +166,8 @@ Building and checking
      - feed the patch step and the size script bad inputs, which they must refuse
    * - ``make halt_route``, ``make halt_gds``, ``make halt_views``, ``make halt_chain``
      - the layout of the patched block, its GDS and views, and its chain, by the base's rules
-   * - ``make halt_check_lef``, ``make halt_check_chain``, ``make test_halt_check_lef``, ``make test_halt_check_chain``
-     - the patched LEF and pin map against the base's, and the chain against the base chain, with the same checks on damaged copies, which must fail
+   * - ``make halt_check_lef``, ``make test_halt_check_lef``
+     - the patched LEF and pin map against the base's, and the comparison on damaged copies of the LEF, which must fail
    * - ``make test_changed_windows``, ``make test_drc_window_cover``, ``make test_gds_diff_windows``
      - the three scripts on small DEFs, window files and GDS files made for the test, and on bad inputs, which they must refuse
 

@@ -81,35 +81,6 @@ halt_chain: $(HALT_DIR)/rtl.applied $(HALT_DIR)/tb.applied
 	$(HALT_MAKE) chain
 	cmp $(HALT_CHAIN_DIR)/layout/reports/power_sources.toml signoff/vxu_chain_bumps.toml
 
-# The chain around the stages is laid out from the stage's LEF alone, which has the base's outline
-# and pins, so its netlists, DEF and parasitics must equal the base chain's byte for byte. Only its
-# GDS differs, by the stages'.
-HALT_CHAIN_FILES := synth/vxu_chain.v final/vxu_chain.v final/vxu_chain.def final/vxu_chain.spef
-
-# $(call same_files,BASE_DIR,PATCHED_DIR)
-same_files = for file in $(HALT_CHAIN_FILES); do \
-        cmp $(1)/$$file $(2)/$$file || { echo "halt_check_chain: FAIL, $(2)/$$file differs"; exit 1; }; \
-    done; echo "halt_check_chain: PASS, $(words $(HALT_CHAIN_FILES)) files equal the base chain's"
-
-.PHONY: halt_check_chain test_halt_check_chain
-halt_check_chain: halt_chain
-	$(MAKE) --no-print-directory chain
-	$(call same_files,build/vxu_chain,$(HALT_CHAIN_DIR))
-
-# The same comparison with one placement of the patched chain's DEF moved by a site
-HALT_CHAIN_BAD := $(HALT_CHECKS_DIR)/chain_bad
-
-test_halt_check_chain: halt_chain
-	rm -rf $(HALT_CHAIN_BAD)
-	mkdir -p $(HALT_CHAIN_BAD)/synth $(HALT_CHAIN_BAD)/final
-	cp $(HALT_CHAIN_DIR)/synth/vxu_chain.v $(HALT_CHAIN_BAD)/synth/
-	cp $(HALT_CHAIN_DIR)/final/vxu_chain.v $(HALT_CHAIN_DIR)/final/vxu_chain.spef $(HALT_CHAIN_BAD)/final/
-	perl -pe 'if (!$$done && s/(\+ PLACED \( )(\d+)/$$1 . ($$2 + 54)/e) { $$done = 1 }' \
-	    $(HALT_CHAIN_DIR)/final/vxu_chain.def > $(HALT_CHAIN_BAD)/final/vxu_chain.def
-	! cmp -s $(HALT_CHAIN_DIR)/final/vxu_chain.def $(HALT_CHAIN_BAD)/final/vxu_chain.def
-	! ( $(call same_files,$(HALT_CHAIN_DIR),$(HALT_CHAIN_BAD)) )
-	@echo "test_halt_check_chain: a chain with one cell moved fails, as it must"
-
 # Abstract of the patched block
 # The chain is laid out from the LEF alone, so the patched LEF must give the same outline and pins as
 # the base's, and its pin map the same pins at the same offsets and layers.

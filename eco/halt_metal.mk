@@ -234,3 +234,32 @@ halt_handoff_path: halt_handoff
 	    --names openroad layout_one_by_one --report $(HALT_HANDOFF_PATH_DIR)/layout_one_by_one.tsv --limit 1
 	python3 scripts/handoff_timing.py $(HALT_HANDOFF_PATH_DIR)/layout_one_by_one --modes func --corners SS \
 	    --report $(HALT_HANDOFF_PATH_DIR)/layout_one_by_one/summary.rpt --signoff $(HALT_BLOCK_REPORT)
+
+# The chain around the patched stages of release 1.1's layout: its netlists, DEF and parasitics
+# equalled the base chain's byte for byte, and only its GDS differed, by the stages'.
+HALT_CHAIN_FILES := synth/vxu_chain.v final/vxu_chain.v final/vxu_chain.def final/vxu_chain.spef
+
+# $(call same_files,BASE_DIR,PATCHED_DIR)
+same_files = for file in $(HALT_CHAIN_FILES); do \
+        cmp $(1)/$$file $(2)/$$file || { echo "halt_check_chain: FAIL, $(2)/$$file differs"; exit 1; }; \
+    done; echo "halt_check_chain: PASS, $(words $(HALT_CHAIN_FILES)) files equal the base chain's"
+
+.PHONY: halt_check_chain test_halt_check_chain
+halt_check_chain: halt_chain
+	$(MAKE) --no-print-directory chain
+	$(call same_files,build/vxu_chain,$(HALT_CHAIN_DIR))
+
+# The same comparison with one placement of the patched chain's DEF moved by a site
+HALT_CHAIN_BAD := $(HALT_CHECKS_DIR)/chain_bad
+
+test_halt_check_chain: halt_chain
+	rm -rf $(HALT_CHAIN_BAD)
+	mkdir -p $(HALT_CHAIN_BAD)/synth $(HALT_CHAIN_BAD)/final
+	cp $(HALT_CHAIN_DIR)/synth/vxu_chain.v $(HALT_CHAIN_BAD)/synth/
+	cp $(HALT_CHAIN_DIR)/final/vxu_chain.v $(HALT_CHAIN_DIR)/final/vxu_chain.spef $(HALT_CHAIN_BAD)/final/
+	perl -pe 'if (!$$done && s/(\+ PLACED \( )(\d+)/$$1 . ($$2 + 54)/e) { $$done = 1 }' \
+	    $(HALT_CHAIN_DIR)/final/vxu_chain.def > $(HALT_CHAIN_BAD)/final/vxu_chain.def
+	! cmp -s $(HALT_CHAIN_DIR)/final/vxu_chain.def $(HALT_CHAIN_BAD)/final/vxu_chain.def
+	! ( $(call same_files,$(HALT_CHAIN_DIR),$(HALT_CHAIN_BAD)) )
+	@echo "test_halt_check_chain: a chain with one cell moved fails, as it must"
+

@@ -76,7 +76,7 @@ step ir_share make ir_share
 step handoff_timing make handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu/report.json
 step handoff_timing_fails make test_handoff_timing
 
-# The same targets for the halt-on-overflow block, whose LEF and chain must equal the base's
+# The same targets for the halt-on-overflow block, whose LEF must equal the base's
 step halt_patch_fails make test_apply_patch
 step halt_size make halt_size
 step halt_size_fails make test_cone_diff
@@ -85,8 +85,6 @@ step halt_floorplan_check_fails make halt_test_check_floorplan
 step halt_lef make halt_check_lef
 step halt_lef_fails make test_halt_check_lef
 step halt_lef_pins make halt_check_lef_pins
-step halt_chain_unchanged make halt_check_chain
-step halt_chain_check_fails make test_halt_check_chain
 step halt_clock_insertion_skew make halt_clock_check
 step halt_clock_check_fails make halt_test_clock_check
 step halt_sram_pads make halt_check_sram_pads

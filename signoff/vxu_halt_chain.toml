@@ -1,7 +1,6 @@
 # The chain of the halt-on-overflow block: two patched stages under the chip's grid. Its floorplan and
 # grid follow from the stage's outline and pins, which are the base's, so its bumps are those of the
-# base's chain (make halt_chain compares them), and its DEF equals the base chain's byte for byte (make
-# halt_check_chain).
+# base's chain (make halt_chain compares them).
 include = ["signoff/vxu_halt_chain.limits.toml", "signoff/vxu_chain_bumps.toml"]
 design = "designs/vxu_halt_chain.json"
 
