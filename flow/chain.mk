@@ -164,8 +164,9 @@ $(CHAIN_FINAL_DIR)/vxu_chain.gds: $(CHAIN_FINAL_DIR)/vxu_chain.def scripts/merge
 	tail -n 1 $(CHAIN_LAYOUT_DIR)/logs/chain_gds.log
 
 # Flat timing against the views
-# Setup is compared at SS and TT, and hold at FF, in both modes, for every stream and ring port and
-# every net across the abutted edge, and in the shift mode for the scan ports too.
+# Setup and hold are compared at SS, TT and FF in both modes, for every stream, ring and scan port
+# that the mode times and every net across the abutted edge. Each corner is timed in a session of
+# its own, as its view was written.
 FLAT_DIR := build/vxu_chain/flat
 FLAT_THREADS := 4
 FLAT_INPUTS := scripts/flat_timing.tcl $(CHAIN_FINAL_DIR)/vxu_chain.v $(CHAIN_FINAL_DIR)/vxu_chain.spef \
@@ -196,7 +197,7 @@ $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call flat_corner,
 flat_tables = $(foreach mode,func shift,$(foreach corner,$(CORNERS),\
     $(FLAT_DIR)/views_$(mode)_$(corner).tsv $(FLAT_DIR)/flat_$(mode)_$(corner).tsv))
 flat_pairs = $(foreach mode,func shift,$(foreach corner,$(CORNERS),\
-    $(corner)_$(mode):$(FLAT_DIR)/views_$(mode)_$(corner).tsv:$(FLAT_DIR)/flat_$(mode)_$(corner).tsv))
+    $(corner):$(mode):$(FLAT_DIR)/views_$(mode)_$(corner).tsv:$(FLAT_DIR)/flat_$(mode)_$(corner).tsv))
 
 flat_timing: $(FLAT_DIR)/passed
 
@@ -206,15 +207,33 @@ $(FLAT_DIR)/passed: scripts/flat_compare.py $(flat_tables)
 	touch $@
 
 # The comparison must fail on views that lack the block's OCV. Their hold at FF is the most
-# optimistic, so that corner is timed with the plain view and compared with flat timing.
+# optimistic, so that corner is timed with the plain view and compared with flat timing. It must
+# also fail on a view whose hold tables of one input at SS, or setup tables at FF, are raised by
+# 25 ps, and there on that check alone.
+FLAT_SHIFTED_PIN := s_axis_tdata[5]
+
+# $(call flat_shifted,CORNER,CHECK)
+flat_shifted = python3 tests/shift_lib_table.py $(VIEWS_DIR)/vxu_$(call lower,$(1)).lib $(FLAT_DIR)/shifted_$(1)_$(2).lib \
+        --pin '$(FLAT_SHIFTED_PIN)' --check $(2) --shift-ps 25 && \
+    $(call flat_session,views,$(1),$(FLAT_DIR)/shifted_$(1)_$(2).lib,$(FLAT_DIR)/shifted_$(1)_$(2).tsv) && \
+    if python3 scripts/flat_compare.py $(1):func:$(FLAT_DIR)/shifted_$(1)_$(2).tsv:$(FLAT_DIR)/flat_func_$(1).tsv \
+        --report $(FLAT_DIR)/shifted_$(1)_$(2).rpt > /dev/null; then \
+        echo "test_flat_timing: a view with raised $(2) tables at $(1) passed the comparison"; exit 1; fi && \
+    grep -qF 'FAIL $(1) func $(2): port:$(FLAT_SHIFTED_PIN) differs by' $(FLAT_DIR)/shifted_$(1)_$(2).rpt && \
+    awk '/^FAIL/ && !/^FAIL $(1) func $(2): / { print; other = 1 } END { exit other }' $(FLAT_DIR)/shifted_$(1)_$(2).rpt
+
 test_flat_timing: export FLAT_MODE := func
-test_flat_timing: $(FLAT_DIR)/flat_func_FF.tsv $(VIEWS_DIR)/vxu_ff_plain.lib $(FLAT_INPUTS)
+test_flat_timing: $(FLAT_DIR)/flat_func_SS.tsv $(FLAT_DIR)/flat_func_FF.tsv $(VIEWS_DIR)/vxu_ss.lib $(VIEWS_DIR)/vxu_ff.lib \
+    $(VIEWS_DIR)/vxu_ff_plain.lib tests/shift_lib_table.py $(FLAT_INPUTS)
 	$(call flat_session,views,FF,$(VIEWS_DIR)/vxu_ff_plain.lib,$(FLAT_DIR)/plain_FF.tsv)
-	if python3 scripts/flat_compare.py FF_func:$(FLAT_DIR)/plain_FF.tsv:$(FLAT_DIR)/flat_func_FF.tsv \
+	if python3 scripts/flat_compare.py FF:func:$(FLAT_DIR)/plain_FF.tsv:$(FLAT_DIR)/flat_func_FF.tsv \
 	    --report $(FLAT_DIR)/plain_compare.rpt; then \
 	    echo "test_flat_timing: the views without OCV passed the comparison"; exit 1; fi
-	grep -q '^FAIL FF_func: .* differs by' $(FLAT_DIR)/plain_compare.rpt
-	echo "test_flat_timing: the views without OCV fail, as they must"
+	grep -q '^FAIL FF func hold: .* differs by' $(FLAT_DIR)/plain_compare.rpt
+	$(call flat_shifted,SS,hold)
+	$(call flat_shifted,FF,setup)
+	echo "test_flat_timing: the views without OCV, and views with raised hold tables at SS and setup tables" \
+	    "at FF, fail, as they must"
 
 # Port budgets timed flat
 # The stages' timing views hide their registers, so sign-off timing of the chain counts the port

@@ -1,25 +1,57 @@
 #!/usr/bin/env python3
-"""Compare the chain's slacks through the stages' timing views with flat timing, corner by corner."""
+"""Compare the chain's slacks through the stages' timing views with flat timing, by corner, mode and check."""
 
 import argparse
-import csv
 import sys
 
 LIMIT_PS = 10.0
+HEADER = ["item", "check", "slack_ps", "startpoint", "endpoint"]
+KINDS = {"max": "setup", "min": "hold"}
 
 
 def read(path):
-    with open(path, newline="") as stream:
-        rows = list(csv.DictReader(stream, delimiter="\t"))
-    if not rows:
-        raise SystemExit(f"flat_compare: {path} holds no items")
-    return {row["item"]: row for row in rows}
+    """Slack of each item and check, None where nothing was timed; raises ValueError on a bad table."""
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        raise ValueError(f"{path} can't be read ({error.strerror})")
+    if not lines or lines[0].split("\t") != HEADER:
+        raise ValueError(f"{path} does not begin with the header {' '.join(HEADER)}")
+    table = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(HEADER) or fields[1] not in KINDS:
+            raise ValueError(f"{path} line {number} is not an item row: {line!r}")
+        item, check, slack = fields[:3]
+        if slack == "none":
+            value = None
+        else:
+            try:
+                value = float(slack)
+            except ValueError:
+                raise ValueError(f"{path} line {number} has no slack: {line!r}")
+        if (item, check) in table:
+            raise ValueError(f"{path} line {number} repeats {item} {check}")
+        table[item, check] = value
+    if not table:
+        raise ValueError(f"{path} holds no items")
+    for check, kind in KINDS.items():
+        items = {item for item, other in table if other == check}
+        if not items:
+            raise ValueError(f"{path} holds no {kind} rows")
+        for other_check in KINDS:
+            lacking = sorted(items - {item for item, other in table if other == other_check})
+            if lacking:
+                raise ValueError(f"{path} times {lacking[0]} for {kind} but not for {KINDS[other_check]} "
+                                 f"({len(lacking)} such items)")
+    return table
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("pairs", nargs="+", metavar="CORNER:VIEWS:FLAT",
-                        help="corner name, the table timed through the views, the table timed flat")
+    parser.add_argument("pairs", nargs="+", metavar="CORNER:MODE:VIEWS:FLAT",
+                        help="corner, mode, the table timed through the views, the table timed flat")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -27,49 +59,68 @@ def main():
     lines = []
     worst = {}
     for pair in args.pairs:
-        corner, views_path, flat_path = pair.split(":")
-        views, flat = read(views_path), read(flat_path)
-        if views.keys() != flat.keys():
-            only = sorted(views.keys() ^ flat.keys())
-            faults.append(f"{corner}: the two timings list different items, such as {only[0]}")
+        fields = pair.split(":")
+        if len(fields) != 4:
+            sys.exit(f"flat_compare: {pair} is not CORNER:MODE:VIEWS:FLAT")
+        corner, mode, views_path, flat_path = fields
+        if any((corner, mode) == key[:2] for key in worst):
+            sys.exit(f"flat_compare: {corner} {mode} is given twice")
+        try:
+            views, flat = read(views_path), read(flat_path)
+        except ValueError as error:
+            faults.append(f"{corner} {mode}: {error}")
             continue
-        misses = []
-        for item in sorted(views):
-            view_slack, flat_slack = views[item]["slack_ps"], flat[item]["slack_ps"]
-            if view_slack == "none" and flat_slack == "none":
-                faults.append(f"{corner}: {item} has no timed path")
-                continue
-            if "none" in (view_slack, flat_slack):
-                faults.append(f"{corner}: {item} is timed in one view only")
-                continue
-            difference = float(view_slack) - float(flat_slack)
-            misses.append((abs(difference), item, float(view_slack), float(flat_slack), difference))
-        misses.sort(reverse=True)
-        check = views[next(iter(views))]["check"]
-        kind = "setup" if check == "max" else "hold"
-        largest = misses[0] if misses else (0.0, "-", 0.0, 0.0, 0.0)
-        worst[corner] = largest[0]
-        over = [miss for miss in misses if miss[0] > LIMIT_PS]
-        lines.append(f"{corner} {kind}: {len(misses)} items, largest difference {largest[4]:+.2f} ps at {largest[1]}, "
-                     f"{len(over)} over {LIMIT_PS:g} ps")
-        lines.append(f"  {'item':<28} {'views_ps':>10} {'flat_ps':>10} {'difference':>10}")
-        for _, item, view_slack, flat_slack, difference in misses[:10]:
-            lines.append(f"  {item:<28} {view_slack:10.2f} {flat_slack:10.2f} {difference:+10.2f}")
-        faults += [f"{corner}: {item} differs by {difference:+.2f} ps" for _, item, _, _, difference in over]
+        if views.keys() != flat.keys():
+            only_views = sorted(f"{item} {KINDS[check]}" for item, check in views.keys() - flat.keys())
+            only_flat = sorted(f"{item} {KINDS[check]}" for item, check in flat.keys() - views.keys())
+            if only_views:
+                faults.append(f"{corner} {mode}: {len(only_views)} checks only through the views, such as {only_views[0]}")
+            if only_flat:
+                faults.append(f"{corner} {mode}: {len(only_flat)} checks only in flat timing, such as {only_flat[0]}")
+            continue
 
+        for check, kind in KINDS.items():
+            rows = []
+            for item in sorted(item for item, other in views if other == check):
+                view_slack, flat_slack = views[item, check], flat[item, check]
+                if view_slack is None and flat_slack is None:
+                    faults.append(f"{corner} {mode} {kind}: {item} has no timed path")
+                    continue
+                if view_slack is None or flat_slack is None:
+                    faults.append(f"{corner} {mode} {kind}: {item} is timed in one of the two only")
+                    continue
+                difference = view_slack - flat_slack
+                rows.append((abs(difference), item, view_slack, flat_slack, difference))
+            if not rows:
+                faults.append(f"{corner} {mode} {kind}: no item is timed in both")
+                continue
+            rows.sort(key=lambda row: (-row[0], row[1]))
+            largest = rows[0]
+            worst[corner, mode, kind] = (largest[0], largest[1], largest[4])
+            over = [row for row in rows if row[0] > LIMIT_PS]
+            lines.append(f"{corner} {mode} {kind}: {len(rows)} items, largest difference {largest[4]:+.2f} ps "
+                         f"at {largest[1]}, {len(over)} over {LIMIT_PS:g} ps")
+            lines.append(f"  {'item':<28} {'views_ps':>10} {'flat_ps':>10} {'difference':>10}")
+            for _, item, view_slack, flat_slack, difference in rows[:10]:
+                lines.append(f"  {item:<28} {view_slack:10.2f} {flat_slack:10.2f} {difference:+10.2f}")
+            faults += [f"{corner} {mode} {kind}: {item} differs by {difference:+.2f} ps"
+                       for _, item, _, _, difference in over]
+
+    figures = [f"FIGURE flat_timing_difference_{corner.lower()}_{mode}_{kind}_ps {value[0]:.2f}"
+               for (corner, mode, kind), value in worst.items()]
+    if worst:
+        key, value = max(worst.items(), key=lambda entry: entry[1][0])
+        lines.append(f"overall: largest difference {value[2]:+.2f} ps, {' '.join(key)} at {value[1]}")
+        figures.append(f"FIGURE flat_timing_difference_ps {value[0]:.2f}")
     with open(args.report, "w") as stream:
-        stream.write("\n".join(lines) + "\n")
+        stream.write("\n".join(lines + figures) + "\n")
         for fault in faults:
             stream.write(f"FAIL {fault}\n")
-        for corner, value in worst.items():
-            stream.write(f"FIGURE flat_timing_difference_{corner.lower()}_ps {value:.2f}\n")
-    print("\n".join(lines))
-    for corner, value in worst.items():
-        print(f"FIGURE flat_timing_difference_{corner.lower()}_ps {value:.2f}")
+    print("\n".join(lines + figures))
     if faults:
         print("\n".join(f"FAIL {fault}" for fault in faults[:20]))
         sys.exit(f"flat_compare: {len(faults)} faults")
-    print("flat_compare: every item within {:g} ps".format(LIMIT_PS))
+    print(f"flat_compare: every item within {LIMIT_PS:g} ps")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,6 @@
 
 set corner $::env(FLAT_CORNER)
 set view $::env(FLAT_VIEW)
-set check [expr {$corner eq "FF" ? "min" : "max"}]
 
 # Libraries of one corner
 foreach lib [concat $::env(${corner}_LIBS) $::env(SRAM_LIBS)] {
@@ -57,27 +56,20 @@ if {$budgets} {
 }
 
 # Items
-# Every stream and ring port, and every net across the abutted edge, which joins one pin of each
-# stage and nothing else. The port budgets add the scan inputs, and time setup and hold at every
-# corner. In the shift mode the scan outputs count too, while in func case analysis holds scan_out
-# at 0. Case analysis holds scan_en in both modes, so it has no budget. The nets across the edge
-# have no budget, but they are judged here too, because sign-off's slack items of the chain hold
-# them together with the ports.
+# Every port but the two clocks and scan_en, and every net across the abutted edge, which joins one
+# pin of each stage and nothing else, each timed for setup and hold. In func case analysis holds
+# scan_out at 0, so the scan outputs count in the shift mode only. Case analysis holds scan_en in
+# both modes, so it has no budget. The nets across the edge have no budget, but they are judged here
+# too, because sign-off's slack items of the chain hold them together with the ports.
 set mode $::env(FLAT_MODE)
 if {$mode ni {func shift}} {
     error "flat_timing: FLAT_MODE is func or shift, not $mode"
 }
-set inputs {s_axis_* m_axis_* ring_in_* rst_n ring_rst_n}
+set inputs {s_axis_* m_axis_* ring_in_* rst_n ring_rst_n scan_in*}
 set outputs {s_axis_* m_axis_* ring_out_*}
-set checks [list $check]
-if {$budgets || $mode eq "shift"} {
-    lappend inputs scan_in*
-}
+set checks {max min}
 if {$mode eq "shift"} {
     lappend outputs scan_out*
-}
-if {$budgets} {
-    set checks {max min}
 }
 set items {}
 foreach port [get_ports -filter "direction == input" $inputs] {
@@ -86,6 +78,26 @@ foreach port [get_ports -filter "direction == input" $inputs] {
 foreach port [get_ports -filter "direction == output" $outputs] {
     lappend items port:[get_full_name $port] [list -to $port]
 }
+
+# Ports left out
+set left_out {clk ring_clk scan_en}
+if {$mode eq "func"} {
+    lappend left_out scan_out*
+}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set known [dict exists $items port:$name]
+    foreach pattern $left_out {
+        if {[string match $pattern $name]} {
+            set known 1
+        }
+    }
+    if {!$known} {
+        error "flat_timing: port $name is neither an item nor left out"
+    }
+}
+
+# Nets across the abutted edge
 foreach net [get_nets *] {
     set pins [get_pins -quiet -of_objects $net]
     if {[llength $pins] != 2 || [llength [get_ports -quiet -of_objects $net]]} continue
