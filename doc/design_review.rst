@@ -118,8 +118,10 @@ shows the fix.
      - high
      - The view script adds the block's own OCV to each input's setup and
        hold constraint, corner by corner.
-     - Flat timing of ``vxu_chain`` against the Liberty-based timing, every
-       stream and ring port within 10 ps.
+     - Flat timing of each chain against its timing through the stages'
+       Liberty views, setup and hold in both modes at SS, TT and FF, every
+       port and every net across the abutted edge within 10 ps (``make
+       flat_timing``).
    * - R11
      - About 530 crossing bits on M6 in a 51 um band with about 500 usable
        tracks, before any local wiring.

@@ -41,8 +41,8 @@ content of its inputs changes.
      - the tables of the spare islands and instances in ``doc/``, regenerated
        from the final layout, and their check
    * - ``make flat_timing``, ``make chain_port_budgets``
-     - the chain timed through the views against flat timing, and its port
-       budgets timed flat
+     - the chain timed through the views against flat timing, setup and hold
+       in both modes at SS, TT and FF, and its port budgets timed flat
    * - ``make check_sram_pads``, ``make check_lef_pins``, ``make
        check_pin_map``
      - the SRAM pad check, the pin rules on the LEF, and the pin map document

@@ -33,7 +33,7 @@ at 833.3 ps in the same outline (release 1.3), and `vxu_compact` at
 | coverage, lines and branches | 90% | 99.7, 99.6% | 99.7, 99.6% | 99.7, 99.6% | 99.7, 99.6% |
 | mutants, main and control | 85%, 70% | 100, 95% | 100, 95% | 100, 95% | 100, 95% |
 | chain coverage; mutants | 90%; 85% | 98.9, 98.7%; 90% | not recorded | 98.8, 98.5%; 90, 90% | 98.8, 98.5%; 90, 90% |
-| views against flat timing, SS, TT, FF | within 10 ps | 9.14, 6.50, 5.11 ps | 9.14, 6.50, 5.10 ps (`func`) | 7.97, 7.28, 5.22 ps | 5.18, 5.61, 5.17 ps |
+| views against flat timing (setup and hold, both modes, every port), SS, TT, FF | within 10 ps | 9.14, 6.50, 5.11 ps | 9.14, 6.50, 5.10 ps (`func`) | 7.97, 7.28, 5.22 ps | 5.18, 5.61, 5.17 ps |
 | chain budgets, flat, setup SS, hold FF | at least 0 | +96.2, +16.4 ps | +82.5, +16.4 ps | +64.2, +14.9 ps | +38.0, +22.1 ps |
 | hand-off set against sign-off | within 1 ps | within 0.54 ps | 6.86 ps off (listed miss) | within 0.28 ps | 7.27 ps off in `shift` (listed miss) |
 | DRC windows, block; chain seam | no judged marker | all 375; all 64 (partly by GDS match) | all 375; all 64 | all 375; all 64 | 252 of 315 by 20 draws, no judged marker; chain open |
