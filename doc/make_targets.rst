@@ -13,7 +13,8 @@ content of its inputs changes.
      - the checks of every landing: the bench with coverage and mutants, the
        two-lane simulation, synthesis, placement with its floorplan check,
        equivalence of the placed netlist, and the early constraint checks of
-       both levels
+       every level, on its placed design where CI places it and otherwise on
+       its synthesized netlist
    * - ``make bench``
      - every bench run in Verilator
    * - ``make synth``
