@@ -1531,8 +1531,55 @@ def halt_reset(cases):
     expect_status(core, "hr_core_halt", running=0, pc=1, overflow=1)
 
 
+# Pass-through behind stored columns
+# Each phase streams stored columns at full rate and ten columns for stage 15
+# right behind them, with no idle cycle. The steps take the bank pair of the
+# last stored columns in every other cycle, so those columns get it in turns
+# and their last beat can wait at the head of ingress with a pass-through beat
+# already taken behind it. The bench resets the core ahead of each phase.
+ORDER_STAGE = 8
+ORDER_PASS_STAGE = 15
+
+# The steps wait for pair 0, which nothing fills, so the program ends there
+ORDER_WAIT = step(ISNULL, 24, 12)
+
+
+def order_inputs(source, slots):
+    inputs = []
+    for slot in slots:
+        inputs += source.column(slot_dest(slot, ORDER_STAGE))
+    for _ in range(10):
+        inputs += source.passing(ORDER_PASS_STAGE)
+    return inputs
+
+
+def passthrough(cases):
+    core = Core()
+    phase = Phase(cases, core)
+    source = Source(18)
+
+    # Twenty steps read pairs 1 and 2 in every issue cycle and write pair 0,
+    # while ingress fills slots 9 to 11 in pair 2
+    read_steps = [step(ADD if index % 2 == 0 else MUL, index % 4, 4 + index % 4, 8 + index % 4)
+                  for index in range(20)]
+    program = read_steps + [step(ISNULL, 25, 11), ORDER_WAIT]
+    phase("po_read", program=program, stage=ORDER_STAGE, control=CONTROL_RUN,
+          inputs=order_inputs(source, range(4, 12)))
+    expect_status(core, "po_read", running=1, pc=len(program) - 1)
+
+    # Steps with both sources in pair 0 issue every other cycle and write
+    # pair 2 in every other cycle, while ingress fills slots 10 and 11 there
+    core.reset()
+    write_steps = [step(ADD if index % 2 == 0 else MUL, 8 + index % 2, 0, 1)
+                   for index in range(8)]
+    program = write_steps + [ORDER_WAIT]
+    phase("po_write", program=program, stage=ORDER_STAGE, control=CONTROL_RUN,
+          inputs=order_inputs(source, (0, 1, 10, 11)))
+    expect_status(core, "po_write", running=1, pc=len(program) - 1)
+
+
 GROUPS = [workload, conflicts, ops, backpressure, bitmap, framing, ring, core_reset,
-          ring_reset, chain, lanes2, halt, halt_control, halt_reset]
+          ring_reset, chain, lanes2, halt, halt_control, halt_reset, passthrough]
 
 
 def main():
