@@ -146,10 +146,24 @@ include grade/grade.mk
 include compact/compact.mk
 
 # Checks
-.PHONY: bench ci
+.PHONY: bench bench_tb ci
 
-bench:
+bench: bench_tb
 	tests/run_bench.sh
+
+# The bench with the pass-through run, a patch on a copy of the locked testbench. The copy of the
+# halt change takes the same patch ahead of its own (eco/halt.mk).
+BENCH_DIR := build/vxu
+BENCH_TB_PATCH := tests/passthrough_tb.patch
+
+bench_tb: $(BENCH_DIR)/tb.applied
+
+$(BENCH_DIR)/tb.sha256: FORCE
+	@$(STAMP) $@ $(sort $(wildcard tb/*)) $(BENCH_TB_PATCH) scripts/apply_patch.sh
+
+$(BENCH_DIR)/tb.applied: $(BENCH_DIR)/tb.sha256
+	scripts/apply_patch.sh tb $(BENCH_TB_PATCH) $(BENCH_DIR)
+	touch $@
 
 ci:
 	scripts/ci.sh

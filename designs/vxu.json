@@ -48,8 +48,8 @@
   "bench": {
     "top": "vxu_tb",
     "files": [
-      "tb/vxu_harness.sv",
-      "tb/vxu_tb.sv"
+      "build/vxu/tb/vxu_harness.sv",
+      "build/vxu/tb/vxu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -65,7 +65,8 @@
       "+test=framing",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=passthrough_order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,7 +62,7 @@
       "+test=ops",
       "+test=backpressure",
       "+test=bitmap",
-      "+test=framing",
+      "+test=framing +then=passthrough_order",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",

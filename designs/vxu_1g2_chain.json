@@ -63,7 +63,7 @@
       "+test=ops",
       "+test=conflicts",
       "+test=bitmap",
-      "+test=framing",
+      "+test=framing +then=passthrough_order",
       "+test=core_reset",
       "+test=ops +stage=1",
       "+test=conflicts +stage=1",

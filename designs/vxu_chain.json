@@ -49,8 +49,8 @@
   "bench": {
     "top": "vxu_chain_tb",
     "files": [
-      "tb/vxu_harness.sv",
-      "tb/vxu_chain_tb.sv"
+      "build/vxu/tb/vxu_harness.sv",
+      "build/vxu/tb/vxu_chain_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -63,7 +63,7 @@
       "+test=ops",
       "+test=conflicts",
       "+test=bitmap",
-      "+test=framing",
+      "+test=framing +then=passthrough_order",
       "+test=core_reset",
       "+test=ops +stage=1",
       "+test=conflicts +stage=1",

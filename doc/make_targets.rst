@@ -14,8 +14,10 @@ content of its inputs changes.
        two-lane simulation, synthesis, placement with its floorplan check,
        equivalence of the placed netlist, and the early constraint checks of
        both levels
-   * - ``make bench``
-     - every bench run in Verilator
+   * - ``make bench``, ``make bench_tb``
+     - every bench run in Verilator, on the copy of the testbench in
+       ``build/vxu/tb`` that ``make bench_tb`` patches with the pass-through
+       run
    * - ``make synth``
      - synthesis of ``vxu``
    * - ``make place``, ``make route``, ``make gds``, ``make views``

@@ -19,16 +19,17 @@ $(HALT_DIR)/rtl.applied: $(HALT_DIR)/rtl.sha256
 	scripts/apply_patch.sh rtl $(HALT_RTL_PATCH) $(HALT_DIR)
 	touch $@
 
-# The testbench change may not exist yet, and then the copy is plain.
+# The bench's pass-through patch, then the testbench change where there is one, applied to one copy
+# of tb/. Both were made against the locked testbench, and the pass-through patch adds lines only
+# below the last hunk of the halt patch, so each applies without an offset in this order and in no
+# other.
 $(HALT_DIR)/tb.sha256: FORCE
-	@$(STAMP) $@ $(sort $(wildcard tb/*)) $(wildcard $(HALT_TB_PATCH)) scripts/apply_patch.sh
+	@$(STAMP) $@ $(sort $(wildcard tb/*)) $(BENCH_TB_PATCH) $(wildcard $(HALT_TB_PATCH)) scripts/apply_patch.sh
 
 $(HALT_DIR)/tb.applied: $(HALT_DIR)/tb.sha256
-	if [ -e $(HALT_TB_PATCH) ]; then \
-	    scripts/apply_patch.sh tb $(HALT_TB_PATCH) $(HALT_DIR); \
-	else \
-	    rm -rf $(HALT_DIR)/tb && mkdir -p $(HALT_DIR) && cp -r tb $(HALT_DIR)/tb; \
-	fi
+	mkdir -p $(HALT_DIR)
+	cat $(BENCH_TB_PATCH) $(wildcard $(HALT_TB_PATCH)) > $(HALT_DIR)/tb.patch
+	scripts/apply_patch.sh tb $(HALT_DIR)/tb.patch $(HALT_DIR)
 	touch $@
 
 # Synthesis, with the script and constraints of the base

@@ -25,8 +25,9 @@ step() {
   fi
 }
 
-# The patched RTL copies of the halt change, the grade and the compact outline
-step rtl_copies make halt_rtl grade_rtl compact_rtl
+# The patched testbench of the base and the patched copies of the halt change, the grade and the
+# compact outline
+step rtl_copies make bench_tb halt_rtl grade_rtl compact_rtl
 
 function_line() {
   step lanes2_simulation tests/run_bench.sh --only vxu_lanes2_tb:lanes2

@@ -22,10 +22,10 @@ step() {
   fi
 }
 
-# Layout of every level and the hand-off views
+# Layout of every level and the hand-off views, and the base's patched testbench
 # Release 1.2 patches copies of the RTL and the routed database of release 1.1, and its chain takes
 # the patched block's views.
-step block_layout make route gds views
+step block_layout make bench_tb route gds views
 step chain_layout make chain
 step halt_layout make halt_rtl halt_synth halt_gds
 step halt_chain_layout make halt_views halt_chain

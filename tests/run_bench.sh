@@ -48,10 +48,15 @@ runs=(
   "vxu_chain_tb +test=framing +stage=1"
   "vxu_chain_tb +test=core_reset +stage=1"
   "vxu_lanes2_tb +test=lanes2"
+  "vxu_tb +test=passthrough_order"
+  "vxu_chain_tb +test=passthrough_order"
+  "vxu_lanes2_tb +test=passthrough_order"
 )
 tops=(vxu_tb vxu_chain_tb vxu_lanes2_tb)
 rtl_list=rtl/vxu.f
-bench_dir=tb
+
+# The locked testbench with the pass-through run, which make bench_tb writes
+bench_dir=build/vxu/tb
 
 # The patched copies of release 1.2, which make halt_rtl writes
 if [ $halt -eq 1 ]; then
@@ -76,12 +81,17 @@ if [ $halt -eq 1 ]; then
     "vxu_tb +test=halt"
     "vxu_tb +test=halt_control"
     "vxu_tb +test=halt_reset"
+    "vxu_tb +test=passthrough_order"
   )
   tops=(vxu_tb)
   if [ $use_simulator -eq 1 ]; then
     echo "FAIL  --halt builds with Verilator only"
     exit 1
   fi
+fi
+if [ ! -e "$bench_dir/vxu_harness.sv" ]; then
+  echo "FAIL  no patched testbench in $bench_dir (run make bench_tb)"
+  exit 1
 fi
 mkdir -p "$logs"
 
@@ -143,7 +153,7 @@ for run in "${runs[@]}"; do
   if [ $use_simulator -eq 0 ]; then
     "$build/obj_$top/$top" $plusargs "+period_ns=$period" > "$log" 2>&1
   else
-    tools/run_sim.sh "$top" $plusargs "+period_ns=$period" > "$log" 2>&1
+    BENCH_DIR=$bench_dir tools/run_sim.sh "$top" $plusargs "+period_ns=$period" > "$log" 2>&1
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
