@@ -6,6 +6,9 @@
 // all others go on towards egress. A stored column with its TLAST exactly on
 // beat 63 gets its validity (and boolean values) written to the bitmap memory
 // before it is reported full, and any other length is a framing error.
+// A pass-through beat in the input register may go ahead of the last beat of
+// a stored column in the skid buffer, so that it never waits for that beat's
+// bank pair.
 module vxu_ingress
   import vxu_pkg::*;
 (
@@ -110,13 +113,14 @@ module vxu_ingress
   logic [1:0] skid_last;
 
   logic consume;
+  logic bypass;
   logic skid_push;
   logic skid_pop;
   logic from_skid;
   logic [1:0] skid_count_next;
 
   assign from_skid = skid_count != 2'd0;
-  assign skid_push = input_present && !(consume && !from_skid);
+  assign skid_push = input_present && !(consume && !from_skid) && !bypass;
   assign skid_pop = consume && from_skid;
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
@@ -184,6 +188,7 @@ module vxu_ingress
 
   // column state
   logic in_column;
+  logic pass_open;
   logic [1:0] column_route;
   logic [3:0] column_target;
   logic [6:0] column_beat;
@@ -215,6 +220,17 @@ module vxu_ingress
 
   assign stored = route != ROUTE_PASS;
 
+  // pass-through beat ahead of a stored column's last beat
+  // The skid buffer then holds that one beat, and the input register the next
+  // one. A column behind a stored column that waits for its target stays
+  // behind it. pass_open marks a pass-through column begun this way whose
+  // last beat has not gone yet.
+  logic input_passes;
+
+  assign input_passes = pass_open || !(input_dest[7:4] == stage && run);
+  assign bypass = input_present && skid_count == 2'd1 && stored && head_last &&
+                  (!first || target_ready) && input_passes && pass_ready;
+
   always_comb begin
     bank_request = 1'b0;
     consume = 1'b0;
@@ -240,11 +256,11 @@ module vxu_ingress
   assign bank_address = {target[1:0], beat[5:0]};
   assign write_data = head_data;
 
-  assign pass_push = route == ROUTE_PASS && consume;
-  assign pass_data = head_data;
-  assign pass_user = head_user;
-  assign pass_dest = head_dest;
-  assign pass_last = head_last;
+  assign pass_push = (route == ROUTE_PASS && consume) || bypass;
+  assign pass_data = bypass ? input_data : head_data;
+  assign pass_user = bypass ? input_user : head_user;
+  assign pass_dest = bypass ? input_dest : head_dest;
+  assign pass_last = bypass ? input_last : head_last;
 
   assign claim = head_present && first && stored && target_empty[target];
   assign claim_object = target;
@@ -259,21 +275,33 @@ module vxu_ingress
   assign column_abort = stored_beat && !first && head_last && !column_correct;
   assign column_object = target;
 
+  // Once the stored beat has gone, the column state follows the pass-through
+  // column that went ahead of it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_column <= 1'b0;
+      pass_open <= 1'b0;
       framing_error <= 1'b0;
     end else begin
       framing_error <= stored_beat && head_last && !column_correct;
       if (consume) begin
-        in_column <= !head_last;
+        if (bypass) begin
+          in_column <= !input_last;
+        end else begin
+          in_column <= pass_open || !head_last;
+        end
+        pass_open <= 1'b0;
+      end else if (bypass) begin
+        pass_open <= !input_last;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (consume) begin
-      if (first) begin
+      if (bypass || pass_open) begin
+        column_route <= ROUTE_PASS;
+      end else if (first) begin
         column_route <= route;
         column_target <= target;
       end
