@@ -1532,16 +1532,19 @@ def halt_reset(cases):
 
 
 # Pass-through behind stored columns
-# Each phase streams stored columns at full rate and ten columns for stage 15
-# right behind them, with no idle cycle. The steps take the bank pair of the
-# last stored columns in every other cycle, so those columns get it in turns
-# and their last beat can wait at the head of ingress with a pass-through beat
+# Stored columns at full rate, with columns for stage 15 right behind them and
+# no idle cycle, while steps take the bank pair of the last stored column. Its
+# last beat can then wait at the head of ingress with a pass-through beat
 # already taken behind it. The bench resets the core ahead of each phase.
 ORDER_STAGE = 8
 ORDER_PASS_STAGE = 15
 
 # The steps wait for pair 0, which nothing fills, so the program ends there
 ORDER_WAIT = step(ISNULL, 24, 12)
+
+# Lengths of the pass-through column ahead of slot 10 in po_burst, from the
+# first to one past the last
+BURST_GAPS = (72, 86)
 
 
 def order_inputs(source, slots):
@@ -1576,6 +1579,25 @@ def passthrough(cases):
     phase("po_write", program=program, stage=ORDER_STAGE, control=CONTROL_RUN,
           inputs=order_inputs(source, (0, 1, 10, 11)))
     expect_status(core, "po_write", running=1, pc=len(program) - 1)
+
+    # The second step writes pair 2 in every cycle for 64 cycles. It starts
+    # once the first, whose result shares pair 0 with A, has issued, and a
+    # pass-through column between the sources and slot 10 moves that column
+    # against it by one cycle more in each segment. The burst meets the last
+    # beat of slot 10 behind a gap of 78 or 79 beats. The ISNULL holds the
+    # FREE of slot 10 until its column is in.
+    core.reset()
+    program = [step(ADD, 2, 0, 4), step(ADD, 8, 0, 4), step(ISNULL, 24, 10), freeb(24),
+               free(10), free(0), free(4), ENDWORD]
+    inputs = []
+    for gap in range(BURST_GAPS[0], BURST_GAPS[1]):
+        inputs += source.column(slot_dest(0, ORDER_STAGE))
+        inputs += source.column(slot_dest(4, ORDER_STAGE))
+        inputs += source.column(ORDER_PASS_STAGE << 4 | 5, length=gap)
+        inputs += source.column(slot_dest(10, ORDER_STAGE))
+        inputs += source.passing(ORDER_PASS_STAGE) + source.passing(ORDER_PASS_STAGE)
+    phase("po_burst", program=program, stage=ORDER_STAGE, control=CONTROL_RUN, inputs=inputs)
+    expect_status(core, "po_burst", running=1, pc=0)
 
 
 GROUPS = [workload, conflicts, ops, backpressure, bitmap, framing, ring, core_reset,
