@@ -11,6 +11,10 @@ and make applies them to copies in ``build/vxu_halt``:
 * ``halt_tb.patch``, the testbench change, written from the specification on
   the verification side.
 
+The copy of the testbench takes the bench's pass-through run
+(``tests/passthrough_tb.patch``) ahead of ``halt_tb.patch`` (Neston-VXU
+testbench, section Pass-through behind stored columns).
+
 The patched design has its own sign-off level, ``vxu_halt``, with the limits
 of ``vxu`` (``signoff/vxu_halt.toml`` and ``designs/vxu_halt.json``). Its
 chain of two stages is the level ``vxu_halt_chain``, with the limits of
@@ -402,7 +406,7 @@ Building and checking
    * - Command
      - What it does
    * - ``make halt_rtl``
-     - copies ``rtl/`` and ``tb/`` to ``build/vxu_halt`` and applies the patches; a patch that needs fuzz, lands at an offset or is rejected fails
+     - copies ``rtl/`` and ``tb/`` to ``build/vxu_halt`` and applies the patches, the pass-through run's ahead of ``halt_tb.patch`` on the testbench; a patch that needs fuzz, lands at an offset or is rejected fails
    * - ``make halt_synth``
      - synthesizes the patched RTL with the script and constraints of ``make synth``
    * - ``make halt_equivalence``
