@@ -1531,8 +1531,77 @@ def halt_reset(cases):
     expect_status(core, "hr_core_halt", running=0, pc=1, overflow=1)
 
 
+# Pass-through behind stored columns
+# Stored columns at full rate, with columns for stage 15 right behind them and
+# no idle cycle, while steps take the bank pair of the last stored column. Its
+# last beat can then wait at the head of ingress with a pass-through beat
+# already taken behind it. The bench resets the core ahead of each phase.
+ORDER_STAGE = 8
+ORDER_PASS_STAGE = 15
+
+# The steps wait for pair 0, which nothing fills, so the program ends there
+ORDER_WAIT = step(ISNULL, 24, 12)
+
+# Lengths of the pass-through column ahead of slot 10 in po_burst, from the
+# first to one past the last
+BURST_GAPS = (72, 86)
+
+
+def order_inputs(source, slots):
+    inputs = []
+    for slot in slots:
+        inputs += source.column(slot_dest(slot, ORDER_STAGE))
+    for _ in range(10):
+        inputs += source.passing(ORDER_PASS_STAGE)
+    return inputs
+
+
+def passthrough(cases):
+    core = Core()
+    phase = Phase(cases, core)
+    source = Source(18)
+
+    # Twenty steps read pairs 1 and 2 in every issue cycle and write pair 0,
+    # while ingress fills slots 9 to 11 in pair 2
+    read_steps = [step(ADD if index % 2 == 0 else MUL, index % 4, 4 + index % 4, 8 + index % 4)
+                  for index in range(20)]
+    program = read_steps + [step(ISNULL, 25, 11), ORDER_WAIT]
+    phase("po_read", program=program, stage=ORDER_STAGE, control=CONTROL_RUN,
+          inputs=order_inputs(source, range(4, 12)))
+    expect_status(core, "po_read", running=1, pc=len(program) - 1)
+
+    # Steps with both sources in pair 0 issue every other cycle and write
+    # pair 2 in every other cycle, while ingress fills slots 10 and 11 there
+    core.reset()
+    write_steps = [step(ADD if index % 2 == 0 else MUL, 8 + index % 2, 0, 1)
+                   for index in range(8)]
+    program = write_steps + [ORDER_WAIT]
+    phase("po_write", program=program, stage=ORDER_STAGE, control=CONTROL_RUN,
+          inputs=order_inputs(source, (0, 1, 10, 11)))
+    expect_status(core, "po_write", running=1, pc=len(program) - 1)
+
+    # The second step writes pair 2 in every cycle for 64 cycles. It starts
+    # once the first, whose result shares pair 0 with A, has issued, and a
+    # pass-through column between the sources and slot 10 moves that column
+    # against it by one cycle more in each segment. The burst meets the last
+    # beat of slot 10 behind a gap of 78 or 79 beats. The ISNULL holds the
+    # FREE of slot 10 until its column is in.
+    core.reset()
+    program = [step(ADD, 2, 0, 4), step(ADD, 8, 0, 4), step(ISNULL, 24, 10), freeb(24),
+               free(10), free(0), free(4), ENDWORD]
+    inputs = []
+    for gap in range(BURST_GAPS[0], BURST_GAPS[1]):
+        inputs += source.column(slot_dest(0, ORDER_STAGE))
+        inputs += source.column(slot_dest(4, ORDER_STAGE))
+        inputs += source.column(ORDER_PASS_STAGE << 4 | 5, length=gap)
+        inputs += source.column(slot_dest(10, ORDER_STAGE))
+        inputs += source.passing(ORDER_PASS_STAGE) + source.passing(ORDER_PASS_STAGE)
+    phase("po_burst", program=program, stage=ORDER_STAGE, control=CONTROL_RUN, inputs=inputs)
+    expect_status(core, "po_burst", running=1, pc=0)
+
+
 GROUPS = [workload, conflicts, ops, backpressure, bitmap, framing, ring, core_reset,
-          ring_reset, chain, lanes2, halt, halt_control, halt_reset]
+          ring_reset, chain, lanes2, halt, halt_control, halt_reset, passthrough]
 
 
 def main():

@@ -22,8 +22,8 @@ step() {
   fi
 }
 
-# Layout of every level and the hand-off views
-step block_layout make route gds views
+# Layout of every level and the hand-off views, and the base's patched testbench
+step block_layout make bench_tb route gds views
 step chain_layout make chain
 # The halt-on-overflow block is a full layout of the patched RTL in the base's outline.
 step halt_layout make halt_route halt_gds halt_views
