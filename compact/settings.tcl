@@ -37,3 +37,6 @@ set spare_pitch 13.5
 # The routed block keeps +33 ps of hold at FF on rst_n with it, about 17 ps more than it needs, so
 # the ECO stage takes it out.
 set eco_unbuffer_ports {rst_n}
+
+# Placement density with which this layout was closed
+set place_density 0.62

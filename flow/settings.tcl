@@ -98,7 +98,8 @@ set ring_chain 7
 set scan_enable scan_en
 
 # Placement and global routing
-set place_density 0.62
+# The band's logic is spread enough to leave the crossing buses their M6 tracks.
+set place_density 0.60
 set place_seed 1
 set routing_adjustment 0.25
 
