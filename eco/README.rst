@@ -136,7 +136,8 @@ Layout
 ------
 
 The patched block is laid out from its own synthesis with the base's
-constraints, layout settings and outline. The base's rules build it in a make
+constraints and outline, and with the base's layout settings but for the
+placement density, which ``eco/halt_settings.tcl`` keeps at 0.62. The base's rules build it in a make
 of their own (``eco/halt.mk``), so every base target ``X`` runs for it as
 ``make halt_X``. Its LEF and pin map must equal the base's, so that it takes
 the base's place in a row and the chain keeps the base chain's floorplan and

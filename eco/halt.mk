@@ -1,8 +1,9 @@
 # Halt on overflow (release 1.2)
 # The base RTL and testbench stay as they are. The change is applied to copies in build/vxu_halt, and
-# the level vxu_halt is a full layout of the patched RTL with the base's constraints, settings and
-# outline. The base's rules build it in a make of their own that points them at the patched copies
-# and the level's folders, so that no input of vxu changes.
+# the level vxu_halt is a full layout of the patched RTL with the base's constraints and outline, and
+# the base's layout settings but for those in eco/halt_settings.tcl. The base's rules build it in a
+# make of their own that points them at the patched copies and the level's folders, so that no input
+# of vxu changes.
 HALT_DIR := build/vxu_halt
 HALT_CHAIN_DIR := build/vxu_halt_chain
 HALT_RTL_PATCH := eco/halt_rtl.patch
@@ -12,10 +13,12 @@ HALT_SYNTH_DIR := $(HALT_DIR)/synth
 HALT_FINAL_DIR := $(HALT_DIR)/final
 HALT_VIEWS_DIR := $(HALT_DIR)/views
 HALT_CHECKS_DIR := $(HALT_DIR)/checks
+HALT_SETTINGS := eco/halt_settings.tcl
 
 HALT_MAKE = $(MAKE) --no-print-directory \
     VXU_FILES=$(HALT_FILES) SYNTH_DIR=$(HALT_SYNTH_DIR) EQUIV_DIR=$(HALT_DIR)/equivalence \
-    LAYOUT_DIR=$(HALT_DIR)/layout FINAL_DIR=$(HALT_FINAL_DIR) ECO_SIGNOFF=build/signoff/vxu_halt_route_try \
+    LAYOUT_DIR=$(HALT_DIR)/layout FINAL_DIR=$(HALT_FINAL_DIR) LAYOUT_GRADE=$(HALT_SETTINGS) \
+    ECO_SIGNOFF=build/signoff/vxu_halt_route_try \
     VIEWS_DIR=$(HALT_VIEWS_DIR) VIEWS_DB=$(HALT_FINAL_DIR)/vxu.odb PARASITICS_DEF=$(HALT_FINAL_DIR)/vxu.def \
     STAGE_GDS=$(HALT_FINAL_DIR)/vxu.gds CHAIN_FILE_LIST=$(HALT_FILES) CHAIN_TOP_FILE=$(HALT_DIR)/rtl/vxu_chain.sv \
     CHAIN_DIR=$(HALT_CHAIN_DIR)/synth CHAIN_LAYOUT_DIR=$(HALT_CHAIN_DIR)/layout \

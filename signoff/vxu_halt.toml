@@ -1,8 +1,8 @@
 include = "signoff/vxu_halt.limits.toml"
 design = "designs/vxu_halt.json"
 
-# A full layout of the halt-on-overflow RTL with the base's constraints, settings and outline (make
-# halt_route halt_gds).
+# A full layout of the halt-on-overflow RTL with the base's constraints and outline (make halt_route
+# halt_gds).
 [files]
 synth = "build/vxu_halt/synth/vxu.v"
 def = "build/vxu_halt/final/vxu.def"
