@@ -581,54 +581,32 @@ of it is committed.
        ``make check_spare_table`` fails when the committed copies differ from
        the final layout
 
-The patched block of release 1.2
---------------------------------
+The halt-on-overflow block
+--------------------------
 
-Release 1.2 adds halt on overflow, ``CONTROL`` bit 2 (interface
-specification, section Halt on overflow), as a metal-only change on the spare
-cells of release 1.1. ``make halt_handoff`` copies its hand-off set into
-``build/handoff_halt``, with the same files and manifest as the set above.
+``vxu_halt`` adds halt on overflow, ``CONTROL`` bit 2 (interface
+specification, section Halt on overflow). It is laid out from its own
+synthesis with the base's constraints and outline, so it drops into the same
+place of a chip as ``vxu`` without any change there.
+``make halt_handoff`` copies its hand-off set into ``build/handoff_halt``,
+with the same files and manifest as the set above.
 
-* The LEF, the pin map and the spare tables equal release 1.1's (``make
-  halt_check_lef``, ``make halt_check_lef_pins``), so the patched block
-  drops into the same place of a chip without any change there.
-* The GDS differs from release 1.1's only in wires and vias, on V1 to M7,
-  in 20 windows of about 10 um around the sequencer and the ring crossing
-  (``make halt_gds_windows``). No cell is added, moved or removed, so the
-  masks of the base layers and M1 are those of release 1.1.
-* The netlist, the Liberty views, the SPEF and the SDCs are the patched
-  block's. Hold at FF is +9.0 ps on the new scan link into
-  ``spare_54_flop0`` and +11.3 ps elsewhere; setup at SS is +65.4 ps (run
-  record "Release 1.2").
-* 23 spare cells are in service and are no longer free for a later patch,
-  although the spare tables, which describe the islands as placed, still list
-  them: in island 49 ``spare_49_nand0``; in island 54 ``spare_54_nor0``,
-  ``spare_54_nand0``, ``spare_54_nand1``, ``spare_54_aoi0`` and
-  ``spare_54_flop0`` (the register ``u_sequencer.stale_step``); in island 58
-  ``spare_58_oai0``, ``spare_58_inv0``, ``spare_58_nor0``,
-  ``spare_58_nand0``, ``spare_58_nor1`` and ``spare_58_aoi0``; in island 59
-  ``spare_59_inv0``, ``spare_59_nor0``, ``spare_59_aoi0``, ``spare_59_nor1``
-  and ``spare_59_flop0`` (``u_sequencer.run_overflow``); in island 61
-  ``spare_61_nor0``, ``spare_61_nand0``, ``spare_61_oai0``, ``spare_61_aoi0``,
-  ``spare_61_nor1`` and ``spare_61_flop0``
-  (``u_ring.u_cdc.halt_on_overflow``). The patch stage's report
-  (``build/vxu_halt/layout/reports/halt_eco.rpt``) names them, and the three
-  flops' clock leaves and scan places. The other 721 spares are free.
-* The three flops sit in scan chains 3, 4 and 5, which are one flop longer
-  each than in release 1.1; the chain order is in
-  ``build/vxu_halt/layout/reports/scan_chains.rpt``.
-* Timed alone with the kit's Liberty, the patched set reads setup at SS
-  (``func``) 6.86 ps below sign-off, on the path through
-  ``spare_49_nand0``, where OpenROAD's timer reads sign-off's figure; every
-  other figure lies within 0.08 ps of sign-off (run record "Release 1.2").
+* The LEF and the pin map equal the base's (``make halt_check_lef``, ``make
+  halt_check_lef_pins``). Every mask layer is the block's own.
+* Its spare cells, by the same rule and stage as the base's, are all free
+  ("Neston-VXU spare cells, halt on overflow", ``doc/spares_halt.rst`` and
+  ``doc/spares_halt.csv``).
+* Its chain ``vxu_halt_chain`` has the base chain's floorplan, grid and
+  bumps. Its repair buffers differ from the base chain's, since they follow
+  the stage's own views.
 
 Choosing a grade
 ----------------
 
 Release 1.3 adds a second speed grade, ``vxu_1g2``, for chips whose column
 scanners' controller runs at 1.8 GHz and the block at two thirds of it,
-1.2 GHz (833.3 ps). It is a full layout of its own, not a patch of release
-1.1, and it drops into the same place of a row as the blocks of release 1.2.
+1.2 GHz (833.3 ps). It is a full layout of its own and drops into the same
+place of a row as ``vxu`` and ``vxu_halt``.
 
 .. list-table::
    :header-rows: 1
@@ -656,12 +634,10 @@ scanners' controller runs at 1.8 GHz and the block at two thirds of it,
      - none: bank 1 of one instance meets bank 0 of the next
      - 1.08 um, so abutted instances keep 2.16 um between those banks
    * - spare cells
-     - release 1.1's 744, of which 23 are in service
+     - 744 in 62 islands, all free ("Neston-VXU spare cells, halt on
+       overflow")
      - 768 in 64 islands, all free, by the same rule and stage
        ("Neston-VXU spare cells, 1.2 GHz grade")
-   * - masks
-     - base layers and M1 of release 1.1
-     - every layer its own
    * - hand-off set
      - ``make halt_handoff`` (``build/handoff_halt``)
      - ``make grade_handoff`` (``build/vxu_1g2/handoff``), the same files,
@@ -734,12 +710,9 @@ same clock and drops into the same place of a row, 34.56 um narrower.
      - the same 34.56 um grid over the narrower die,
        ``signoff/vxu_compact_chain_bumps.toml``
    * - spare cells
-     - release 1.1's 744, of which 23 are in service
+     - 744 in 62 islands, all free
      - 828 in 69 islands, all free, 13.5 um apart ("Neston-VXU spare cells,
        compact outline")
-   * - masks
-     - base layers and M1 of release 1.1
-     - every layer its own
    * - hand-off set
      - ``make halt_handoff`` (``build/handoff_halt``)
      - ``make compact_handoff`` (``build/vxu_compact/handoff``), the same
