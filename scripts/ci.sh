@@ -27,6 +27,15 @@ step() {
   fi
 }
 
+# One level's early check on one design, and one level's function checks
+early() {
+  step "signoff_$1_early" signoff run "signoff/$2.toml" --early "$3" --out "build/signoff/ci_$1_early"
+}
+
+function_checks() {
+  step "signoff_$1_function" signoff run "signoff/$2.toml" --only lock,design,bench -j 4 --out "build/signoff/ci_$1_function"
+}
+
 # The patched testbench of the base and the patched copies of the halt change, the grade and the
 # compact outline
 step rtl_copies make bench_tb halt_rtl grade_rtl compact_rtl
@@ -34,13 +43,13 @@ step rtl_copies make bench_tb halt_rtl grade_rtl compact_rtl
 function_line() {
   step lanes2_simulation tests/run_bench.sh --only vxu_lanes2_tb:lanes2
   step signoff_vxu_function signoff run signoff/vxu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_vxu_function
-  step signoff_chain_function signoff run signoff/vxu_chain.toml --only lock,design,bench -j 4 --out build/signoff/ci_chain_function
-  step signoff_halt_function signoff run signoff/vxu_halt.toml --only lock,design,bench -j 4 --out build/signoff/ci_halt_function
-  step signoff_halt_chain_function signoff run signoff/vxu_halt_chain.toml --only lock,design,bench -j 4 --out build/signoff/ci_halt_chain_function
-  step signoff_grade_function signoff run signoff/vxu_1g2.toml --only lock,design,bench -j 4 --out build/signoff/ci_grade_function
-  step signoff_grade_chain_function signoff run signoff/vxu_1g2_chain.toml --only lock,design,bench -j 4 --out build/signoff/ci_grade_chain_function
-  step signoff_compact_function signoff run signoff/vxu_compact.toml --only lock,design,bench -j 4 --out build/signoff/ci_compact_function
-  step signoff_compact_chain_function signoff run signoff/vxu_compact_chain.toml --only lock,design,bench -j 4 --out build/signoff/ci_compact_chain_function
+  function_checks chain vxu_chain
+  function_checks halt vxu_halt
+  function_checks halt_chain vxu_halt_chain
+  function_checks grade vxu_1g2
+  function_checks grade_chain vxu_1g2_chain
+  function_checks compact vxu_compact
+  function_checks compact_chain vxu_compact_chain
 }
 
 layout_line() {
@@ -54,9 +63,9 @@ layout_line() {
   step compact_placement make compact_place
   step compact_floorplan_check_fails_on_damage make compact_test_check_floorplan
   # The early checks read one placed design each, and each times alone.
-  step signoff_vxu_early signoff run signoff/vxu.toml --early build/vxu/layout/placed.def --out build/signoff/ci_vxu_early &
-  step signoff_grade_early signoff run signoff/vxu_1g2.toml --early build/vxu_1g2/layout/placed.def --out build/signoff/ci_grade_early &
-  step signoff_compact_early signoff run signoff/vxu_compact.toml --early build/vxu_compact/layout/placed.def --out build/signoff/ci_compact_early
+  early vxu vxu build/vxu/layout/placed.def &
+  early grade vxu_1g2 build/vxu_1g2/layout/placed.def &
+  early compact vxu_compact build/vxu_compact/layout/placed.def
   wait
 }
 
@@ -67,11 +76,11 @@ netlist_line() {
   step grade_chain_synthesis make grade_synth_chain
   step compact_chain_synthesis make compact_synth_chain
   # The early checks read one synthesized netlist each, and each times alone.
-  step signoff_chain_early signoff run signoff/vxu_chain.toml --early build/vxu_chain/synth/vxu_chain.v --out build/signoff/ci_chain_early &
-  step signoff_halt_early signoff run signoff/vxu_halt.toml --early build/vxu_halt/synth/vxu.v --out build/signoff/ci_halt_early &
-  step signoff_halt_chain_early signoff run signoff/vxu_halt_chain.toml --early build/vxu_halt_chain/synth/vxu_chain.v --out build/signoff/ci_halt_chain_early &
-  step signoff_grade_chain_early signoff run signoff/vxu_1g2_chain.toml --early build/vxu_1g2_chain/synth/vxu_chain.v --out build/signoff/ci_grade_chain_early &
-  step signoff_compact_chain_early signoff run signoff/vxu_compact_chain.toml --early build/vxu_compact_chain/synth/vxu_chain.v --out build/signoff/ci_compact_chain_early
+  early chain vxu_chain build/vxu_chain/synth/vxu_chain.v &
+  early halt vxu_halt build/vxu_halt/synth/vxu.v &
+  early halt_chain vxu_halt_chain build/vxu_halt_chain/synth/vxu_chain.v &
+  early grade_chain vxu_1g2_chain build/vxu_1g2_chain/synth/vxu_chain.v &
+  early compact_chain vxu_compact_chain build/vxu_compact_chain/synth/vxu_chain.v
   wait
 }
 
