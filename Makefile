@@ -232,6 +232,14 @@ handoff_timing: handoff
 	python3 scripts/handoff_timing.py $(HANDOFF_TIMING_DIR) --report $(HANDOFF_TIMING_DIR)/summary.rpt \
 	    $(if $(HANDOFF_SIGNOFF),--signoff $(HANDOFF_SIGNOFF))
 
+# The same set timed with a gate's inputs one by one in the layout tool's timer, which by default takes
+# two inputs of one gate on one net as switching together (run record "Hand-off timing of the patched
+# block in two timers"). It must stay within 1 ps of sign-off.
+.PHONY: handoff_timing_one_by_one
+handoff_timing_one_by_one:
+	HANDOFF_TIMER_SETTINGS=$(PNR_TIMER_ONE_BY_ONE) $(MAKE) --no-print-directory handoff_timing \
+	    HANDOFF_TIMING_DIR=$(HANDOFF_TIMING_DIR)_one_by_one
+
 # The session must fail on a hand-off SDC whose reference pin names no pin, and the check on one that
 # leaves an input without its hold budget.
 HANDOFF_BAD := build/handoff_timing_bad

@@ -110,14 +110,3 @@ compact_drc_cover_chain: $(COMPACT_CHAIN_DIR)/final/vxu_chain.gds
 	    --seeds-read runs/drc_cover/seeds_vxu_compact_chain.txt --threads 4 \
 	    $(if $(COMPACT_CHAIN_EARLIER),--earlier $(COMPACT_CHAIN_EARLIER)) \
 	    --table $(COVER_DIR)/compact_chain.csv --report $(COVER_DIR)/compact_chain.txt
-
-# Hand-off timing with a gate's inputs timed one by one
-# The layout tool's timer takes two inputs of one gate on one net as switching together, as in run
-# record "Hand-off timing of the patched block in two timers". At the derivative that puts the
-# crossing path into write_data[37] at SS in shift 7.27 ps below sign-off, through an OA222 whose
-# A2 and C1, and B2 and C2, share a net. The same set, timed with the inputs one by one, must stay
-# within 1 ps of sign-off.
-.PHONY: compact_handoff_timing_one_by_one
-compact_handoff_timing_one_by_one: $(COMPACT_DIR)/rtl.applied $(HALT_DIR)/tb.applied
-	HANDOFF_TIMER_SETTINGS=$(PNR_TIMER_ONE_BY_ONE) $(COMPACT_MAKE) handoff_timing \
-	    HANDOFF_TIMING_DIR=$(COMPACT_DIR)/handoff_timing_one_by_one HANDOFF_SIGNOFF=build/signoff/vxu_compact/report.json

@@ -134,6 +134,7 @@ step grade_chain_port_budgets_fails make grade_test_chain_port_budgets
 step grade_ir_share make grade_ir_share
 step grade_handoff_timing make grade_handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu_1g2/report.json
 step grade_handoff_timing_fails make grade_test_handoff_timing
+step grade_handoff_timing_one_by_one make grade_handoff_timing_one_by_one HANDOFF_SIGNOFF=build/signoff/vxu_1g2/report.json
 
 # The same targets for the compact outline, whose LEF is compared with the base's edge by edge
 step compact_floorplan_targets make compact_check_floorplan
@@ -162,7 +163,7 @@ step compact_chain_port_budgets_fails make compact_test_chain_port_budgets
 step compact_ir_share make compact_ir_share
 step compact_handoff_timing make compact_handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu_compact/report.json
 step compact_handoff_timing_fails make compact_test_handoff_timing
-step compact_handoff_timing_one_by_one make compact_handoff_timing_one_by_one
+step compact_handoff_timing_one_by_one make compact_handoff_timing_one_by_one HANDOFF_SIGNOFF=build/signoff/vxu_compact/report.json
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
