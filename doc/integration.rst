@@ -505,12 +505,15 @@ Checks on the views
    * - Check
      - Result
      - Run record
-   * - Liberty views against flat timing of the chain, setup at SS and TT
-       and hold at FF, 866 items in the functional mode and 914 in shift
-     - within 9.14 ps at SS, 6.50 ps at TT and 5.11 ps at FF, against a
-       limit of 10 ps. The views without the OCV addition fail it at FF
-       (151 faults, up to 12.71 ps)
-     - "Release 1.1"
+   * - Liberty views against flat timing of the chain, setup and hold in
+       both modes at SS, TT and FF, every port and every net across the
+       abutted edge (874 items in the functional mode and 914 in shift)
+     - within 9.79 ps at SS, 8.19 ps at TT and 5.79 ps at FF for ``vxu``,
+       8.44, 7.09 and 6.08 ps for ``vxu_halt``, 8.76, 7.64 and 6.41 ps for
+       ``vxu_1g2`` and 7.75, 6.70 and 5.49 ps for ``vxu_compact``, against a
+       limit of 10 ps. The base's views without the OCV addition fail it at
+       FF (210 faults, up to 14.24 ps)
+     - "Pass-through beats ahead of a waiting stored beat"
    * - sign-off of the chain on the LEF, Liberty and GDS of the released
        block
      - SIGNOFF OPEN. What fails is the port budgets counted from the chain's
