@@ -75,6 +75,7 @@ step chain_port_budgets_fails make test_chain_port_budgets
 step ir_share make ir_share
 step handoff_timing make handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu/report.json
 step handoff_timing_fails make test_handoff_timing
+step handoff_timing_one_by_one make handoff_timing_one_by_one HANDOFF_SIGNOFF=build/signoff/vxu/report.json
 
 # The same targets for the halt-on-overflow block, whose LEF must equal the base's
 step halt_patch_fails make test_apply_patch
@@ -104,6 +105,7 @@ step halt_chain_port_budgets_fails make halt_test_chain_port_budgets
 step halt_ir_share make halt_ir_share
 step halt_handoff_timing make halt_handoff_timing HANDOFF_SIGNOFF=build/signoff/vxu_halt/report.json
 step halt_handoff_timing_fails make halt_test_handoff_timing
+step halt_handoff_timing_one_by_one make halt_handoff_timing_one_by_one HANDOFF_SIGNOFF=build/signoff/vxu_halt/report.json
 step compare_paths_fails make test_compare_paths
 step drc_window_cover_fails make test_drc_window_cover
 step drc_cover_fails make test_drc_cover
