@@ -8,11 +8,11 @@ edge of the first instance, pass east through every instance by abutment,
 and leave at the east edge of the fourth. The ports' behaviour is specified in
 "Neston-VXU interface", and the floorplan and budgets in "Neston-VXU plan".
 
-Every measured figure below names the run record that gave it. The records
-"Release 1.1" and "Spare cells" were made on the released block and chain,
-"Release 1.0" and "Release 1.0.1" on the block before its spare cells. The
-other records were made on earlier builds of the block, and their figures
-were not measured again on the released one.
+Every measured figure below names the run record that gave it. Run record
+"Pass-through beats ahead of a waiting stored beat" was made on the shipped blocks and chains. The
+other records were made on earlier layouts of the same design ("Release 1.1"
+and "Spare cells" on the layout of releases 1.1 to 1.3), and their figures
+were not measured again on the shipped ones.
 
 Rows
 ----
@@ -127,8 +127,8 @@ Clocks
 M5 near the centre of the south edge. Inside the block, the ``clk`` tree
 reaches the registers at a mean of 215 ps at SS in the functional mode and
 233 ps in shift, with 39.4 ps of skew ("Release 1.1"). At every register and
-SRAM clock pin the insertion is at most 263.6 ps and the skew 46.6 ps,
-within the specification's 350 ps and 80 ps. The timing views are written with this tree propagated, so
+SRAM clock pin the insertion is at most 261.2 ps and the skew 56.0 ps,
+within the specification's 350 ps and 80 ps ("Pass-through beats ahead of a waiting stored beat"). The timing views are written with this tree propagated, so
 their clock-to-output arcs already hold it.
 
 The stream crosses each abutted edge in one cycle with 465 ps on each side,
@@ -144,15 +144,15 @@ pins and one leaf buffer straight below each pin:
      - Run record
    * - mean ``clk`` arrival at the stages' registers, from the chain's clock
        port
-     - 289.4 ps at SS, 215.2 ps at TT, 173.7 ps at FF (functional mode)
-     - "Release 1.1"
+     - 282.7 ps at SS, 209.3 ps at TT, 168.3 ps at FF (functional mode)
+     - "Pass-through beats ahead of a waiting stored beat"
 
 A timing run of the chip through the views must place the budgets at the
 mean register arrival. Counted from the chip's clock port, every budget loses
 the instances' insertion delay, which is how the chain's sign-off misses its
-port budgets (-199.5 ps of output setup at SS, "Release 1.1"). Timed flat
-from the mean arrival, every port of the chain meets its budget, with
-+96.2 ps of setup at SS and +16.4 ps of hold at FF ("Release 1.1").
+port budgets (-168.4 ps of output setup at SS, "Pass-through beats ahead of a waiting stored beat").
+Timed flat from the mean arrival, every port of the chain meets its budget,
+with +58.8 ps of setup at SS and +10.6 ps of hold at FF (the same record).
 
 Resets
 ------
@@ -213,11 +213,11 @@ keep:
      - Worst slack
      - Run record
    * - setup at SS
-     - +380.0 ps
-     - "Release 1.1"
+     - +345.6 ps
+     - "Pass-through beats ahead of a waiting stored beat"
    * - hold at FF
-     - +76.3 ps
-     - "Release 1.1"
+     - +83.1 ps
+     - "Pass-through beats ahead of a waiting stored beat"
 
 The chip must add nothing to these nets: no buffer, wire or gap between
 neighbours. Any lateness of the east neighbour's ``clk`` pin against the west
@@ -374,22 +374,22 @@ its M7 pins, and 1.5% in the chip grid, because the two drops add:
      - Share
      - Worst drop
      - Run record
-   * - block at 86.0 mW
+   * - block at 86.3 mW
      - 0.5%
-     - 0.250% of VDD (1.75 mV)
-     - "Release 1.1"
+     - 0.249% of VDD (1.75 mV)
+     - "Pass-through beats ahead of a waiting stored beat"
    * - chip grid alone, 103 mW per instance spread evenly
      - 1.5%
      - 0.26% (1.78 mV on VSS)
      - "Chip grid drop estimate at the chain"
-   * - chain of two instances fed at the bumps, 172.2 mW
+   * - chain of two instances fed at the bumps, 172.8 mW
      - 1.5%
-     - 0.467% (3.27 mV)
-     - "Release 1.1"
+     - 0.463% (3.24 mV)
+     - "Pass-through beats ahead of a waiting stored beat"
 
 With the block's own share the drop is 0.70% of the supply (``make
-ir_share``, "Release 1.1"). Every power figure rests on the SRAMs' stated
-powers (67.9 mW of the block's 86.0 mW at TT on the workload), so all are
+ir_share``, "Pass-through beats ahead of a waiting stored beat"). Every power figure rests on the SRAMs' stated
+powers (67.9 mW of the block's 86.3 mW at TT on the workload), so all are
 estimates. The chip must keep its own drop,
 from the bumps to the M7 pins, within 1.5% per rail.
 
@@ -428,10 +428,11 @@ holds an odd number of flops, so a chain of four instances does not invert.
 The timing views are written with ``scan_en`` free, so they carry the arcs
 to ``scan_out`` and from ``scan_in`` beside the functional ones, and a chip
 times its scan links in the shift mode through them ("Scan ports of the
-chain"). The block times its own shift paths with +11.3 ps of hold at FF
-("Release 1.1"). Timed flat, the chain meets every budget in shift, with
-+16.4 ps of hold at FF at the worst port, and the scan links from one stage
-into the next hold +182.3 ps at FF ("Release 1.1").
+chain"). The block times its own shift paths with +9.0 ps of hold at FF
+("Pass-through beats ahead of a waiting stored beat"). Timed flat, the chain meets every budget in shift, with
++10.6 ps of hold at FF at the worst port, ``scan_in[6]`` (the same record),
+and the scan links from one stage into the next hold +182.3 ps at FF
+("Release 1.1").
 
 Spare cells
 -----------
@@ -465,8 +466,8 @@ macro's arcs and not its checks.
 * The SRAMs have a typical view only, which the views use at every corner.
   Paths through the SRAMs are therefore estimates, and so is every power
   figure.
-* The views hold no power. The block drew 86.0 mW at TT on the workload
-  ("Release 1.1"), an estimate.
+* The views hold no power. The block drew 86.3 mW at TT on the workload
+  ("Pass-through beats ahead of a waiting stored beat"), an estimate.
 * Both SDC files of the hand-off set stand alone. Each port budget counts
   from one register clock pin named with ``-reference_pin``: the register
   whose arrival lies nearest the mean arrival of its clock at SS, TT and FF
@@ -657,18 +658,18 @@ in the README's target table and in run record "1.2 GHz grade".
   to its register paths and leaves hold as it is, but its budgets and views
   were made for 833.3 ps, so a chip that runs it at 937.5 ps should time it
   with the grade's views and its own constraints at that period.
-* The power of the grade is higher: 97.2 mW at 1.2 GHz against 86.0 mW for
+* The power of the grade is higher: 97.2 mW at 1.2 GHz against 86.3 mW for
   the base at 1.0667 GHz, and the static drop of the chain fed at the bumps
-  0.554% against 0.467%, all estimates with the SRAM powers as stated (run
-  records "1.2 GHz grade" and "Release 1.2.1").
+  0.521% against 0.463%, all estimates with the SRAM powers as stated (run
+  record "Pass-through beats ahead of a waiting stored beat").
 * The kit's abstracts ask for no gap between SRAMs, and no DRC here sees the
   SRAMs' own shapes ("SRAMs at the abutted edge"), so whether the 2.16 um
   between the outer banks of two instances meets the memory vendor's
   keep-out is for the chip team to confirm. The pairs of SRAMs inside the
   block still touch, as in the base.
 * A later metal-only change of the grade uses the grade's own spare table.
-  The grade's worst setup at SS is +54.3 ps (run record "1.2 GHz grade"), so
-  such a change has room.
+  The grade's worst setup at SS is +54.0 ps (run record "Pass-through beats
+  ahead of a waiting stored beat"), so such a change has room.
 
 Choosing an outline
 -------------------
@@ -703,11 +704,11 @@ same clock and drops into the same place of a row, 34.56 um narrower.
      - program store stacked under the bitmap SRAM, outer banks 1.08 um from
        the edges, so abutted instances keep 2.16 um between their SRAMs
    * - power (estimate)
-     - 86.0 mW, 2.5 W/mm2
-     - 86.5 mW, 2.9 W/mm2
+     - 86.3 mW, 2.5 W/mm2
+     - 86.4 mW, 2.9 W/mm2
    * - static drop, block; chain fed at the bumps
-     - 0.250%; 0.467%
-     - 0.256%; 0.502%, 0.744% together
+     - 0.249%; 0.463%
+     - 0.454%; 0.502%, 0.773% together
    * - bumps of the chain's grid
      - ``signoff/vxu_chain_bumps.toml``
      - the same 34.56 um grid over the narrower die,
@@ -721,8 +722,8 @@ same clock and drops into the same place of a row, 34.56 um narrower.
      - ``make compact_handoff`` (``build/vxu_compact/handoff``), the same
        files with the derivative's spare tables
 
-The figures come from run record "Compact outline" and the README's target
-table.
+The figures come from run record "Pass-through beats ahead of a waiting
+stored beat" and the README's target table.
 
 * A row holds one kind. A compact instance abuts a base instance pin for
   pin, but the chains that sign-off times pair two instances of one kind,
@@ -732,6 +733,6 @@ table.
   the bumps of this document's section "Power" and the SRAM powers as
   stated.
 * Each compact instance has its own spare table. The worst setup at SS is
-  +57.9 ps, so a later metal-only change has room.
+  +66.2 ps, so a later metal-only change has room.
 * As in the 1.2 GHz grade, the pairs of SRAMs inside the block touch, and no
   DRC sees the SRAMs' own shapes ("SRAMs at the abutted edge").
