@@ -121,7 +121,10 @@ shows the fix.
      - Flat timing of each chain against its timing through the stages'
        Liberty views, setup and hold in both modes at SS, TT and FF, every
        port and every net across the abutted edge within 10 ps (``make
-       flat_timing``).
+       flat_timing``): at worst 9.79 ps for ``vxu``, 8.44 ps for
+       ``vxu_halt``, 8.76 ps for ``vxu_1g2`` and 7.75 ps for ``vxu_compact``,
+       each at SS (run record "Pass-through beats ahead of a waiting stored
+       beat").
    * - R11
      - About 530 crossing bits on M6 in a 51 um band with about 500 usable
        tracks, before any local wiring.
