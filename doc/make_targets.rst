@@ -40,6 +40,10 @@ content of its inputs changes.
        setup and hold of each mode at each corner and failing on a port
        without a budget (``HANDOFF_SIGNOFF=build/signoff/vxu/report.json``
        also compares setup at SS and hold at FF with sign-off's, within 1 ps)
+   * - ``make handoff_timing_one_by_one``
+     - the same with each gate's inputs timed one by one in the layout tool's
+       timer, in ``build/handoff_timing_one_by_one``; its ``halt_``,
+       ``grade_`` and ``compact_`` forms time the other blocks' sets
    * - ``make spare_table``, ``make check_spare_table``
      - the tables of the spare islands and instances in ``doc/``, regenerated
        from the final layout, and their check
@@ -77,9 +81,6 @@ content of its inputs changes.
        target X runs for the compact outline as ``make compact_X``, such as
        ``make compact_handoff`` (its hand-off set in
        ``build/vxu_compact/handoff``) and ``make compact_handoff_timing``
-   * - ``make compact_handoff_timing_one_by_one``
-     - the compact hand-off set timed alone with each gate's inputs timed one
-       by one, within 1 ps of sign-off (run record "Compact outline")
    * - ``make congestion_pictures``, ``make density_report``, ``make
        compact_record_pictures``
      - the global route's usage over capacity drawn over the die, the cell
