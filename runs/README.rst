@@ -343,6 +343,24 @@ standard cells and the eight SRAM macros (10,344 um2).
      - 0 router violations
      - 0 judged in 20 seeded draws of the block (252 of 315 windows); M4.W.3 only at the chain (13,085, a pending row)
      - 18,543
+   * - `ingress_bypass <ingress_bypass.rst>`_, the four blocks laid out again after the change in ingress, first layouts at placement density 0.62
+     - eb50ac2
+     - routed layouts, GDS and views of all four blocks and their chains; the base's placement fails the band's congestion gate in CI
+     - +57.2 (SS, ``vxu``, layout report)
+     - 0
+     - +11.2 (FF, ``vxu``, layout report)
+     - M6 in the south band 1 track over in one gcell (``vxu``); 0 router violations
+     - 0 judged in the default draw of ``vxu`` (a run not counted)
+     - 18,606 (``vxu``)
+   * - `ingress_bypass <ingress_bypass.rst>`_, the base at placement density 0.60, the others as before; whole sign-off of all eight levels with ``--record``
+     - 115aba2
+     - whole sign-off of eight levels: the four blocks SIGNOFF PASS, the four chains SIGNOFF OPEN on their 'tool:' rows; own checks of every block
+     - +62.3 (SS, ``vxu``, sign-off); +54.0 (``vxu_1g2``)
+     - 0
+     - +9.0 (FF, ``vxu``, sign-off)
+     - 0 in the band; 0 router violations
+     - 0 judged in each block's default draw; M4.W.3 only at the chains (pending rows)
+     - 18,542 (``vxu``)
 
 Release history
 ---------------
