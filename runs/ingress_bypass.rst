@@ -395,9 +395,10 @@ handoff_timing_one_by_one`` stands in for each block.
 CI
 --
 
-``.ci/run`` on a clean clone of 115aba2 with an empty HOME: 35 of 35 steps
-passed in 8 min 13 s, beside the sign-off runs. On a clean clone of eb50ac2
-the placement step failed on the band gate, as above.
+``.ci/run`` on a clean clone with an empty HOME: 35 of 35 steps passed in
+8 min 13 s at 115aba2, beside the sign-off runs, and in 6 min 54 s at
+601b511, with the machine otherwise idle. On a clean clone of eb50ac2 the
+placement step failed on the band gate, as above.
 
 Files
 -----
