@@ -324,9 +324,15 @@ to 745 s each) checked 219 of its 375 windows, with no judged marker, and
 left 156 unchecked. ``runs/drc_cover/vxu_ingress_bypass.csv`` and ``.txt``
 were written from them by ``scripts/drc_cover.py --level vxu --draws
 build/signoff/cover_vxu_s* --gds build/vxu/final/vxu.gds --commit 115aba2``
-with the SRAM LEFs and ``--seeds-read runs/drc_cover/seeds_vxu.txt``. The
-other blocks had no seeded draw. The full covers of earlier releases were
-made on earlier layouts and do not count for these.
+with the SRAM LEFs and ``--seeds-read runs/drc_cover/seeds_vxu.txt``. After
+the sign-off runs, three seeded draws of each other block, three at a time
+(571 to 746 s each), checked 158 of the 375 windows of ``vxu_halt`` (seeds
+1, 79 and 113), 161 of 375 of ``vxu_1g2`` (seeds 1, 225 and 138) and 142 of
+315 of ``vxu_compact`` (seeds 1, 10 and 64), with no judged marker; their
+tables, ``runs/drc_cover/LEVEL_ingress_bypass.csv`` and ``.txt``, were
+written the same way with each level's seeds file (``--die 207.36 142.56
+--grid 21 15`` for the compact outline). The full covers of earlier releases
+were made on earlier layouts and do not count for these.
 
 Own checks
 ----------

@@ -36,7 +36,7 @@ outline").
 | views against flat timing (setup and hold, both modes, every port), SS, TT, FF | within 10 ps | 9.79, 8.19, 5.79 ps | 8.44, 7.09, 6.08 ps | 8.76, 7.64, 6.41 ps | 7.75, 6.70, 5.49 ps |
 | chain budgets, flat, setup SS, hold FF | at least 0 | +58.8, +10.6 ps | +100.5, +16.4 ps | +19.7, +15.4 ps | +87.8, +19.8 ps |
 | hand-off set against sign-off | within 1 ps | 6.19 ps off in `shift` (listed miss); 0.51 ps one by one | 7.22 ps off in `shift` (listed miss); 0.72 ps one by one | 7.29 ps off in `shift` (listed miss); 0.055 ps one by one | 1.00 ps off in `func` (listed miss); 0.016 ps one by one |
-| DRC, block | no judged marker | 219 of 375 windows by 7 seeded draws, none | 75 of 375 windows, none | 75 of 375 windows, none | 63 of 315 windows, none |
+| DRC, block | no judged marker | 219 of 375 windows by 7 seeded draws, none | 158 of 375 by 3, none | 161 of 375 by 3, none | 142 of 315 by 3, none |
 | sign-off, block | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | sign-off, chain | SIGNOFF PASS | OPEN, 'tool:' rows | OPEN, 'tool:' rows | OPEN, 'tool:' rows | OPEN, 'tool:' rows |
 
@@ -44,8 +44,8 @@ Every figure is from run record "Pass-through beats ahead of a waiting
 stored beat", made on the layouts of commit 115aba2, where all four blocks
 were laid out from the RTL in which a pass-through beat no longer waits
 behind the bank pair of a stored beat. The DRC row counts the windows that
-the sign-off run's own draw checked, and for `vxu` its seeded draws; the
-covers of earlier releases checked other layouts.
+seeded draws checked, beside the sign-off run's own draw; the covers of
+earlier releases checked other layouts.
 
 ## Status
 
@@ -61,8 +61,8 @@ compact outline and the layouts above are not tagged as a release.
   not draw the SRAMs inside a stage, so their via pads break M4.W.3. `make
   chain_port_budgets`, `make flat_timing` and `make check_sram_pads` (and
   their `halt_`, `grade_` and `compact_` forms) stand in and pass.
-- DRC of the new layouts covers 219 of the 375 windows of `vxu` and a fifth
-  of the other blocks' and of the chains' windows. No DRC sees the spacing
+- DRC of the new layouts covers 42% to 58% of each block's windows and a
+  fifth of each chain's. No DRC sees the spacing
   of SRAMs across the abutted edge (integration notes, "SRAMs at the
   abutted edge").
 - The layout tool's timer takes two inputs of one gate on one net as
